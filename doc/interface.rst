@@ -1,0 +1,328 @@
+Esashi-TCE interface
+====================
+
+Esashi-TCE keeps 2,048 event counters of 40 bits, each with a list of
+triggered operations sorted by threshold. Handler cores update the counters
+through four request ports. When an update makes a count reach the threshold
+at the head of a list, the engine sends that entry's action through a fire
+port, exactly once. The top level tce_top holds the spine (u_spine) and four
+bank partitions (u_bank0 to u_bank3) of module tce_bank.
+
+Clocks and resets
+-----------------
+
+============  ======  ==========================================================
+port          period  use
+============  ======  ==========================================================
+clk           1.176   every request, response and fire port (850 MHz)
+ring_clk      8.0     register ring ports, asynchronous to clk (125 MHz)
+============  ======  ==========================================================
+
+In scan shift mode (test_mode and scan_en high) both clocks run at 10 ns.
+
+Both resets are active low and asserted asynchronously. Each level releases
+them through its own reset synchronizer (two stages), and all logic behind a
+synchronizer uses synchronous reset.
+
+=============  =====================================================
+reset          minimum assertion
+=============  =====================================================
+rst_n          40 ns (at least 34 clk cycles and 5 ring_clk cycles)
+ring_rst_n     40 ns (at least 5 ring_clk cycles and 34 clk cycles)
+=============  =====================================================
+
+Both clocks must run while a reset is asserted. The minimum length covers
+the two-stage synchronizers of both clocks, because each reset also clears
+the other domain's half of every crossing.
+
+Top ports
+---------
+
+==================  ===  =====  =====  ========  ===========================
+port                dir  width  edge   clock     notes
+==================  ===  =====  =====  ========  ===========================
+reqN_valid          in   1      north  clk       N is 0 to 3
+reqN_data           in   72     north  clk       request word
+reqN_ready          out  1      north  clk       registered, low in reset
+rspN_valid          out  1      north  clk       no back-pressure
+rspN_data           out  48     north  clk       response word
+fireN_valid         out  1      south  clk       N is 0 or 1
+fireN_data          out  24     south  clk       fire word
+fireN_credit        in   1      south  clk       one pulse returns one credit
+fireN_link_up       out  1      south  clk       low during core reset
+ring_in_valid       in   1      south  ring_clk  byte strobe
+ring_in_data        in   8      south  ring_clk
+ring_out_valid      out  1      south  ring_clk
+ring_out_data       out  8      south  ring_clk
+clk, rst_n          in   1      north
+ring_clk            in   1      south
+ring_rst_n          in   1      south
+scan_en             in   1      south
+test_mode           in   1      south
+scan_in             in   10     south            chains 0 to 9
+scan_out            out  10     south
+==================  ===  =====  =====  ========  ===========================
+
+A request transfers in a cycle in which reqN_valid and reqN_ready are both
+high. reqN_data must be stable while reqN_valid is high and reqN_ready is
+low. reqN_ready may fall without a transfer.
+
+Request word
+~~~~~~~~~~~~
+
+========  =======  ===============================================
+field     bits     meaning
+========  =======  ===============================================
+opcode    71:70    0 increment, 1 fetch-and-add, 2 set, 3 append
+counter   69:59    counter number; bank is counter[1:0]
+operand   58:19    add amount, new count, or trigger threshold
+action    18:7     action handle of an appended trigger
+tag       6:0      returned in the response
+========  =======  ===============================================
+
+The index of a counter inside its bank is counter[10:2].
+
+Response word
+~~~~~~~~~~~~~
+
+=========  =====  ====================================================
+field      bits   meaning
+=========  =====  ====================================================
+count      47:8   count before the operation took effect
+tag        7:1    tag of the request
+error      0      see Error outcomes
+=========  =====  ====================================================
+
+Increment is posted and has no response. Fetch-and-add, set and append each
+give exactly one response, on the rsp port with the number of the request
+port, in the request port's order.
+
+Fire word
+~~~~~~~~~
+
+=========  =====  ====================================================
+field      bits   meaning
+=========  =====  ====================================================
+action     23:12  action handle of the fired entry
+counter    11:1   counter number
+error      0      trigger entry parity error, or a stranded append
+=========  =====  ====================================================
+
+Banks 0 and 2 fire on fire0 and banks 1 and 3 on fire1.
+
+Operations
+----------
+
+Counts are 40 bits wide and saturate at 2^40 - 1. A trigger fires when the
+count is greater than or equal to its threshold.
+
+increment
+    count becomes the saturated sum of count and operand.
+fetch-and-add
+    as increment, and the response carries the old count.
+set
+    count becomes operand. The response carries the old count. Entries whose
+    thresholds the new count reaches fire. Entries that already fired are
+    never revived.
+append
+    adds a trigger of threshold operand and handle action to the counter's
+    list. The response carries the current count. When the count in grant
+    order has already reached the threshold, the trigger fires at once and
+    takes no entry. Entries of equal threshold fire in append order.
+
+Every trigger that is appended without error fires exactly once, or is lost
+only by the error outcomes below. After any operation has taken effect and
+the engine is quiet, no list holds an entry whose threshold the count
+reaches.
+
+Ordering
+~~~~~~~~
+
+Operations from one port on one counter take effect in port order. Operations
+from different ports on one counter take effect in the order in which the
+spine grants them, which the ports do not see, so the order between ports is
+free. Every outcome is that of some serial order of the granted operations
+that keeps each port's order.
+
+The responses of one port come back in that port's request order, at most one
+a cycle. Fires of one counter with equal thresholds leave in append order, and
+the fires that one operation causes leave in threshold order. Any other order
+between fires is free, and so is the time from an operation to its fires.
+
+Latency
+~~~~~~~
+
+The fetch-and-add latency is the number of clk cycles from the cycle in which
+reqN_valid and reqN_ready are both high to the cycle in which rspN_valid is
+high for that request. Without contention it is 10 cycles for every port and
+every bank. It is never shorter, and it is the same for set and append.
+
+Fire ports
+----------
+
+fireN_valid is high for one cycle for each fire word, and only while the
+port's credit count is above zero. Each fire word takes one credit. Each
+cycle with fireN_credit high returns one credit.
+
+The credit count is 0 after a core reset. fireN_link_up rises within four
+cycles after rst_n rises, and stays high until the next core reset. When it
+rises, the command engine returns one credit for each free place in its
+buffer (8 places), and then one credit for each word that it drains. Credit
+pulses while fireN_link_up is low are ignored. The count saturates at 8, and a
+credit that arrives at 8 sets the port's overflow flag.
+
+Behaviour in reset
+------------------
+
+While rst_n is low, and during the initialization sweep that follows it,
+every reqN_ready, rspN_valid and fireN_valid is low. The reset pin gates them
+directly, so no transfer takes place in the cycle in which rst_n falls. The
+sweep takes 260 cycles or less after the core reset synchronizer releases. It
+zeroes every counter, empties every list and chains all 1,024 trigger entries
+of each bank into its free list.
+
+While ring_rst_n is low, ring_out_valid is low and ring input is ignored. A
+ring frame may be sent from the eighth ring_clk cycle after ring_rst_n rises.
+
+A core reset alone leaves the ring nodes and their scratch registers as they
+are. A ring access to core state during a core reset or sweep is answered
+with the status "core not ready". A ring reset alone leaves counters, lists
+and ports running. Either reset clears both halves of every crossing between
+the clocks, so no handshake is left half done.
+
+Error outcomes
+--------------
+
+Counter words carry a (128,120) SEC-DED code and trigger entries even parity.
+
+=============================  ==============================================
+event                          outcome
+=============================  ==============================================
+single-bit counter error       corrected, and the corrected word written back
+double-bit counter error       add, compare and pop skipped, word left
+                               poisoned, response error set. Every later
+                               response on that counter has error set. A set
+                               rewrites the count, clears the head and the
+                               poison, and still reports error
+trigger parity on a pop        fire sent with error set, head cleared, entry
+                               kept out of the free list
+trigger parity on a list walk  walk stopped, list left as it was, new entry's
+                               action fired with error set
+trigger parity on free chain   allocation stopped until core reset, later
+                               appends that need an entry answered with error
+no free entry                  append answered with error, nothing fired
+append to a poisoned counter   answered with error, nothing fired
+=============================  ==============================================
+
+Each event is counted in a bank register. An append that is answered without
+error owns a reserved entry. If a free-chain fault later strands it, its
+action is fired with error set.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes on ring_clk: ring_in enters node 0 in the
+spine, passes u_bank0, u_bank1, u_bank2 and u_bank3 (nodes 1 to 4), and
+leaves node 0 on ring_out. A frame is six bytes, one on each ring_clk cycle
+with ring_in_valid high. Gaps between bytes are allowed. The master sends a
+frame only after the previous one has come back on ring_out.
+
+=====  ===========  =====================================================
+byte   bits         field
+=====  ===========  =====================================================
+0      7            write
+0      6:4          hop: the node count still to pass
+0      3            done
+0      2:1          status: 0 done, 1 core not ready, 2 bad address
+0      0            zero
+1      7:0          register address
+2-5    7:0 each     data, least significant byte first
+=====  ===========  =====================================================
+
+Each node receives a whole frame before it forwards it. A frame with done
+low and hop zero is served by that node: it reads or writes the register,
+sets done and the status, and forwards the frame, with read data in bytes 2
+to 5. A frame with done low and hop above zero is forwarded with hop less
+one. A frame with done high is forwarded unchanged. A frame that returns with
+done low found no node. A node forwards a frame within 40 ring_clk cycles of
+its last byte.
+
+Spine registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  ====  ===========================================
+address  name            kind  contents
+=======  ==============  ====  ===========================================
+0x00     id              ro    0x54434531
+0x01     scratch         rw    32 bits, ring domain
+0x10     fire0_credit    ro    [3:0] credits, [4] overflow flag
+0x11     fire1_credit    ro    [3:0] credits, [4] overflow flag
+0x12     core_status     ro    [3:0] init done of banks 0 to 3
+=======  ==============  ====  ===========================================
+
+Bank registers (nodes 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ===============  ====  ==========================================
+address  name             kind  contents
+=======  ===============  ====  ==========================================
+0x01     scratch          rw    32 bits, ring domain
+0x10     status           ro    [0] init done, [1] allocation stopped
+0x11     sec_count        ro    corrected counter errors, 16 bits
+0x12     ded_count        ro    uncorrectable counter errors, 16 bits
+0x13     pop_parity       ro    parity errors found by a pop, 16 bits
+0x14     walk_parity      ro    parity errors found by a walk, 16 bits
+0x15     free_parity      ro    parity errors found on the free chain
+0x16     append_errors    ro    appends answered with error, 16 bits
+0x17     fire_count       ro    fires sent, 32 bits
+0x18     free_count       ro    entries in the free list, 11 bits
+=======  ===============  ====  ==========================================
+
+Event counters saturate. Registers at 0x10 and above are core state. A read
+of an address that is not listed, or a write to a read-only register,
+returns status 2.
+
+Partition ports
+---------------
+
+tce_bank has the top's clock, reset, scan_en and test_mode ports, scan_in and
+scan_out of 3 bits (chains 0 and 1 for core flops, 2 for ring flops), and the
+ports below towards the spine. Every output is driven by a register.
+
+=============  ===  =====  ========  =========================================
+port           dir  width  clock     notes
+=============  ===  =====  ========  =========================================
+wake           in   1      clk       high in every cycle before one with
+                                     op_valid or fire_credit high
+op_valid       in   1      clk       never in two consecutive cycles
+op_data        in   72     clk       opcode 71:70, index 69:61, port 60:59,
+                                     operand 58:19, action 18:7, tag 6:0
+hold           out  1      clk       if high in cycle t, op_valid is low from
+                                     cycle t+1 until hold falls
+init_done      out  1      clk       sweep ended, low in reset
+rsp_valid      out  1      clk       5 cycles after the op_valid cycle
+rsp_port       out  2      clk       port field of the operation
+rsp_data       out  48     clk       response word
+fire_valid     out  1      clk       only while the bank holds a credit
+fire_data      out  22     clk       action 21:10, index 9:1, error 0
+fire_credit    in   1      clk       one pulse returns one credit
+ring_in_valid  in   1      ring_clk
+ring_in_data   in   8      ring_clk
+ring_out_valid out  1      ring_clk
+ring_out_data  out  8      ring_clk
+=============  ===  =====  ========  =========================================
+
+The bank starts with 4 fire-link credits after a core reset, the depth of the
+spine's buffer for that bank.
+
+Memory model
+------------
+
+The project's models of fakeram_256x128 and fakeram_256x64 write plainly. A
+read returns the old word on the cycle after the access, also when the access
+writes. The package tce_sram_fault_pkg lets the testbench flip stored bits: it
+sets fault_bank (0 to 3), fault_macro (0 and 1 for the counter SRAMs, 2 to 5
+for the trigger SRAMs), fault_addr and fault_mask, then increments
+fault_request. At the next clock edge the matching model flips
+mem[fault_addr] by fault_mask. A model finds its bank and macro from its
+instance path, which holds u_bankB and counter_sramM or trigger_sramM.
