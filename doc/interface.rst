@@ -214,7 +214,14 @@ no free entry                  append answered with error, nothing fired
 append to a poisoned counter   answered with error, nothing fired
 =============================  ==============================================
 
-Each event is counted in a bank register. An append that is answered without
+When error is set because of an uncorrectable counter word, the count field
+of the response carries no meaning. A parity error in an entry that is read
+ahead of a compare but not popped has no effect. An append whose threshold the
+count has already reached needs no entry, so it fires without error even
+while allocation is stopped.
+
+Each event is counted in a bank register, once for every operation that finds
+it. An append that is answered without
 error owns a reserved entry. If a free-chain fault later strands it, its
 action is fired with error set.
 
@@ -244,8 +251,10 @@ low and hop zero is served by that node: it reads or writes the register,
 sets done and the status, and forwards the frame, with read data in bytes 2
 to 5. A frame with done low and hop above zero is forwarded with hop less
 one. A frame with done high is forwarded unchanged. A frame that returns with
-done low found no node. A node forwards a frame within 40 ring_clk cycles of
-its last byte.
+done low found no node. A node sends the first byte of a frame within 40
+ring_clk cycles of receiving its last byte, and sends the six bytes on
+consecutive cycles. A master that has no frame back after 512 ring_clk cycles
+can take the ring as broken.
 
 Spine registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,14 +281,15 @@ address  name             kind  contents
 0x12     ded_count        ro    uncorrectable counter errors, 16 bits
 0x13     pop_parity       ro    parity errors found by a pop, 16 bits
 0x14     walk_parity      ro    parity errors found by a walk, 16 bits
-0x15     free_parity      ro    parity errors found on the free chain
+0x15     free_parity      ro    free-chain parity errors, 16 bits
 0x16     append_errors    ro    appends answered with error, 16 bits
 0x17     fire_count       ro    fires sent, 32 bits
 0x18     free_count       ro    entries in the free list, 11 bits
 =======  ===============  ====  ==========================================
 
-Event counters saturate. Registers at 0x10 and above are core state. A read
-of an address that is not listed, or a write to a read-only register,
+Event counters saturate. Registers at 0x10 and above are core state, on node
+0 as on the banks, and answer with status 1 during a core reset or sweep. A
+read of an address that is not listed, or a write to a read-only register,
 returns status 2.
 
 Partition ports
@@ -289,28 +299,28 @@ tce_bank has the top's clock, reset, scan_en and test_mode ports, scan_in and
 scan_out of 3 bits (chains 0 and 1 for core flops, 2 for ring flops), and the
 ports below towards the spine. Every output is driven by a register.
 
-=============  ===  =====  ========  =========================================
-port           dir  width  clock     notes
-=============  ===  =====  ========  =========================================
-wake           in   1      clk       high in every cycle before one with
-                                     op_valid or fire_credit high
-op_valid       in   1      clk       never in two consecutive cycles
-op_data        in   72     clk       opcode 71:70, index 69:61, port 60:59,
-                                     operand 58:19, action 18:7, tag 6:0
-hold           out  1      clk       if high in cycle t, op_valid is low from
-                                     cycle t+1 until hold falls
-init_done      out  1      clk       sweep ended, low in reset
-rsp_valid      out  1      clk       5 cycles after the op_valid cycle
-rsp_port       out  2      clk       port field of the operation
-rsp_data       out  48     clk       response word
-fire_valid     out  1      clk       only while the bank holds a credit
-fire_data      out  22     clk       action 21:10, index 9:1, error 0
-fire_credit    in   1      clk       one pulse returns one credit
-ring_in_valid  in   1      ring_clk
-ring_in_data   in   8      ring_clk
-ring_out_valid out  1      ring_clk
-ring_out_data  out  8      ring_clk
-=============  ===  =====  ========  =========================================
+==============  ===  =====  ========  =========================================
+port            dir  width  clock     notes
+==============  ===  =====  ========  =========================================
+wake            in   1      clk       high in every cycle before one with
+                                      op_valid or fire_credit high
+op_valid        in   1      clk       never in two consecutive cycles
+op_data         in   72     clk       opcode 71:70, index 69:61, port 60:59,
+                                      operand 58:19, action 18:7, tag 6:0
+hold            out  1      clk       if high in cycle t, op_valid is low from
+                                      cycle t+1 until hold falls
+init_done       out  1      clk       sweep ended, low in reset
+rsp_valid       out  1      clk       5 cycles after the op_valid cycle
+rsp_port        out  2      clk       port field of the operation
+rsp_data        out  48     clk       response word
+fire_valid      out  1      clk       only while the bank holds a credit
+fire_data       out  22     clk       action 21:10, index 9:1, error 0
+fire_credit     in   1      clk       one pulse returns one credit
+ring_in_valid   in   1      ring_clk
+ring_in_data    in   8      ring_clk
+ring_out_valid  out  1      ring_clk
+ring_out_data   out  8      ring_clk
+==============  ===  =====  ========  =========================================
 
 The bank starts with 4 fire-link credits after a core reset, the depth of the
 spine's buffer for that bank.
@@ -326,3 +336,6 @@ for the trigger SRAMs), fault_addr and fault_mask, then increments
 fault_request. At the next clock edge the matching model flips
 mem[fault_addr] by fault_mask. A model finds its bank and macro from its
 instance path, which holds u_bankB and counter_sramM or trigger_sramM.
+Inject only into words of counters and entries that no operation in flight
+uses, because a write-back of a word that the hazard window holds overwrites
+the flipped bits.
