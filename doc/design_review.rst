@@ -1,0 +1,182 @@
+Esashi-TCE design review
+========================
+
+The plan was reviewed before design work by working concrete cases through
+it: the bank pipeline and its hazards, the limits with errors and mode
+changes, and the area, pin, timing, clock and power budgets. Each finding
+below has a failing case, and the fix has been taken into the plan or the
+interface specification. R13 to R15 are cases added after the review
+and are treated the same way. Bench runs are named by their +test argument.
+Model checks are the pipeline and messages models of the model-checking
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A counter at 99 with thresholds 100, 101 and 102 takes back-to-back +1
+       increments two cycles apart. The first issues its pop read after its
+       compare and has the entry only when the second already compares, so
+       the second skips or pops the same entry again and the fire rate
+       halves.
+     - high
+     - Each update with a valid head reads its head entry in the cycle after
+       correction, and the successor is forwarded into the next compare on
+       that counter (plan, section Hazard window).
+     - +test=lists (one fire every two cycles in each bank),
+       +test=workload, model check (pipeline)
+   * - R2
+     - Count 90 with entries 100, 105 and 300 takes +20 and then set 50. The
+       first entry pops, the set lands while the counter is held, and the
+       holder compares 50 against 105, so the second entry never fires
+       although the count reached 110. A queued append of threshold 100
+       followed by +20 and set 0 is lost in the same way.
+     - high
+     - The window entry keeps the highest count reached since the holder
+       started, and the holder pops against it (plan, section Holder and
+       hold, rule 3).
+     - +test=lists (both sequences), model check (pipeline)
+   * - R3
+     - The requirement of 1,700 per microsecond is 0.04% under the ceiling of
+       1,700.7. Round-robin over in-order port queues on uniform random banks
+       reaches about 1.45 updates a cycle (about 1,250 per microsecond), and
+       a single hold in the measured window already fails the requirement.
+     - high
+     - A 2-entry queue for each port and bank, with response-bearing
+       operations granted in port order. The sustained workload is
+       bank-striped and holds no append, set or hold.
+     - +test=workload (FIGURE increments_per_us), +test=random (rate entered
+       in the plan, section Throughput)
+   * - R4
+     - A reset asserted while the intake is empty keeps the root clock gate
+       closed. The 256-cycle sweep then gets no clock edges and no port
+       becomes ready. An idle bank also misses a ring access and a returned
+       fire-link credit.
+     - high
+     - The gate is open during reset, the sweep, pending work, outstanding
+       credits and waiting ring accesses, and the spine raises wake one cycle
+       ahead of each grant and credit.
+     - four-state reset simulation, +test=resets (random start state),
+       +test=idle (first request after idle)
+   * - R5
+     - All 8 credits of a fire port are in use when rst_n is asserted. A
+       credit count that restarts at 8 while the command engine still holds
+       8 words either overflows its buffer or reaches 16 with the late
+       credits.
+     - high
+     - The credit count starts at 0, counts the credits that the command
+       engine returns, saturates at 8 with an overflow flag, and ignores
+       pulses during reset.
+     - +test=resets (core reset with credits outstanding and fires queued)
+   * - R6
+     - A flipped bit in a next pointer makes a pop install another counter's
+       entry as head, which later fires under the wrong counter and is freed
+       while still linked. A double-bit error met by a posted increment is
+       re-encoded into a valid word, and later reads return a wrong count
+       without error.
+     - high
+     - A double-bit error leaves the word poisoned. A pop parity error clears
+       the head and keeps the entry out of the free list. Walk and free-chain
+       parity errors stop the operation and report (interface specification,
+       section Error outcomes).
+     - +test=errors (each path through fault injection, bank registers read
+       over the ring)
+   * - R7
+     - rst_n falls just after an edge. The registered ready stays high until
+       the next edge, which accepts a fetch-and-add and clears the port
+       register, so its response is lost. A ring frame sent in the first ring
+       cycle after ring_rst_n rises can reach a node that is still in reset.
+     - medium
+     - Ready and valid outputs are gated by the reset pin. Ring frames may be
+       sent from the eighth ring cycle after release, and core-state accesses
+       during a core reset are answered with "core not ready".
+     - +test=resets (request in the cycle rst_n falls, first access after
+       each reset)
+   * - R8
+     - Entries E1 and E2 at threshold 100 on a counter at 98. An increment of
+       2 pops E1 while E2 waits for a slot, and an append at 100 granted next
+       fires at once, ahead of E2.
+     - medium
+     - An append to a held counter queues behind the holder, whose compare
+       fires it in order (plan, section Holder and hold, rule 4).
+     - +test=lists (equal thresholds)
+   * - R9
+     - The append queue fills while two appends are already granted. They
+       cannot wait, because responses have a fixed latency, so they would be
+       dropped or wrongly rejected.
+     - medium
+     - The reservation for operations in flight covers the append queue
+       (rule 6).
+     - +test=lists (append flood on one bank)
+   * - R10
+     - An ungated intake register faces gated response and fire registers on
+       a tree of about 3,300 flops and six SRAM clocks. The gate alone adds
+       42 to 61 ps at SS, beyond the 30 ps of port-register skew allowed on
+       ASAP7.
+     - medium
+     - All port registers sit behind the root gate on one tree, and the
+       spine wakes the bank one cycle ahead.
+     - sign-off clocks check of tce_bank
+   * - R11
+     - The SRAM pins are M4 squares on one long edge, and M4 runs
+       horizontally. Rotated by 90 degrees no pin can be entered along M4,
+       and the 534 counter-SRAM pins facing the loop would need V4 from M5,
+       which the grid and the wires over the macros also use.
+     - medium
+     - The SRAMs stay upright (R0 or MY) in three columns along the west
+       edge, with their pin edges facing the logic or a pin channel.
+     - floorplan rules script (macro orientation and pin side), global-route
+       overflow of tce_bank in the run table
+   * - R12
+     - Appends use increment slots, so replacing fired entries halves the
+       steady rate to 0.25 increments and 0.25 fires a cycle in each bank,
+       and 1,024 preloaded entries last 2,048 cycles. About 2,800 hold
+       buffers, the clock tree and repair add 15 to 20% after synthesis, so a
+       synthesized partition of 22,000 cells places near 25,000.
+     - medium
+     - The plan states the steady rate and limits the measured window to
+       2,000 cycles. Sizes are counted as placed, with the hold buffers on
+       a separate line, and HAZARD_DEPTH is set to bring the placed count
+       nearest the plan.
+     - +test=workload, cell counts at synthesis and placement in the run
+       table
+   * - R13
+     - Count 50 and an empty list. One port sends append A (threshold 100),
+       append B (threshold 10) and set 0 to one counter in consecutive slots.
+       A needs an insert and holds the counter, and B queues behind it
+       although its threshold was reached at its grant. When B's turn comes
+       the count is 0, so B is inserted and never fires.
+     - high
+     - A queued append keeps the highest count reached since its grant,
+       including the count at the grant, and fires if that reaches its
+       threshold (rule 4).
+     - +test=lists (B fires once and A does not), model check (pipeline)
+   * - R14
+     - A core reset alone with credits outstanding. The credit count restarts
+       at 0 as R5 requires, but the command engine cannot tell that the
+       engine was reset, so it does not return the credits and the fire
+       ports stop for good.
+     - high
+     - fireN_link_up is low during core reset and rises within four cycles
+       after release. On its rise the command engine returns one credit for
+       each free place in its buffer, and credits while it is low are
+       ignored.
+     - +test=resets (link-up and credit restart after a core reset), model
+       check (messages)
+   * - R15
+     - Appends are answered at a fixed latency, before the list manager
+       allocates their entries. With one free entry left, two appends to
+       different counters are both answered without error, and the second
+       then finds no entry and is lost.
+     - medium
+     - An append is answered without error only when it owns a reserved
+       entry. An answered append that a later free-chain fault strands fires
+       its action with error set (rule 5).
+     - +test=lists (one free entry, two appends, one answered without
+       error), +test=errors (free-chain fault after an answered append)

@@ -1,0 +1,623 @@
+Esashi-TCE plan
+===============
+
+Esashi-TCE is the triggered-operation counter engine of an HPC handler NIC.
+It keeps 2,048 event counters of 40 bits in four banks. Each counter owns a
+list of triggered operations sorted by threshold, and when an update makes the
+count reach the head threshold, the entry's action leaves on a fire port. The
+design is built in ASAP7 at 850 MHz as a spine top level that places one
+hardened bank partition four times. Ports, word formats, operations, ordering,
+latency, resets, error outcomes and the register ring are specified in the
+interface specification (Esashi-TCE interface), which this plan does not
+repeat.
+
+Levels
+------
+
+=========  =====================  ==================  ======================
+level      module                 instances           planned size (placed)
+=========  =====================  ==================  ======================
+top        tce_top                1                   about 103,000 cells
+spine      tce_spine              u_spine             about 15,000 cells
+partition  tce_bank               u_bank0 to u_bank3  about 22,000 cells and
+                                                      6 SRAMs each
+=========  =====================  ==================  ======================
+
+The spine is not hardened separately. It is synthesized with the top, which
+places the four partitions as macros. Cell counts are taken as placed, that is
+standard cells without fill, tap or decap cells.
+
+Bank units
+~~~~~~~~~~
+
+================  ========================================================
+module            function
+================  ========================================================
+tce_bank_intake   intake register, hazard window, hold towards the spine
+tce_counter_loop  SRAM read, SEC-DED correction, forwarding, saturating
+                  add, compare, pop, encode, write-back
+tce_list_manager  free list, append queue, sorted-insert walk, second pops
+tce_fire_queue    16 entries, credit-based link to the spine
+tce_ring_node     ring node, bank registers, crossings to the core clock
+tce_sram_counter  wrapper of one fakeram_256x128
+tce_sram_trigger  wrapper of one fakeram_256x64
+tce_clock_gate    wrapper of the ICGx1 clock gate
+tce_sync          two-stage single-bit synchronizer
+tce_reset_sync    reset synchronizer
+================  ========================================================
+
+Spine units
+~~~~~~~~~~~
+
+=====================  ============  =========================================
+module                 place         function
+=====================  ============  =========================================
+tce_port_ingress       north band    port registers, 2-entry queue for each
+                       and centre    port and bank, registered ready
+tce_slot_arbiter       die centre    round-robin grant for each bank,
+                                     crossbar register
+tce_response_return    centre and    merge register, response port register
+                       north band
+tce_fire_arbiter       south band    4-entry buffer for each bank, two banks
+                                     for each fire port, port credits
+tce_ring_node          south band    node 0 with the spine registers, ring
+                                     entry and exit
+=====================  ============  =========================================
+
+Clocks, modes and corners
+-------------------------
+
+The core clock clk runs at 1.176 ns (850.34 MHz) and the ring clock ring_clk
+at 8.0 ns. The two are asynchronous, and each crossing between them sits in
+tce_sync or in a request and acknowledge handshake whose data are held while
+the request is high.
+
+=====  ===============  ================  ==============================
+mode   scan_en          test_mode         clocks
+=====  ===============  ================  ==============================
+func   0                0                 clk 1.176 ns, ring_clk 8.0 ns
+shift  1                1                 both 10 ns
+=====  ===============  ================  ==============================
+
+============  ======================  =========================
+analysis      corner                  modes
+============  ======================  =========================
+setup         SS, 0.63 V, 100 C       func, shift
+hold          SS and FF               func, shift
+power and IR  TT, 0.7 V               func (workload activity)
+============  ======================  =========================
+
+All corners are analysed with 5% on-chip variation, 35 ps of setup
+uncertainty and 8 ps of hold uncertainty. The SRAM Liberty views exist for one
+typical condition only, so timing that passes through an SRAM is an estimate
+and carries 10% derating each way.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+reset synchronizer in each level. The logic behind a synchronizer uses
+synchronous reset, because the ASAP7 scan flop has no asynchronous reset. In
+test_mode the synchronizers pass the pin reset, so that the reset is
+controlled from its pin during test.
+
+The outputs that complete a transfer (reqN_ready, rspN_valid and
+fireN_valid) are gated by the rst_n pin itself as well as by the synchronized
+reset. A transfer can therefore not complete in the cycle in which rst_n
+falls, even though the registers behind the synchronizer still see the old
+state. After release, each bank runs an initialization sweep of 256 cycles
+that writes a zero counter word at each address of both counter SRAMs and
+chains trigger entry e to e + 1 in the four trigger SRAMs, all six macros in
+parallel. The spine keeps reqN_ready low until all four banks report
+init_done.
+
+Bank pipeline
+-------------
+
+A bank accepts one operation every two cycles (an op slot). Each update needs
+one read and one write of a single-port counter SRAM, so the slot is the
+shortest period at which the counter macros keep up. The interface fixes the
+bank latency from op_valid to rsp_valid at five cycles. The stages are as
+follows, in bank cycles counted from the cycle in which op_valid is high.
+
+=====  =================================================================
+cycle  work
+=====  =================================================================
+0      op_valid and op_data at the partition pins, intake register loads
+1      hazard-window lookup, counter SRAM address (index[0] selects the
+       even or odd macro, index[8:1] is the address)
+2      SRAM data (218 ps after the clock), SEC-DED syndrome registered
+3      correction, forwarding of a window hit in place of the SRAM data,
+       response fields formed, speculative head entry read issued (macro
+       head_pointer[1:0], address head_pointer[9:2])
+4      saturating 40-bit add, compare with the head threshold, pop using
+       the successor fields of the head entry, response register loads
+5      rsp_valid, rsp_port and rsp_data at the partition pins
+=====  =================================================================
+
+The 40-bit add and its forward path take one cycle beside the counter macros.
+The correction of cycle 3 is kept apart from the add of cycle 4 because the
+128-bit syndrome decode and the add with its compare do not both fit in one
+period at the slow corner. The encoded word is written back in a cycle in
+which its counter SRAM has no read, which exists because reads come at most
+every other cycle.
+
+Hazard window
+~~~~~~~~~~~~~
+
+The hazard window holds a counter from its lookup until its write-back has
+landed and no pop or insert holds it. A lookup that hits the window takes the
+newest corrected word from it instead of the SRAM data, so back-to-back
+operations on one counter two cycles apart each see the result of the one
+before. The window has HAZARD_DEPTH entries, planned at 16 and accepted from
+8 to 24. The single-counter rate holds only while the window covers the whole
+loop from lookup to landed write.
+
+Each update with a valid head reads its head entry in cycle 3, before its
+compare is known. The successor pointer, threshold and valid bit are then
+ready with the compare of cycle 4 and are forwarded into the compare of the
+next operation on that counter two cycles later. One pop for each update
+costs no extra slot, which lets back-to-back increments of one counter fire
+one entry each at one fire every two cycles.
+
+Holder and hold
+~~~~~~~~~~~~~~~
+
+The rules below decide the outcome where operations meet on one counter. They
+are model-checked before the counter loop is written, as the model-checking
+notes describe.
+
+1. Operations on one counter take effect in grant order, and each reads the
+   newest word.
+2. A counter has at most one holder, which is a second pop for one update or
+   an insert walk of the list manager.
+3. While a counter is held, operations on it update the count and skip the
+   compare. Its window entry keeps the highest count reached since the holder
+   started. The holder pops while that highest count reaches the head
+   threshold, and then resets it to the current count.
+4. Appends to a held counter queue behind the holder in grant order. A queued
+   append keeps the highest count reached since its grant, including the
+   count at the grant. When its turn comes it fires if that count reaches its
+   threshold, and is inserted otherwise.
+5. An append is answered without error only when it owns a reserved trigger
+   entry. The list manager keeps the number of free entries less the
+   reservations, and an append that finds it at zero, or finds allocation
+   stopped, is answered with error. An append whose threshold is reached at
+   its grant needs no entry.
+6. A second pop and a head insert take an empty slot. The bank asks for one by
+   raising hold. If hold is high in cycle t, the spine grants the bank nothing
+   from cycle t + 1 until hold falls, so only the operations granted before
+   then still arrive. Window entries, fire-queue places and append-queue
+   places are reserved for those.
+7. An entry returns to the free list only after its fire is in the fire
+   queue.
+
+The wake input is high in each cycle that precedes one in which op_valid or
+fire_credit is high, and op_valid does not come in two consecutive cycles.
+
+Memories
+--------
+
+========================  =====  ========================  =====================
+macro                     count  size (um)                 contents
+========================  =====  ========================  =====================
+fakeram_256x128           2      16.72 x 84.0              512 counter words,
+                                                           even and odd index
+fakeram_256x64            4      16.72 x 42.0              1,024 trigger
+                                                           entries
+========================  =====  ========================  =====================
+
+Trigger entry e lies in macro e[1:0] at address e[9:2], so a list walk and
+successive pops spread over all four trigger macros. The behavioural
+model of these macros in the kit ORs the write data into the old word. The project has
+separate simulation models, which write plainly and return the old word in the
+cycle after an access.
+
+Counter word
+~~~~~~~~~~~~
+
+=========  ==============  ===================================
+bits       field           notes
+=========  ==============  ===================================
+39:0       count           saturates at 2^40 - 1
+79:40      head threshold  threshold of the head entry
+89:80      head pointer    entry number of the head
+90         head valid      the list is not empty
+119:91     zero
+127:120    check bits      SEC-DED over bits 119:0
+=========  ==============  ===================================
+
+The 91 bits of state fill 120 data bits with 29 to spare. Correcting one error
+in 120 data bits takes r check bits with 2^r >= 120 + r + 1, which gives
+r = 7, and one more bit of overall parity detects a second error, so the code
+is (128,120) and fills the macro word exactly. The RTL builds it in the
+odd-weight-column form, in which the 56 + 56 + 8 columns of weight 3, 5 and 7
+cover the 120 data bits, an odd syndrome is a single error and a non-zero even
+syndrome a double error. Three or more flipped bits in one word are beyond
+what the code guarantees.
+
+Trigger entry
+~~~~~~~~~~~~~
+
+=======  ===============  =============================================
+bits     field            notes
+=======  ===============  =============================================
+11:0     action           action handle sent in the fire word
+51:12    next threshold   threshold of the successor
+61:52    next pointer     entry number of the successor
+62       next valid       a successor exists
+63       parity           even parity over the whole entry
+=======  ===============  =============================================
+
+The head threshold is cached in the counter word and each entry carries the
+threshold of its successor, so a pop needs one trigger read and a compare
+does not wait for a trigger macro. Free entries are chained through the same
+next pointer from a free-head register. A popped entry is pushed on the free
+head, and an allocation takes the free head and reads it to find the next one.
+
+Spine
+-----
+
+Each request port has a port register in the north band and a 2-entry queue
+for each bank at the crossbar in the die centre. Ready is a register, low
+while any of the port's queues could overflow, counting the request in the
+port register and the one being accepted. The slot arbiter grants each bank
+at most once every two cycles, round-robin among the four queue heads for
+that bank, and grants each port at most once a cycle. It keeps the
+fetch-and-adds, sets and appends of one port in port order across banks,
+while posted increments may pass them. The granted operation goes through the
+crossbar register to the bank's op_data, with the port number in bits 60:59.
+
+Because all banks have the same latency and a port gets at most one grant a
+cycle, a port receives at most one response a cycle, in grant order. The
+response return selects the port by rsp_port and passes the word through a
+merge register in the centre and a port register in the north band.
+
+The fire arbiter in the south band serves banks 0 and 2 on fire0 and banks 1
+and 3 on fire1, round-robin. Each bank link has a 4-entry buffer in the spine
+and starts with 4 credits, and the spine returns a credit to the bank when a
+word leaves that buffer. The fire-port credit counters follow the fire-port
+rules of the interface specification.
+
+Fetch-and-add latency
+---------------------
+
+The requirement is 12 cycles or fewer, the same for all banks, so that
+responses return in order. The plan uses 10, counted from the cycle in
+which reqN_valid and reqN_ready are both high (cycle 0).
+
+=====  =============================================  ====================
+cycle  stage                                          place
+=====  =============================================  ====================
+0      accept, the edge at its end loads the port     north band
+       register
+1      port register to the port's queue for the      north band to centre
+       bank
+2      grant and crossbar register                    centre
+3      op at the bank input, intake register          partition edge
+4      window lookup and SRAM address                 partition
+5      SRAM data and syndrome                         partition
+6      correction, forwarding, speculative head read  partition
+7      add, compare, pop, response register           partition
+8      response at the bank output, merge register    partition edge to
+                                                      centre
+9      response port register                         centre to north band
+10     rspN_valid                                     north band
+=====  =============================================  ====================
+
+The RTL may add stages, for example on the long wires from the north band,
+while the total stays at 12 or fewer and the same for all banks.
+
+Throughput
+----------
+
+The ceiling is four banks at one operation every two cycles:
+4 x 0.5 x 850.34 MHz = 1,700.7 operations per microsecond, against a
+requirement of 1,700. The margin is 0.04%. A measured window of 2,000 cycles
+(2.352 us) holds 4,000 slots, and 1,700 per microsecond needs 3,998.4 of
+them, so at most one slot in the whole design may be lost in the window. The
+sustained workload is therefore bank-striped (port N feeds bank N only), holds
+no append or set, raises no hold, and uses back-to-back increments of one
+counter in each bank with one fire for each increment.
+
+Appends use the same slots as increments. In steady state with each fired
+entry replaced by a new append, each bank sustains 0.25 increments and 0.25
+fires a cycle. The full rate of both holds while preloaded entries last,
+which is 1,024 fires in 2,048 cycles for each bank, so the measured window is
+limited to 2,000 cycles.
+
+At full rate each fire port carries one word a cycle from two banks. With a
+command engine that returns a credit one or two cycles after each word, the
+8 credits of a port cover a credit round trip of up to 8 cycles, and the 4
+credits of a bank link cover a round trip of up to 8 cycles at one word every
+two cycles.
+
+On uniform random counters with saturated ports, a model of in-order port
+queues reached 1.45 updates a cycle, and the 2-entry queues for each port and
+bank 1.71, against the ceiling of 2.
+
+=====================================  ==========  ================
+figure                                 planned     measured
+=====================================  ==========  ================
+sustained workload, per microsecond    1,700.7     not yet measured
+random traffic, updates a cycle        1.71        not yet measured
+fetch-and-add latency, cycles          10          not yet measured
+=====================================  ==========  ================
+
+The measured column is filled in from the FIGURE lines of the workload,
+random and latency runs.
+
+Size
+----
+
+Each of the six macros of a bank has its data, address, write-enable and
+chip-enable inputs registered against a hold time of 50 ps in the SRAM model.
+The two counter macros have 138 such inputs each and the four trigger macros
+74 each, 572 in all. With 8 ps of hold uncertainty and hold buffers of about
+12 ps each at FF, an input needs about five buffers, so about 2,800 hold
+buffers are expected in each partition after clock-tree synthesis. They are
+counted on a separate line to avoid reading them as logic growth.
+
+=========================================  ===============  ================
+item                                       planned cells    measured cells
+=========================================  ===============  ================
+partition logic and registers, clock tree  about 19,200     not yet measured
+and repair buffers
+partition hold buffers at SRAM inputs      about 2,800      not yet measured
+partition as placed                        about 22,000     not yet measured
+four partitions                            about 88,000     not yet measured
+spine                                      about 15,000     not yet measured
+top, flat                                  about 103,000    not yet measured
+=========================================  ===============  ================
+
+The measured column is filled in from the run table at the first synthesis
+and the first placement of each level, with the synthesized and the placed
+count of each item.
+
+HAZARD_DEPTH is the sizing parameter. One window entry holds about 150
+registers (index, count, head threshold, head pointer and valid, highest count
+and flags) with its index comparator and its share of the forwarding
+multiplexer, so the accepted range of 8 to 24 moves the partition by a few
+thousand cells. HAZARD_DEPTH is set after the first synthesis, within its
+range, to bring the placed partition nearest 22,000 cells, and it must not
+fall below the depth at which the window covers the loop.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline follows from 53% utilization counted over cells and macros. The
+cell area is estimated from the planned counts and the kit's cell sizes (row
+height 0.27 um).
+
+===============================  ======  ==========================  ========
+item                             count   size                        um²
+===============================  ======  ==========================  ========
+registers (SDFHx1)               3,300   1.35 x 0.27 um              1,203
+hold buffers (HB1xp67)           2,800   0.216 x 0.27 um             163
+other logic                      15,900  mean of about 0.08 um²      1,272
+counter SRAMs                    2       16.72 x 84.0 um             2,809
+trigger SRAMs                    4       16.72 x 42.0 um             2,809
+total                                                                8,256
+outline at 53%                                                       15,577
+===============================  ======  ==========================  ========
+
+At an aspect of 1:1.33, inside the allowed 1:1.2 to 1:1.5, this gives about
+108 x 144 um. The height is a whole number of rows (533 rows are 143.91 um).
+The macros take 36% of the outline, so the standard cells sit at a density of
+about 27% in the rest, which leaves room for the 1,090 SRAM signal pins to be
+reached.
+
+The SRAMs stay upright (R0 or MY), because their pins are M4 squares on one
+long edge and M4 runs horizontally. Rotated by 90 degrees no pin could be
+entered along M4. They stand in three columns along the west edge:
+
+- counter SRAM 0 over trigger SRAM 0 (84 + 42 = 126 um)
+- counter SRAM 1 over trigger SRAM 1 (126 um)
+- trigger SRAMs 2 and 3 (84 um)
+
+The macros are placed MY inside the partition, so all pin edges face east,
+towards the logic or towards a pin channel of about 8 um in front of the next
+column, where the hold buffers of that column also sit. Wires leave the
+channels over the next column on M5 and M6. Three columns of 16.72 um and two
+channels take about 66 um of the 108 um width, and the 18 um of height below
+the columns remains as full rows along the south edge. The counter loop sits
+east of the columns, level with the counter SRAMs, and the list manager and
+fire queue level with the trigger SRAMs. A strip of about 20 um along the
+east edge holds the intake, response and fire logic and the pins.
+
+All partition signal pins are on the east edge, which faces the spine. The
+request, response and clock pins sit around the middle of that edge, so the
+crossbar in the die centre is equally far from all four banks, and the fire,
+ring and scan pins sit in its lower part. In the MY copies the same edge
+faces west, still towards the spine, and the pin order from north to south is
+unchanged, so one abstract serves both orientations. The partition routes on
+M1 to M6 and has its supply pins on M6.
+
+The frozen outline and pin order are set at RTL freeze.
+
+Top
+~~~
+
+=========  ===========  ==============================  =========================
+instance   orientation  place                           lower-left corner (um)
+=========  ===========  ==============================  =========================
+u_bank0    R0           north-west                      (0, 160)
+u_bank1    MY           north-east                      (132, 160)
+u_bank2    R0           south-west                      (0, 10)
+u_bank3    MY           south-east                      (132, 10)
+=========  ===========  ==============================  =========================
+
+The die is about 240 x 316 um. Its width is two partitions and a spine column
+of about 24 um (108 + 24 + 108). Its height is a 12 um north band for the
+request and response ports, two partitions of 144 um with a plain channel of
+6 um between them, and a 10 um south band for the fire ports, the ring and
+scan (12 + 144 + 6 + 144 + 10). Plain channels must be at most 10 um wide.
+The top routes signals up to M7, and M8 and M9 carry the supply mesh.
+
+The column width is set by its vertical wires. Just north of the die centre
+it carries the 296 request and ready wires and the 196 response wires of the
+four ports, the 127 op and response wires of each north partition, and the
+fire, ring and scan wires of the north partitions on their way south, about
+800 signals in all. A 24 um column holds about 1,540 vertical tracks on M3,
+M5 and M7 (pitches of 36, 48 and 64 nm), so the column runs at about half of
+its tracks before supply straps. In the north band each half brings about 250
+port wires from the pins towards the port registers in the centre, against
+about 440 horizontal tracks of M4 and M6 in 12 um.
+
+Partition port budgets
+----------------------
+
+Each partition port on clk is a register at the pin on the partition side,
+while the spine side carries the long wires and the grant and merge logic.
+The budgets therefore give the larger share of the period to the spine. They
+are counted from the mean clock arrival at the registers, and are derived
+from these slow-corner figures of the kit:
+
+- register clock to output about 95 ps (DFFHQNx1 at 3 fF)
+- register setup about 50 ps
+- a BUFx4 driving 40 um of wire and the next buffer about 55 ps, which is
+  about 1.4 ps/um of buffered wire
+- one gate level about 25 ps
+
+==================================  ======================================  =======  ======
+path                                outside the partition                   outside  inside
+==================================  ======================================  =======  ======
+crossbar register to op_valid,      clock to output, up to 120 um of wire   265 ps   85 ps
+op_data and wake                    from the die centre
+south band to fire_credit           clock to output, up to 200 um of wire   375 ps   85 ps
+rsp_valid, rsp_port and rsp_data    up to 120 um, merge select (3 levels),  295 ps   130 ps
+to the merge register               setup
+hold to the slot arbiter            up to 120 um, grant logic (8 levels),   420 ps   130 ps
+                                    setup
+fire_valid and fire_data to the     up to 200 um, buffer write (2 levels),  380 ps   130 ps
+fire buffer                         setup
+==================================  ======================================  =======  ======
+
+The inside column is a pin buffer and setup for inputs, and clock to output
+with about 20 um of wire for outputs. The longest outside path (hold into the
+grant) needs 420 ps and the longest inside path 130 ps. Setting the budget at
+60% of the period outside leaves the spine 706 ps, 1.6 times its need after
+the 35 ps uncertainty, and the partition 470 ps, 3.3 times its need.
+
+===============================================  ========  =========================
+ports                                            clock     budget
+===============================================  ========  =========================
+op_valid, op_data, wake, fire_credit             clk       input delay 706 ps (60%)
+rsp_valid, rsp_port, rsp_data, hold, init_done,  clk       output delay 706 ps (60%)
+fire_valid, fire_data
+ring_in_valid, ring_in_data                      ring_clk  input delay 3.2 ns
+ring_out_valid, ring_out_data                    ring_clk  output delay 3.2 ns
+scan_en, test_mode, scan_in, scan_out            shift     30% of 10 ns
+===============================================  ========  =========================
+
+The ring ports take the same 3.2 ns as the ring ports of the top, because one ring
+hop between partitions is a register-to-register path of the same kind.
+
+Clocking
+--------
+
+Each partition has one root clock gate (tce_clock_gate) ahead of its tree.
+The tree reaches the six SRAM clock pins and all flops of the core domain,
+port registers included, so they all sit on one balanced tree. Only the
+gate's enable register, the reset synchronizer and the core-side
+synchronizers of the ring crossings are ungated.
+
+The gate is open while the reset is asserted, during the initialization
+sweep, while anything is in the pipeline, the window, the list manager or the
+fire queue, while fire-link credits are outstanding, while a ring access waits
+at a crossing, and in the cycle after wake. Because the enable register loads
+from wake at the start of the cycle in which op_valid or fire_credit arrives,
+the gate passes the edge that captures it. Finer gates cover the window
+entries, the list manager and the fire queue under the same rule for reset,
+and the spine gates its queues and pipeline.
+
+The top tree runs from the die centre in a symmetric trunk to the four
+partition clock pins and balances them against the spine registers. The
+clock pins sit at mid-height of the partition edges, 74 um above and 76 um
+below the die centre, so the trunk branches differ by 2 um (under 3 ps). Port
+registers must arrive within 30 ps of the mean at all corners, and hold
+across the mirrored instances is checked in flat timing.
+
+Power
+-----
+
+The static IR-drop limit is 3% of the supply on each rail, 21 mV at 0.7 V. It
+is shared because the drops of the two levels add.
+
+=========  =====  =====  ====================================
+level      share  drop   path
+=========  =====  =====  ====================================
+top        2.0%   14 mV  supply sources to the partition M6 pins
+partition  1.0%   7 mV   partition M6 pins to the cells
+=========  =====  =====  ====================================
+
+Each SRAM is counted at 2.5 mW (an estimate), which is 15 mW or about 21 mA
+for the six macros of a partition and 60 mW for the whole design, before
+standard-cell power. The partition grid uses M1 and M2 rails with M5 and M6
+straps, and the top's M8 and M9 mesh reaches the partition M6 pins through
+via stacks.
+
+The idle target is that standard-cell power with the clock running and no
+traffic is at most 15% of the standard-cell power of the sustained workload.
+In idle the clock still toggles the top trunk, the ungated registers of the
+spine,
+the four root-gate enable registers and synchronizers, and the ring domain at
+125 MHz. SLVT cells must stay at or below 35% of the cells.
+
+Test
+----
+
+Scan uses SDFHx1, which has a QN output only, so each chain inverts at each
+stage. The flops are swapped to SDFHx1 after the floorplan and stitched by
+location after the first global placement. Each chain stays in one clock
+domain.
+
+===========  ==========  ==============================================
+chain        clock       flops
+===========  ==========  ==============================================
+2N, 2N + 1   clk         core flops of u_bankN, in two balanced halves
+8            clk         core flops of the spine
+9            ring_clk    ring-domain flops of all levels, in ring order
+===========  ==========  ==============================================
+
+Inside a partition these are scan_in and scan_out bits 0 and 1 (core) and
+2 (ring). In test_mode the clock gates are forced open, the reset
+synchronizers pass the pin resets, and the SRAMs are disabled while scan_en
+is high.
+
+Verification
+------------
+
+The self-checking testbench is written from the interface specification
+alone, independently of the RTL, and a Python reference model of the
+engine at transaction level gives the expected responses, fires and
+registers for a serial grant order. The bench runs are selected by
++test=NAME.
+
+=========  =================================================================
+run        shows
+=========  =================================================================
+workload   sustained bank-striped throughput (FIGURE increments_per_us) and
+           the activity for power
+latency    worst fetch-and-add latency over all ports and banks without
+           contention (FIGURE fadd_latency_cycles)
+idle       no traffic after reset and sweep for the idle power, then one
+           request
+random     all opcodes on all ports with shared counters, checked against
+           outcomes that hold for any serial order, and the accepted rate
+lists      list order, holders, appends, sets, saturation and the free list
+errors     each error outcome through fault injection in the SRAM models,
+           with the bank registers read over the ring
+resets     each reset alone and together in mid-traffic, at the minimum
+           length, and the first access after each
+ring       all registers of all nodes, bad addresses and lost frames
+=========  =================================================================
+
+The project's own scripts cover a scan shift simulation through each chain,
+a four-state simulation in which no control output is unknown after reset,
+flat timing of the top with all four partitions and their parasitics, and
+the floorplan rules (utilization, channel widths, pin sides, macro
+orientation, chains and routing layers).
