@@ -1,0 +1,93 @@
+BANK_BUILD ?= build/tce_bank
+BANK_STAGES := floorplan pdn place cts route finish
+PYTHON ?= python3
+OPENROAD ?= openroad
+export BANK_BUILD
+
+bank_settings := flow/bank/settings.tcl flow/bank/pins.tcl flow/common/platform.tcl
+bank_sdc := flow/constraints/tce_bank.sdc
+bank_inputs_floorplan := flow/bank/floorplan.tcl flow/common/scan_swap.tcl $(bank_sdc) \
+  $(BANK_BUILD)/synth/tce_bank.v
+bank_inputs_pdn := flow/bank/pdn.tcl $(BANK_BUILD)/floorplan/tce_bank.odb
+bank_inputs_place := flow/bank/place.tcl flow/common/scan_stitch.tcl $(bank_sdc) \
+  $(BANK_BUILD)/pdn/tce_bank.odb
+bank_inputs_cts := flow/bank/cts.tcl $(bank_sdc) $(BANK_BUILD)/place/tce_bank.odb
+bank_inputs_route := flow/bank/route.tcl $(bank_sdc) $(BANK_BUILD)/cts/tce_bank.odb
+bank_inputs_finish := flow/bank/finish.tcl $(bank_sdc) $(BANK_BUILD)/route/tce_bank.odb
+
+FORCE:
+.PHONY: FORCE
+
+# A stage is remade when the checksums of its inputs change, not their times.
+define bank_stage
+$(BANK_BUILD)/$1/inputs.sha256: $(bank_settings) $(bank_inputs_$1) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(bank_settings) $(bank_inputs_$1) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BANK_BUILD)/$1/tce_bank.odb: $(BANK_BUILD)/$1/inputs.sha256
+	$(PNR) -exit flow/bank/$1.tcl > $(BANK_BUILD)/$1/log.txt 2>&1 || { tail -n 30 $(BANK_BUILD)/$1/log.txt; exit 1; }
+
+bank-$1: $(BANK_BUILD)/$1/tce_bank.odb
+.PHONY: bank-$1
+endef
+$(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(stage))))
+
+.PRECIOUS: $(BANK_BUILD)/%/inputs.sha256
+
+# hand-off views: GDS, abstract, and timing views each from a session of its own
+FLOW_HOME ?= /opt/orfs/flow
+KLAYOUT ?= klayout
+bank_platform := $(FLOW_HOME)/platforms/asap7
+bank_lefs := $(bank_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(bank_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(bank_platform)/lef/fakeram_256x128.lef $(bank_platform)/lef/fakeram_256x64.lef
+bank_gds := $(foreach vt,R L SL,$(bank_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+bank_views := $(foreach corner,SS FF TT,$(BANK_BUILD)/abstract/tce_bank_$(corner).lib)
+
+# the finish stage writes these beside its database
+$(BANK_BUILD)/abstract/tce_bank.lef $(BANK_BUILD)/finish/tce_bank.v $(BANK_BUILD)/finish/tce_bank.spef: \
+  $(BANK_BUILD)/finish/tce_bank.odb ;
+
+$(BANK_BUILD)/finish/tce_bank.gds: $(BANK_BUILD)/finish/tce_bank.odb flow/scripts/merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$(BANK_BUILD)/finish/tce_bank.def -rd lef_files="$(bank_lefs)" \
+	  -rd gds_files="$(bank_gds)" -rd layer_map_file=$(bank_platform)/KLayout/asap7.lyt \
+	  -rd out_file=$@ -r flow/scripts/merge_gds.py > $(BANK_BUILD)/finish/gds_log.txt 2>&1 \
+	  || { tail -n 20 $(BANK_BUILD)/finish/gds_log.txt; exit 1; }
+
+$(BANK_BUILD)/abstract/tce_bank_%.lib: $(BANK_BUILD)/finish/tce_bank.odb flow/bank/timing_view.tcl $(bank_sdc)
+	VIEW_CORNER=$* SIGNOFF_MODE=func PORT_DRIVERS=0 $(PNR) -exit flow/bank/timing_view.tcl \
+	  > $(BANK_BUILD)/abstract/view_$*_log.txt 2>&1 || { tail -n 20 $(BANK_BUILD)/abstract/view_$*_log.txt; exit 1; }
+
+bank-abstract: $(BANK_BUILD)/finish/tce_bank.gds $(BANK_BUILD)/abstract/tce_bank.lef $(bank_views)
+.PHONY: bank-abstract
+
+# floorplan rules on the placed partition, and on a case that must fail
+bank-check-floorplan: $(BANK_BUILD)/place/tce_bank.odb
+	$(PYTHON) flow/scripts/check_floorplan.py $(BANK_BUILD)/place/tce_bank.def
+
+bank-check-floorplan-bad:
+	@if $(PYTHON) flow/scripts/check_floorplan.py tests/cases/tce_bank_bad_floorplan.def; then \
+	  echo "the floorplan check passed a layout that breaks its rules"; exit 1; fi
+.PHONY: bank-check-floorplan bank-check-floorplan-bad
+
+bank-early: $(BANK_BUILD)/place/tce_bank.odb
+	signoff run signoff/tce_bank.toml --early $(BANK_BUILD)/place/tce_bank.def
+.PHONY: bank-early
+
+# pictures
+bank_pictures := floorplan:pdn placed:place congestion:place
+bank-pictures: $(BANK_BUILD)/place/tce_bank.odb
+	for picture in $(bank_pictures); do \
+	  view=$${picture%%:*}; stage=$${picture##*:}; \
+	  PICTURE_VIEW=$$view PICTURE_DEF=$(BANK_BUILD)/$$stage/tce_bank.def \
+	  PICTURE_PNG=doc/images/tce_bank_$$view.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(BANK_BUILD)/$$stage/picture_$$view.log 2>&1 \
+	  || { tail -n 20 $(BANK_BUILD)/$$stage/picture_$$view.log; exit 1; }; \
+	done
+
+bank-picture-routed: $(BANK_BUILD)/route/tce_bank.odb
+	PICTURE_VIEW=routed PICTURE_DEF=$(BANK_BUILD)/route/tce_bank.def \
+	  PICTURE_PNG=doc/images/tce_bank_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(BANK_BUILD)/route/picture_routed.log 2>&1
+.PHONY: bank-pictures bank-picture-routed

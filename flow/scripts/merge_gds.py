@@ -1,0 +1,34 @@
+import os
+
+import pya
+
+# inputs come as klayout -rd variables
+technology = pya.Technology()
+technology.load(layer_map_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# the cells keep their names from the DEF and take their shapes from the kit's GDS
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for gds in gds_files.split():
+    layout.read(gds)
+
+empty = [cell.name for cell in layout.each_cell()
+         if cell.is_empty() and cell.cell_index() != top.cell_index()]
+missing = [name for name in empty if not name.startswith("fakeram")]
+if missing:
+    raise SystemExit(f"cells without layout: {', '.join(sorted(missing)[:10])}")
+for cell in layout.each_cell():
+    if cell.is_empty() and cell.name.startswith("fakeram"):
+        print(f"note: {cell.name} has no layout in the kit and stays an empty cell")
+
+os.makedirs(os.path.dirname(out_file), exist_ok=True)
+layout.write(out_file)
+print(f"wrote {out_file}")
