@@ -6,6 +6,9 @@ PNR ?= laypnr
 SIM ?= poppy
 LEC ?= eqcheck
 
+# stops a layout stage on constraints that match nothing
+PNR_LOG_CHECK = sh tools/check_log.sh
+
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
