@@ -27,6 +27,7 @@ $(BANK_BUILD)/$1/inputs.sha256: $(bank_settings) $(bank_inputs_$1) FORCE
 
 $(BANK_BUILD)/$1/tce_bank.odb: $(BANK_BUILD)/$1/inputs.sha256
 	$(PNR) -exit flow/bank/$1.tcl > $(BANK_BUILD)/$1/log.txt 2>&1 || { tail -n 30 $(BANK_BUILD)/$1/log.txt; exit 1; }
+	$(PNR_LOG_CHECK) $(BANK_BUILD)/$1/log.txt
 
 bank-$1: $(BANK_BUILD)/$1/tce_bank.odb
 .PHONY: bank-$1
@@ -91,3 +92,16 @@ bank-picture-routed: $(BANK_BUILD)/route/tce_bank.odb
 	  PICTURE_PNG=doc/images/tce_bank_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(BANK_BUILD)/route/picture_routed.log 2>&1
 .PHONY: bank-pictures bank-picture-routed
+
+# the stage checks on cases that must fail
+bank-check-stage-bad: $(BANK_BUILD)/place/tce_bank.odb
+	@if $(PNR) -exit tests/cases/unconnected_supply.tcl > $(BANK_BUILD)/place/check_stage_bad.txt 2>&1; then \
+	  echo "the stage check passed an unconnected supply pin"; exit 1; fi
+	@grep -h "supply pins are not on a supply net" $(BANK_BUILD)/place/check_stage_bad.txt
+	@if $(PNR) -exit tests/cases/unconstrained_endpoint.tcl > $(BANK_BUILD)/place/check_stage_bad.txt 2>&1; then \
+	  echo "the stage check passed an unconstrained endpoint"; exit 1; fi
+	@grep -h "unconstrained endpoints" $(BANK_BUILD)/place/check_stage_bad.txt
+	@if $(PNR_LOG_CHECK) tools/cases/constraint_matches_nothing.log > /dev/null; then \
+	  echo "the log check passed a constraint that matches nothing"; exit 1; fi
+	@echo "stage checks failed on every bad case, as they must"
+.PHONY: bank-check-stage-bad

@@ -29,6 +29,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
+source flow/common/check_stage.tcl
 
 # reports
 file mkdir $build_dir/place
