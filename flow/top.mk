@@ -1,0 +1,94 @@
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+TOP_BUILD ?= build/tce_top
+TOP_NETLIST ?= $(TOP_BUILD)/synth/tce_top.v
+TOP_SDC ?= flow/constraints/tce_top.sdc
+BANK_ABSTRACT ?= build/tce_bank/abstract
+BANK_LEF ?= $(BANK_ABSTRACT)/tce_bank.lef
+BANK_LIB_SS ?= $(BANK_ABSTRACT)/tce_bank_SS.lib
+BANK_LIB_FF ?= $(BANK_ABSTRACT)/tce_bank_FF.lib
+BANK_LIB_TT ?= $(BANK_ABSTRACT)/tce_bank_TT.lib
+BANK_NETLIST ?= build/tce_bank/finish/tce_bank.v
+BANK_SPEF ?= build/tce_bank/finish/tce_bank.spef
+BANK_GDS ?= build/tce_bank/finish/tce_bank.gds
+TOP_IMAGES ?= doc/images
+TOP_PICTURE_STAGE ?= route
+export FLOW_HOME TOP_BUILD TOP_NETLIST TOP_SDC BANK_LEF BANK_LIB_SS BANK_LIB_FF BANK_LIB_TT
+export BANK_NETLIST BANK_SPEF TOP_IMAGES TOP_PICTURE_STAGE
+
+top_settings := flow/top/settings.tcl flow/common/platform.tcl
+top_inputs_floorplan := flow/top/floorplan.tcl flow/top/pins.tcl flow/common/scan_swap.tcl \
+  $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB_SS)
+top_inputs_pdn := flow/top/pdn.tcl $(TOP_BUILD)/floorplan/tce_top.odb
+top_inputs_place := flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_BUILD)/pdn/tce_top.odb
+top_inputs_cts := flow/top/cts.tcl $(TOP_SDC) $(BANK_LIB_FF) $(TOP_BUILD)/place/tce_top.odb
+top_inputs_route := flow/top/route.tcl $(TOP_SDC) $(TOP_BUILD)/cts/tce_top.odb
+top_inputs_finish := flow/top/finish.tcl $(TOP_SDC) $(TOP_BUILD)/route/tce_top.odb
+
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish
+.PHONY: top-gds top-check-floorplan top-pictures top-flat-timing top-early top-inputs
+top-inputs: ;
+
+top-floorplan: $(TOP_BUILD)/floorplan/tce_top.odb
+top-pdn: $(TOP_BUILD)/pdn/tce_top.odb
+top-place: $(TOP_BUILD)/place/tce_top.odb
+top-cts: $(TOP_BUILD)/cts/tce_top.odb
+top-route: $(TOP_BUILD)/route/tce_top.odb
+top-finish: $(TOP_BUILD)/finish/tce_top.odb
+
+# A stage is remade when the checksums of its inputs change, not their times.
+.PRECIOUS: $(TOP_BUILD)/%/inputs.sha256
+.SECONDEXPANSION:
+$(TOP_BUILD)/%/inputs.sha256: $$(top_inputs_$$*) $(top_settings) top-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(top_settings) $(top_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/%/tce_top.odb: $(TOP_BUILD)/%/inputs.sha256
+	$(PNR) -exit flow/top/$*.tcl > $(TOP_BUILD)/$*/log.txt 2>&1 || (tail -30 $(TOP_BUILD)/$*/log.txt; exit 1)
+	$(PNR_LOG_CHECK) $(TOP_BUILD)/$*/log.txt
+
+# layout for sign-off, the partitions' shapes from their own GDS
+KLAYOUT ?= klayout
+top_platform := $(FLOW_HOME)/platforms/asap7
+top_lefs := $(top_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(top_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BANK_LEF))
+top_gds := $(foreach vt,R L SL,$(top_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BANK_GDS)
+
+$(TOP_BUILD)/finish/tce_top.gds: $(TOP_BUILD)/finish/tce_top.odb $(BANK_GDS) flow/scripts/merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$(TOP_BUILD)/finish/tce_top.def -rd lef_files="$(top_lefs)" \
+	  -rd gds_files="$(top_gds)" -rd layer_map_file=$(top_platform)/KLayout/asap7.lyt \
+	  -rd out_file=$@ -r flow/scripts/merge_gds.py > $(TOP_BUILD)/finish/gds_log.txt 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/finish/gds_log.txt; exit 1; }
+
+top-gds: $(TOP_BUILD)/finish/tce_top.gds
+
+top-check-floorplan: $(TOP_BUILD)/place/tce_top.odb
+	$(PYTHON) flow/scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/tce_top.def \
+	  --bank-lef $(BANK_LEF)
+
+top-pictures: $(TOP_BUILD)/$(TOP_PICTURE_STAGE)/tce_top.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/scripts/top_picture.tcl \
+	  > $(TOP_BUILD)/$(TOP_PICTURE_STAGE)/picture.log 2>&1
+
+top-flat-timing: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
+	mkdir -p $(TOP_BUILD)/flat_timing
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(PNR) -exit flow/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_timing/$$mode.log 2>&1 || exit 1; \
+	  cat $(TOP_BUILD)/flat_timing/$${mode}_summary.txt; \
+	done
+
+top-early: $(TOP_BUILD)/place/tce_top.odb
+	signoff run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def
+
+# floorplan rules on a copy that breaks them: u_bank1 unmirrored, u_bank3
+# moved off its channel, a request pin on the east edge
+top-check-floorplan-bad: $(TOP_BUILD)/place/tce_top.odb
+	sed -f tests/cases/top_bad_floorplan.sed $(TOP_BUILD)/place/tce_top.def > $(TOP_BUILD)/place/bad_floorplan.def
+	@if cmp -s $(TOP_BUILD)/place/tce_top.def $(TOP_BUILD)/place/bad_floorplan.def; then \
+	  echo "the bad case changed nothing"; exit 1; fi
+	@if $(PYTHON) flow/scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/bad_floorplan.def \
+	  --bank-lef $(BANK_LEF); then echo "the floorplan check passed a layout that breaks its rules"; exit 1; fi
+	@echo "the floorplan check failed on the bad case, as it must"
+.PHONY: top-check-floorplan-bad

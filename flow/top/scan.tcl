@@ -1,0 +1,117 @@
+set block [ord::get_db_block]
+
+# clock port behind buffers and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+          set next [$inst findITerm A]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc flop_output {inst} {
+  set iterm [$inst findITerm QN]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+  }
+  return [$iterm getNet]
+}
+
+# Flops are taken in strips one band high, snaking across each strip, up
+# the west half of the die and back down the east half, so that a chain
+# starts and ends beside the scan pins on the south edge.
+proc snake_order {insts axis strip} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set west [expr {$x < $axis}]
+    set row [expr {int($y / $strip)}]
+    if {!$west} {
+      set row [expr {100000 - $row}]
+    }
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list [expr {$west ? 0 : 1}] $row $along $inst]
+  }
+  set order [lsort -integer -index 2 $keyed]
+  set order [lsort -integer -index 1 $order]
+  set order [lsort -integer -index 0 $order]
+  set chain [lmap item $order {lindex $item 3}]
+
+  # no chain may end on the first stage of a synchronizer
+  set last [expr {[llength $chain] - 1}]
+  while {$last > 0 && [string match $::sync_first_stage [[lindex $chain $last] getName]]} {
+    incr last -1
+  }
+  return [concat [lreplace $chain $last $last] [lindex $chain $last]]
+}
+
+proc link_chain {chain first_net} {
+  set net $first_net
+  foreach inst $chain {
+    [$inst findITerm SI] connect $net
+    set net [flop_output $inst]
+  }
+  return $net
+}
+
+# scan flops by clock domain
+set core {}
+set ring {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  switch [clock_root [$inst findITerm CLK]] {
+    clk {lappend core $inst}
+    ring_clk {lappend ring $inst}
+    default {error "scan flop [$inst getName] has no clock port that a chain takes"}
+  }
+}
+set axis [expr {[[$block getDieArea] xMax] / 2}]
+set strip [ord::microns_to_dbu $scan_strip]
+set core [snake_order $core $axis $strip]
+set ring [snake_order $ring $axis $strip]
+
+# chain 8, spine core flops, in place of the tie on scan_out[8]
+set scan_out [$block findBTerm {scan_out[8]}]
+set tie_net [$scan_out getNet]
+foreach iterm [$tie_net getITerms] {
+  odb::dbInst_destroy [$iterm getInst]
+}
+set scan_in [$block findBTerm {scan_in[8]}]
+if {[$scan_in getNet] eq "NULL"} {
+  $scan_in connect [odb::dbNet_create $block scan_in_8]
+}
+set last_net [link_chain $core [$scan_in getNet]]
+$scan_out disconnect
+odb::dbNet_destroy $tie_net
+$scan_out connect $last_net
+
+# chain 9, spine ring flops ahead of the partitions' ring chains
+set scan_in [[$block findBTerm {scan_in[9]}] getNet]
+foreach iterm [$scan_in getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    set bank_input $iterm
+  }
+}
+$bank_input disconnect
+set last_net [link_chain $ring $scan_in]
+$bank_input connect $last_net
+
+puts "scan: chain 8 holds [llength $core] flops, chain 9 [llength $ring] flops ahead of [[$bank_input getInst] getName]"
