@@ -48,6 +48,11 @@ set clock_gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
+# the reset synchronizers' test select stays the plain two-way cell
+set test_selects [get_cells -quiet -hierarchical *u_test_select]
+if {[llength $test_selects]} {
+  set_dont_touch $test_selects
+}
 
 synthesize -stages $out_dir/stages
 
