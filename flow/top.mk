@@ -92,3 +92,15 @@ top-check-floorplan-bad: $(TOP_BUILD)/place/tce_top.odb
 	  --bank-lef $(BANK_LEF); then echo "the floorplan check passed a layout that breaks its rules"; exit 1; fi
 	@echo "the floorplan check failed on the bad case, as it must"
 .PHONY: top-check-floorplan-bad
+
+# feed points for the drop analysis, from the bump plan of the pdn stage
+top-power-sources: $(TOP_BUILD)/pdn/tce_top.odb
+	(echo "# written by 'make top-power-sources' from the bump plan of flow/top/pdn.tcl"; \
+	  cat $(TOP_BUILD)/pdn/power_sources.toml) > signoff/tce_top_power.toml
+
+# the committed feed points must be those of the current bump plan
+top-check-power-sources: $(TOP_BUILD)/pdn/tce_top.odb
+	@(echo "# written by 'make top-power-sources' from the bump plan of flow/top/pdn.tcl"; \
+	  cat $(TOP_BUILD)/pdn/power_sources.toml) | cmp -s - signoff/tce_top_power.toml \
+	  || { echo "signoff/tce_top_power.toml is not the bump plan of the pdn stage: run make top-power-sources"; exit 1; }
+.PHONY: top-power-sources top-check-power-sources

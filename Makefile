@@ -1,0 +1,64 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/bank.mk
+include flow/top.mk
+-include tools/sim.mk
+-include tests/checks.mk
+-include model/murphi/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+
+help:
+	@echo "make ci          the checks of every landing"
+	@echo "make signoff     both levels from RTL to GDS, then sign-off and the own checks"
+	@echo "make views       hand-off views of both levels"
+	@echo "make model       protocol models"
+.PHONY: help
+
+# checks of every landing
+CI_STEPS := ci-lock-design-bench-top ci-lock-design-bench-bank ci-model-test \
+  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+.PHONY: ci
+
+ci-lock-design-bench-top:
+	$(SIGNOFF) run signoff/tce_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_bench
+
+ci-lock-design-bench-bank:
+	$(SIGNOFF) run signoff/tce_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/bank_bench
+
+ci-model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+ci-flow: bank-place bank-abstract top-place
+
+ci-lec: bank-place
+	$(MAKE) --no-print-directory lec-bank LEC_NETLIST=$(BANK_BUILD)/place/tce_bank.v
+
+ci-early-bank: bank-place
+	$(SIGNOFF) run signoff/tce_bank.toml --early $(BANK_BUILD)/place/tce_bank.def --out build/ci/bank_early
+
+ci-early-top: top-place
+	$(SIGNOFF) run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def --out build/ci/top_early
+
+ci-floorplan: bank-check-floorplan top-check-floorplan
+
+ci-floorplan-bad: bank-check-floorplan-bad top-check-floorplan-bad
+
+ci-stage-bad: bank-check-stage-bad
+
+.PHONY: ci-lock-design-bench-top ci-lock-design-bench-bank ci-model-test ci-flow ci-lec
+.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad
