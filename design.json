@@ -52,7 +52,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/tce_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": ["fakeram_256x128", "fakeram_256x64", "tce_bank"],
   "platform": "asap7",
   "flow": null,
   "goal": {"figure": "increments_per_us", "claimed": null},
