@@ -60,5 +60,26 @@ ci-floorplan-bad: bank-check-floorplan-bad top-check-floorplan-bad
 
 ci-stage-bad: bank-check-stage-bad
 
+# every level from RTL to GDS, the sign-off command on each, then the own checks
+SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power \
+  bank-check-floorplan top-check-floorplan top-check-power-sources
+
+signoff: bank-abstract top-gds
+	@mkdir -p build/signoff
+	@failed=""; \
+	for level in tce_bank tce_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff/$$level.log; \
+	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+	done; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS at both levels, and every own check passed"
+.PHONY: signoff
+
+views: bank-abstract top-views
+.PHONY: views
+
 .PHONY: ci-lock-design-bench-top ci-lock-design-bench-bank ci-model-test ci-flow ci-lec
 .PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad

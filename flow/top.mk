@@ -104,3 +104,32 @@ top-check-power-sources: $(TOP_BUILD)/pdn/tce_top.odb
 	  cat $(TOP_BUILD)/pdn/power_sources.toml) | cmp -s - signoff/tce_top_power.toml \
 	  || { echo "signoff/tce_top_power.toml is not the bump plan of the pdn stage: run make top-power-sources"; exit 1; }
 .PHONY: top-power-sources top-check-power-sources
+
+# flat timing on constraints that the layout cannot meet
+top-flat-timing-bad: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
+	mkdir -p $(TOP_BUILD)/flat_timing_bad
+	@if SIGNOFF_MODE=func TOP_SDC=tests/cases/tce_top_tight.sdc FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad \
+	  $(PNR) -exit flow/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_timing_bad/log.txt 2>&1; then \
+	  echo "flat timing passed a period of 700 ps"; exit 1; fi
+	@grep -h "flat timing fails" $(TOP_BUILD)/flat_timing_bad/log.txt
+.PHONY: top-flat-timing-bad
+
+# hand-off views of the top, each timing view from a session of its own
+top_views := $(foreach corner,SS FF TT,$(TOP_BUILD)/abstract/tce_top_$(corner).lib)
+$(TOP_BUILD)/abstract/tce_top_%.lib: $(TOP_BUILD)/finish/tce_top.odb flow/top/views.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* SIGNOFF_MODE=func PORT_DRIVERS=0 $(PNR) -exit flow/top/views.tcl \
+	  > $(TOP_BUILD)/abstract/view_$*_log.txt 2>&1 || { tail -n 20 $(TOP_BUILD)/abstract/view_$*_log.txt; exit 1; }
+
+# everything that is handed to chip integration, in one folder
+HANDOFF ?= build/handoff
+top-views: $(top_views) $(TOP_BUILD)/finish/tce_top.gds bank-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tce_top $(HANDOFF)/tce_bank
+	cp $(TOP_BUILD)/finish/tce_top.{gds,v,spef,def} $(TOP_BUILD)/abstract/tce_top.lef $(top_views) $(HANDOFF)/tce_top/
+	cp $(TOP_SDC) $(HANDOFF)/tce_top/tce_top.sdc
+	cp $(BANK_BUILD)/finish/tce_bank.{gds,v,spef,def} $(BANK_BUILD)/abstract/tce_bank.lef \
+	  $(BANK_BUILD)/abstract/tce_bank_{SS,FF,TT}.lib $(HANDOFF)/tce_bank/
+	cp flow/constraints/tce_bank.sdc $(HANDOFF)/tce_bank/tce_bank.sdc
+	ls -l $(HANDOFF)/*
+.PHONY: top-views

@@ -38,7 +38,10 @@ if {$mode eq "layout"} {
 
 # port environment
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# PORT_DRIVERS=0 leaves the drivers out, for writing the top's timing views
+if {![info exists ::env(PORT_DRIVERS)] || $::env(PORT_DRIVERS)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

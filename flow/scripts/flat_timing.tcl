@@ -3,6 +3,9 @@ set_thread_count 4
 set build $::env(TOP_BUILD)
 set mode $::env(SIGNOFF_MODE)
 set reports $build/flat_timing
+if {[info exists ::env(FLAT_TIMING_DIR)]} {
+  set reports $::env(FLAT_TIMING_DIR)
+}
 file mkdir $reports
 
 # both levels' netlists, linked flat below the top
@@ -58,3 +61,7 @@ puts $summary
 set file [open $reports/${mode}_summary.txt w]
 puts $file $summary
 close $file
+
+if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0} {
+  error "flat timing fails in $mode mode: $summary"
+}
