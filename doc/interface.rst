@@ -144,6 +144,11 @@ spine grants them, which the ports do not see, so the order between ports is
 free. Every outcome is that of some serial order of the granted operations
 that keeps each port's order.
 
+Each bank takes the heads of the four port queues that hold a request for it
+in round-robin order, so a port that keeps a request waiting for a bank sees
+at most three grants of that bank to other ports before its own. Each fire
+port takes its two banks in turn while both have a word.
+
 The responses of one port come back in that port's request order, at most one
 a cycle. Fires of one counter with equal thresholds leave in append order, and
 the fires that one operation causes leave in threshold order. Any other order
@@ -183,6 +188,10 @@ of each bank into its free list.
 
 While ring_rst_n is low, ring_out_valid is low and ring input is ignored. A
 ring frame may be sent from the eighth ring_clk cycle after ring_rst_n rises.
+
+While test_mode and scan_en are both high, the SRAMs ignore every access,
+so no counter word, list or free-list entry changes, whatever the logic in
+front of them does. Normal operation needs a core reset after test mode.
 
 A core reset alone leaves the ring nodes and their scratch registers as they
 are. A ring access to core state during a core reset or sweep is answered
