@@ -74,7 +74,7 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_wire_layer M5
 set memory_clock_buffer BUFx8_ASAP7_75t_R
-set hold_margin 10
+set hold_margin 20
 
 # routing
 set top_layer M6

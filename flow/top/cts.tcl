@@ -50,11 +50,19 @@ foreach row {north south} {
 set spine_tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $spine_sinks \
   -location [list $axis_x $centre_y] -buffer_name clk_spine -net_name clk_spine]
 
+# spine clock gates beside the tap
+foreach gate [get_cells -quiet {u_spine.*u_icg}] {
+  set inst [$block findInst [get_full_name $gate]]
+  $inst setLocation [ord::microns_to_dbu $axis_x] [ord::microns_to_dbu $centre_y]
+  $inst setPlacementStatus PLACED
+}
 set trunk_cells [get_cells {clk_entry* clk_root* clk_north* clk_south* clk_spine*}]
 set_dont_touch $trunk_cells
 detailed_placement
 
 # trees below the spine tap and for the ring clock
+set gated_nets [lmap gate [get_cells -quiet {u_spine.*u_icg}] {get_full_name [output_net $gate]}]
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $trunk_buffer -max_skew $clock_max_skew
 clock_tree_synthesis -clk_nets [list [get_full_name [output_net $spine_tap]] ring_clk] \
   -buf_list $clock_buffers -root_buf $trunk_buffer -max_skew $clock_max_skew
 set ::clock_tree_built 1

@@ -63,7 +63,7 @@ set trunk_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 25
 set clock_wire_layer M5
-set hold_margin 10
+set hold_margin 20
 
 # drop estimate, each partition at this power
 set bank_power 0.040
