@@ -19,7 +19,7 @@ help:
 .PHONY: help
 
 # checks of every landing
-CI_STEPS := ci-lock-design-bench-top ci-lock-design-bench-bank ci-model-test \
+CI_STEPS := ci-bench-top ci-bench-bank ci-model-test \
   ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad
 
 ci:
@@ -34,11 +34,11 @@ ci:
 	test $$failed -eq 0
 .PHONY: ci
 
-ci-lock-design-bench-top:
-	$(SIGNOFF) run signoff/tce_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_bench
+ci-bench-top:
+	$(SIGNOFF) run signoff/tce_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 
-ci-lock-design-bench-bank:
-	$(SIGNOFF) run signoff/tce_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/bank_bench
+ci-bench-bank:
+	$(SIGNOFF) run signoff/tce_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bank_bench
 
 ci-model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -81,5 +81,5 @@ signoff: bank-abstract top-gds
 views: bank-abstract top-views
 .PHONY: views
 
-.PHONY: ci-lock-design-bench-top ci-lock-design-bench-bank ci-model-test ci-flow ci-lec
+.PHONY: ci-bench-top ci-bench-bank ci-model-test ci-flow ci-lec
 .PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad

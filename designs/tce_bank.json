@@ -52,7 +52,8 @@
       "+test=lists +seed=3",
       "+test=errors +seed=4",
       "+test=resets +seed=5",
-      "+test=ring +seed=6"
+      "+test=ring +seed=6",
+      "+test=turns +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
