@@ -35,7 +35,31 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after placement, and the RTL ties the spine's scan_out low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_bank0.rst_n", "u_bank1.rst_n", "u_bank2.rst_n", "u_bank3.rst_n", "u_bank0.ring_rst_n", "u_bank1.ring_rst_n", "u_bank2.ring_rst_n", "u_bank3.ring_rst_n"]
+modes = ["func"]
+reason = "each partition releases the pin resets through reset synchronizers of its own, which the partition's own crossing check holds to the reset scheme"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "the pin resets are asserted asynchronously and released through the two-stage reset synchronizer of their clock"
+reason = "the pin resets are asserted asynchronously and released through the spine's two-stage reset synchronizer of their clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_registers.core_ready", "u_spine.u_ring_node.request", "u_spine.u_ring_node.acknowledge", "u_spine.u_core_reset.second_stage_n", "u_spine.u_ring_reset.second_stage_n"]
+reason = "core ready, the ring access request and acknowledge, and each domain's reset into the other half of the crossing pass tce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_ring_node.frame_address", "u_spine.u_ring_node.frame_header"]
+to = ["u_spine.u_ring_node.response"]
+reason = "address and write flag are held while the request is high, and the core side loads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_ring_node.response"]
+to = ["u_spine.u_ring_node.frame_data", "u_spine.u_ring_node.frame_header"]
+reason = "read data and status are held while the acknowledge is high, and the ring side loads them only after the synchronized acknowledge"

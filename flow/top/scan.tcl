@@ -103,15 +103,12 @@ $scan_out disconnect
 odb::dbNet_destroy $tie_net
 $scan_out connect $last_net
 
-# chain 9, spine ring flops ahead of the partitions' ring chains
-set scan_in [[$block findBTerm {scan_in[9]}] getNet]
-foreach iterm [$scan_in getITerms] {
-  if {[[$iterm getInst] isBlock]} {
-    set bank_input $iterm
-  }
-}
-$bank_input disconnect
-set last_net [link_chain $ring $scan_in]
-$bank_input connect $last_net
+# chain 9, the partitions' ring chains and then the spine's ring flops, so
+# that every partition pin keeps the net that the RTL gives it
+set scan_out [$block findBTerm {scan_out[9]}]
+set bank_net [$scan_out getNet]
+$scan_out disconnect
+set last_net [link_chain $ring $bank_net]
+$scan_out connect $last_net
 
-puts "scan: chain 8 holds [llength $core] flops, chain 9 [llength $ring] flops ahead of [[$bank_input getInst] getName]"
+puts "scan: chain 8 holds [llength $core] flops, chain 9 ends on [llength $ring] spine flops after the partitions"
