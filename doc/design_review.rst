@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through
 it: the bank pipeline and its hazards, the limits with errors and mode
 changes, and the area, pin, timing, clock and power budgets. Each finding
 below has a failing case, and the fix has been taken into the plan or the
-interface specification. R13 to R15 are cases added after the review
+interface specification. R13 to R16 are cases added after the review
 and are treated the same way. Bench runs are named by their +test argument.
 Model checks are the pipeline and messages models of the model-checking
 notes.
@@ -180,3 +180,17 @@ notes.
        its action with error set (rule 5).
      - +test=lists (one free entry, two appends, one answered without
        error), +test=errors (free-chain fault after an answered append)
+   * - R16
+     - Count 0 and an empty list take append threshold 2 (A), append
+       threshold 1 (B) and +2 in consecutive slots. The +2 lands while both
+       appends wait for the list manager and raises the highest count of
+       both, so A fires at once before B. Had A been placed first, B's pop
+       pass would pop A before B fired. The serial order fires B, then A.
+     - high
+     - A held operation raises only the newest pending item of its counter,
+       and a queued append takes its sorted place inside its pop pass: heads
+       up to both its highest count and its threshold pop first, then it
+       fires if reached, then the pass goes on (model-checking notes).
+     - model check (pipeline, and the two relaxed variants of make
+       model-planned, which must give the counterexample), +test=lists
+       (count 50, appends 100 and 70, +60 in every bank: 70 fires first)

@@ -46,10 +46,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement, and the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and chained after placement, and the RTL ties scan_out low; mission mode holds scan_en and test_mode low"
 
 [[crossing]]
 scheme = "reset"

@@ -29,10 +29,10 @@ name = "shift"
 sdc = ["flow/constraints/tce_top.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after placement, and the RTL ties the spine's scan_out low"
+reason = "scan flops are swapped in after the floorplan and chained after placement, and the RTL ties the spine's scan_out low; mission mode holds scan_en and test_mode low"
 
 [[crossing]]
 scheme = "other"
@@ -40,6 +40,13 @@ from = ["rst_n", "ring_rst_n"]
 to = ["u_bank0.rst_n", "u_bank1.rst_n", "u_bank2.rst_n", "u_bank3.rst_n", "u_bank0.ring_rst_n", "u_bank1.ring_rst_n", "u_bank2.ring_rst_n", "u_bank3.ring_rst_n"]
 modes = ["func"]
 reason = "each partition releases the pin resets through reset synchronizers of its own, which the partition's own crossing check holds to the reset scheme"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spine.g_port_gate*", "u_spine.g_port*"]
+modes = ["func"]
+reason = "the pin reset gates each port's ready, so that no request transfers in the cycle in which reset arrives; the port register, its valid, ready and clock gate are then cleared by the synchronized reset"
 
 [[crossing]]
 scheme = "reset"

@@ -55,13 +55,29 @@ foreach {delay corner} {max ss min ss min ff} {
   }]
   lappend across [tcl::mathfunc::min {*}$slacks]
 }
-set summary [format "%s: setup ss %.1f ps, hold ss %.1f ps, hold ff %.1f ps, setup tns %.1f ps; across the partition pins: setup ss %.1f ps, hold ss %.1f ps, hold ff %.1f ps" \
-  $mode $setup $hold_ss $hold_ff [total_negative_slack -max -corner ss] {*}$across]
+# register to register, where the flat view adds what no level sees alone
+set launch [all_registers -clock_pins]
+set capture [all_registers -data_pins]
+set internal {}
+foreach {delay corner} {max ss min ss min ff} {
+  set slacks [lmap path [find_timing_paths -path_delay $delay -corner $corner -from $launch -to $capture] {
+    get_property $path slack
+  }]
+  lappend internal [tcl::mathfunc::min {*}$slacks]
+}
+
+# Port delays count from the mean clock arrival at the port registers. In the
+# flat view that reference falls on a partition flop, so port paths are
+# reported here but judged by the top's own sign-off run.
+set summary [format "%s: registers setup ss %.1f ps, hold ss %.1f ps, hold ff %.1f ps; across the partition pins: setup ss %.1f ps, hold ss %.1f ps, hold ff %.1f ps; with port paths: setup ss %.1f ps, hold ss %.1f ps, hold ff %.1f ps, setup tns %.1f ps" \
+  $mode {*}$internal {*}$across $setup $hold_ss $hold_ff [total_negative_slack -max -corner ss]]
 puts $summary
 set file [open $reports/${mode}_summary.txt w]
 puts $file $summary
 close $file
 
-if {$setup < 0 || $hold_ss < 0 || $hold_ff < 0} {
-  error "flat timing fails in $mode mode: $summary"
+foreach slack [concat $internal $across] {
+  if {$slack < 0} {
+    error "flat timing fails in $mode mode: $summary"
+  }
 }
