@@ -106,9 +106,15 @@ $scan_out connect $last_net
 # chain 9, the partitions' ring chains and then the spine's ring flops, so
 # that every partition pin keeps the net that the RTL gives it
 set scan_out [$block findBTerm {scan_out[9]}]
-set bank_net [$scan_out getNet]
+set port_net [$scan_out getNet]
+set partition_net [odb::dbNet_create $block scan_chain9_partitions]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $partition_net
+}
+set last_net [link_chain $ring $partition_net]
 $scan_out disconnect
-set last_net [link_chain $ring $bank_net]
+odb::dbNet_destroy $port_net
 $scan_out connect $last_net
 
 puts "scan: chain 8 holds [llength $core] flops, chain 9 ends on [llength $ring] spine flops after the partitions"
