@@ -339,13 +339,15 @@ bank 1.71, against the ceiling of 2.
 =====================================  ==========  ================
 figure                                 planned     measured
 =====================================  ==========  ================
-sustained workload, per microsecond    1,700.7     not yet measured
-random traffic, updates a cycle        1.71        not yet measured
-fetch-and-add latency, cycles          10          not yet measured
+sustained workload, per microsecond    1,700.7     1,700.68
+random traffic, updates a cycle        1.71        1.57
+fetch-and-add latency, cycles          10          10
 =====================================  ==========  ================
 
-The measured column is filled in from the FIGURE lines of the workload,
-random and latency runs.
+The measured column comes from the FIGURE lines of the workload, random and
+latency runs in sign-off. The random run saturates all four ports with
+uniform increments; it stays under the queue model's 1.71 because a bank
+whose chosen port is taken by another bank in the same cycle loses its slot.
 
 Size
 ----
@@ -361,26 +363,37 @@ counted on a separate line to avoid reading them as logic growth.
 =========================================  ===============  ================
 item                                       planned cells    measured cells
 =========================================  ===============  ================
-partition logic and registers, clock tree  about 19,200     not yet measured
+partition, synthesized                     not planned      13,501
+partition logic and registers, clock tree  about 19,200     15,291
 and repair buffers
-partition hold buffers at SRAM inputs      about 2,800      not yet measured
-partition as placed                        about 22,000     not yet measured
-four partitions                            about 88,000     not yet measured
-spine                                      about 15,000     not yet measured
-top, flat                                  about 103,000    not yet measured
+partition hold buffers at SRAM inputs      about 2,800      972
+partition as placed                        about 22,000     16,263
+four partitions                            about 88,000     65,052
+spine, synthesized                         not planned      14,339
+spine as placed                            about 15,000     19,981
+top, all levels as placed                  about 103,000    85,033
 =========================================  ===============  ================
 
-The measured column is filled in from the run table at the first synthesis
-and the first placement of each level, with the synthesized and the placed
-count of each item.
+Measured counts are standard cells without fill, tap or decap cells, from
+the finished layouts of the sign-off runs recorded in runs/ (partition
+3,022 registers, HAZARD_DEPTH 8). Hold buffers are the cells that hold repair
+added. They are fewer than planned because the SRAM clock pins are hung on the
+register tree after it is built, ahead of the nearest leaf, so the SRAMs are
+clocked close to their flops. The spine grows most in layout, from port
+buffers and repair of its long wires to the partitions.
 
 HAZARD_DEPTH is the sizing parameter. One window entry holds about 150
 registers (index, count, head threshold, head pointer and valid, highest count
 and flags) with its index comparator and its share of the forwarding
 multiplexer, so the accepted range of 8 to 24 moves the partition by a few
 thousand cells. HAZARD_DEPTH is set after the first synthesis, within its
-range, to bring the placed partition nearest 22,000 cells, and it must not
-fall below the depth at which the window covers the loop.
+range, and it must not fall below the depth at which the window covers the
+loop. An entry lives from its lookup until its write-back lands, so at one
+operation every two cycles only a few entries are ever valid, and deeper
+windows add entries that no traffic can fill. HAZARD_DEPTH is therefore 8,
+the smallest accepted value, although 24 would have brought the partition
+nearer the planned count; the window assertion (a missing counter always
+finds a free entry) holds in every bench run.
 
 Floorplan
 ---------
@@ -436,7 +449,11 @@ faces west, still towards the spine, and the pin order from north to south is
 unchanged, so one abstract serves both orientations. The partition routes on
 M1 to M6 and has its supply pins on M6.
 
-The frozen outline and pin order are set at RTL freeze.
+The netlist came out smaller than planned (see Size), so the outline was
+narrowed to keep the starting utilization at 53%. The frozen partition outline
+is 102.384 x 143.910 um (aspect 1.41), die and core alike, with the pin order
+of flow/bank/pins.tcl. The width is 237 placement steps of 0.432 um, so the
+mirrored copies keep their pins and rows on the top's grid.
 
 Top
 ~~~
@@ -450,7 +467,11 @@ u_bank2    R0           south-west                      (0, 10)
 u_bank3    MY           south-east                      (132, 10)
 =========  ===========  ==============================  =========================
 
-The die is about 240 x 316 um. Its width is two partitions and a spine column
+The frozen die is 228.960 x 315.900 um, from two partitions of 102.384 um, a
+spine column of 24.192 um, a 12.15 um north band, a 5.13 um plain channel and
+a 10.8 um south band, each snapped to the 0.432 um and 2.16 um grid of the
+partition copies; the top pin order is that of flow/top/pins.tcl. The first
+sketch below was about 240 x 316 um. Its width is two partitions and a spine column
 of about 24 um (108 + 24 + 108). Its height is a 12 um north band for the
 request and response ports, two partitions of 144 um with a plain channel of
 6 um between them, and a 10 um south band for the fire ports, the ring and
@@ -498,19 +519,22 @@ fire buffer                         setup
 
 The inside column is a pin buffer and setup for inputs, and clock to output
 with about 20 um of wire for outputs. The longest outside path (hold into the
-grant) needs 420 ps and the longest inside path 130 ps. Setting the budget at
-60% of the period outside leaves the spine 706 ps, 1.6 times its need after
-the 35 ps uncertainty, and the partition 470 ps, 3.3 times its need.
+grant) needs 420 ps and the longest inside path 130 ps. The budget is set at
+55% of the period outside, which leaves the spine 647 ps, 1.5 times its need,
+and the partition 529 ps before the 35 ps uncertainty. At 60% the partition's
+intake path (op_valid to the intake register) kept only 6 ps after synthesis,
+because the intake also decodes the operation, so the extra margin stays
+inside.
 
 ===============================================  ========  =========================
 ports                                            clock     budget
 ===============================================  ========  =========================
-op_valid, op_data, wake, fire_credit             clk       input delay 706 ps (60%)
-rsp_valid, rsp_port, rsp_data, hold, init_done,  clk       output delay 706 ps (60%)
+op_valid, op_data, wake, fire_credit             clk       input delay 647 ps (55%)
+rsp_valid, rsp_port, rsp_data, hold, init_done,  clk       output delay 647 ps (55%)
 fire_valid, fire_data
 ring_in_valid, ring_in_data                      ring_clk  input delay 3.2 ns
 ring_out_valid, ring_out_data                    ring_clk  output delay 3.2 ns
-scan_en, test_mode, scan_in, scan_out            shift     30% of 10 ns
+scan_en, test_mode, scan_in, scan_out            shift     55% of 10 ns, chain 2 40%
 ===============================================  ========  =========================
 
 The ring ports take the same 3.2 ns as the ring ports of the top, because one ring

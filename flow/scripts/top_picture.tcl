@@ -28,6 +28,11 @@ save_image -width $width {*}[layers $signal_layers true] {*}[layers {M8 M9} fals
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names true} $images/tce_top_layout.png
 
+# small copy for the front page
+save_image -width 360 {*}[layers $signal_layers true] {*}[layers {M8 M9} false] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names true} $images/tce_top_small.png
+
 # supply mesh on M8 and M9
 save_image -width $width {*}[layers $signal_layers false] {*}[layers {M8 M9} true] \
   -display_option {Nets/Power true} -display_option {Nets/Ground true} \

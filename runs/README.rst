@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst over modes and
+corners: setup at SS, hold at FF, by the flow's own timing where the sign-off
+command did not run, else by sign-off. Overflow is that of global routing.
+Cells are standard cells without fill, tap or decap.
+
+======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
+run     level     stage reached            WNS (ps)   TNS     hold     overflow  DRC    area um²  cells   record
+======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
+B1      tce_bank  views, flow timing       +62        0       +10.5    1 edge    0      15,542    19,478  bank_01_first_pass.rst
+B2      tce_bank  views, flow timing       +84.3      0       +11.7    0         0      14,734    15,794  bank_02_window_depth.rst
+B3      tce_bank  sign-off, FAIL           +85.3      0       +12.1    0         0      14,734    15,794  bank_03_crossings.rst
+B4      tce_bank  sign-off, FAIL           +107.7     0       +4.6     0         0      14,734    15,904  bank_03_crossings.rst
+B5      tce_bank  sign-off, PASS           +112.5     0       +9.1     0         0      14,734    16,263  this table
+T1      tce_top   GDS, flow timing         +111.4     0       +9.7     0         0      72,328    n/a     top_01_first_pass.rst
+T2      tce_top   sign-off, FAIL           +62.0      0       +18.4    0         0      72,328    19,115  top_01_first_pass.rst
+T3      tce_top   sign-off, PASS           +79.9      0       +18.6    0         0      72,328    19,981  this table
+P1      both      idle power, FAIL         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
+P2      both      idle power, PASS         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
+======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
+
+Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
+HAZARD_DEPTH 8 on 102.384 um. B3 failed crossings (904 unlisted paths through
+the reset synchronizer's test select) and mutants (24 of 30); B4 failed only
+mutants (25 of 30) and the record. T2 failed crossings, equivalence and the
+RTL comparison on the chain 9 stitching. B5 and T3 are the sign-off runs of
+commit e046975, whose figures runs/signoff.csv records; the flat timing,
+scan shift, SLVT, idle-power and floorplan checks were run on the same
+layouts. P1 gave an idle ratio of 22.8%, P2 2.6%.
