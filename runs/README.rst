@@ -28,4 +28,5 @@ mutants (25 of 30) and the record. T2 failed crossings, equivalence and the
 RTL comparison on the chain 9 stitching. B5 and T3 are the sign-off runs of
 commit e046975, whose figures runs/signoff.csv records; the flat timing,
 scan shift, SLVT, idle-power and floorplan checks were run on the same
-layouts. P1 gave an idle ratio of 22.8%, P2 2.6%.
+layouts. P1 gave an idle ratio of 22.8%, P2 2.6%, and the final layouts
+2.7% (0.84 mW idle against 30.87 mW of workload standard-cell power).
