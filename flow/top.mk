@@ -24,7 +24,7 @@ top_inputs_pdn := flow/top/pdn.tcl $(TOP_BUILD)/floorplan/tce_top.odb
 top_inputs_place := flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_BUILD)/pdn/tce_top.odb
 top_inputs_cts := flow/top/cts.tcl $(TOP_SDC) $(BANK_LIB_FF) $(TOP_BUILD)/place/tce_top.odb
 top_inputs_route := flow/top/route.tcl $(TOP_SDC) $(TOP_BUILD)/cts/tce_top.odb
-top_inputs_finish := flow/top/finish.tcl $(TOP_SDC) $(TOP_BUILD)/route/tce_top.odb
+top_inputs_finish := flow/top/finish.tcl $(TOP_SDC) $(BANK_LIB_TT) $(TOP_BUILD)/route/tce_top.odb
 
 .PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish
 .PHONY: top-gds top-check-floorplan top-pictures top-flat-timing top-early top-inputs
@@ -66,7 +66,7 @@ top-gds: $(TOP_BUILD)/finish/tce_top.gds
 
 top-check-floorplan: $(TOP_BUILD)/place/tce_top.odb
 	$(PYTHON) flow/scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/tce_top.def \
-	  --bank-lef $(BANK_LEF)
+	  --bank-lef $(BANK_LEF) --frozen flow/frozen/tce_top.toml
 
 top-pictures: $(TOP_BUILD)/$(TOP_PICTURE_STAGE)/tce_top.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/scripts/top_picture.tcl \
@@ -89,8 +89,15 @@ top-check-floorplan-bad: $(TOP_BUILD)/place/tce_top.odb
 	@if cmp -s $(TOP_BUILD)/place/tce_top.def $(TOP_BUILD)/place/bad_floorplan.def; then \
 	  echo "the bad case changed nothing"; exit 1; fi
 	@if $(PYTHON) flow/scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/bad_floorplan.def \
-	  --bank-lef $(BANK_LEF); then echo "the floorplan check passed a layout that breaks its rules"; exit 1; fi
+	  --bank-lef $(BANK_LEF) --frozen flow/frozen/tce_top.toml; then echo "the floorplan check passed a layout that breaks its rules"; exit 1; fi
 	@echo "the floorplan check failed on the bad case, as it must"
+	sed -f tests/cases/frozen_outline_moved.sed $(TOP_BUILD)/place/tce_top.def > $(TOP_BUILD)/place/moved.def
+	@if $(PYTHON) flow/scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/moved.def \
+	  --bank-lef $(BANK_LEF) --frozen flow/frozen/tce_top.toml > $(TOP_BUILD)/place/moved.txt; then \
+	  echo "the floorplan check passed a moved pin and outline"; exit 1; fi
+	@grep "FAIL  outline" $(TOP_BUILD)/place/moved.txt
+	@grep "FAIL  pin req0_valid at" $(TOP_BUILD)/place/moved.txt
+	@echo "the floorplan check failed on the moved pin and outline, as it must"
 .PHONY: top-check-floorplan-bad
 
 # feed points for the drop analysis, from the bump plan of the pdn stage

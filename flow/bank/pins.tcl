@@ -1,5 +1,5 @@
 # partition outline in um, die and core alike
-set bank_width 102.384
+set bank_width 112.752
 set bank_height 143.910
 
 # Each copy keeps its pins and rows on the top's M4 tracks and rows when its
