@@ -56,7 +56,7 @@ ci-early-top: top-place
 
 ci-floorplan: bank-check-floorplan top-check-floorplan
 
-ci-floorplan-bad: bank-check-floorplan-bad top-check-floorplan-bad
+ci-floorplan-bad: bank-check-floorplan-bad bank-check-floorplan-frozen-bad top-check-floorplan-bad
 
 ci-stage-bad: bank-check-stage-bad
 

@@ -65,12 +65,21 @@ bank-abstract: $(BANK_BUILD)/finish/tce_bank.gds $(BANK_BUILD)/abstract/tce_bank
 
 # floorplan rules on the placed partition, and on a case that must fail
 bank-check-floorplan: $(BANK_BUILD)/place/tce_bank.odb
-	$(PYTHON) flow/scripts/check_floorplan.py $(BANK_BUILD)/place/tce_bank.def
+	$(PYTHON) flow/scripts/check_floorplan.py --frozen flow/frozen/tce_bank.toml $(BANK_BUILD)/place/tce_bank.def
+
+# a moved pin and a changed outline must fail against the frozen record
+bank-check-floorplan-frozen-bad: $(BANK_BUILD)/place/tce_bank.odb
+	sed -f tests/cases/frozen_outline_moved.sed $(BANK_BUILD)/place/tce_bank.def > $(BANK_BUILD)/place/moved.def
+	@if $(PYTHON) flow/scripts/check_floorplan.py --frozen flow/frozen/tce_bank.toml $(BANK_BUILD)/place/moved.def \
+	  > $(BANK_BUILD)/place/moved.txt; then echo "the floorplan check passed a moved pin and outline"; exit 1; fi
+	@grep "frozen outline: outline" $(BANK_BUILD)/place/moved.txt
+	@grep "frozen outline: pin op_valid" $(BANK_BUILD)/place/moved.txt
+	@echo "the floorplan check failed on the moved pin and outline, as it must"
 
 bank-check-floorplan-bad:
-	@if $(PYTHON) flow/scripts/check_floorplan.py tests/cases/tce_bank_bad_floorplan.def; then \
+	@if $(PYTHON) flow/scripts/check_floorplan.py --frozen flow/frozen/tce_bank.toml tests/cases/tce_bank_bad_floorplan.def; then \
 	  echo "the floorplan check passed a layout that breaks its rules"; exit 1; fi
-.PHONY: bank-check-floorplan bank-check-floorplan-bad
+.PHONY: bank-check-floorplan bank-check-floorplan-bad bank-check-floorplan-frozen-bad
 
 bank-early: $(BANK_BUILD)/place/tce_bank.odb
 	signoff run signoff/tce_bank.toml --early $(BANK_BUILD)/place/tce_bank.def

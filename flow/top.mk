@@ -140,3 +140,12 @@ top-views: $(top_views) $(TOP_BUILD)/finish/tce_top.gds bank-abstract
 	cp flow/constraints/tce_bank.sdc $(HANDOFF)/tce_bank/tce_bank.sdc
 	ls -l $(HANDOFF)/*
 .PHONY: top-views
+
+# outline, pin places and partitions as frozen at RTL freeze
+FREEZE_COMMIT ?= $(shell git rev-parse --short HEAD)
+freeze-outline: $(BANK_BUILD)/place/tce_bank.odb $(TOP_BUILD)/place/tce_top.odb
+	$(PYTHON) flow/scripts/freeze_outline.py $(BANK_BUILD)/place/tce_bank.def --level tce_bank \
+	  --commit $(FREEZE_COMMIT) -o flow/frozen/tce_bank.toml
+	$(PYTHON) flow/scripts/freeze_outline.py $(TOP_BUILD)/place/tce_top.def --level tce_top \
+	  --commit $(FREEZE_COMMIT) -o flow/frozen/tce_top.toml
+.PHONY: freeze-outline

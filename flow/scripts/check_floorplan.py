@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+import frozen_outline
+
 SETTINGS_DUMP = r"""
 source flow/bank/settings.tcl
 puts "platform_dir $platform_dir"
@@ -129,6 +131,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Hold a placed partition to the floorplan and scan rules of its flow settings.")
     parser.add_argument("def_file", help="placed DEF of the partition")
+    parser.add_argument("--frozen", required=True, help="frozen outline and pin places")
     args = parser.parse_args()
 
     settings = read_settings()
@@ -222,6 +225,12 @@ def main():
     order = [name for _, name in placed]
     checker.check(order == [name for name, _ in planned if name in signal_pins], "pin order",
                   "pins along the east edge are not in the order of the pin table")
+
+    # frozen outline and pin places
+    placed_pins = {name: (pin["layers"][0] if pin["layers"] else None, pin["x"], pin["y"])
+                   for name, pin in signal_pins.items()}
+    for failure in frozen_outline.compare(args.frozen, list(design["die"]), placed_pins):
+        checker.check(False, "frozen outline", failure)
 
     # routing layers
     top = layer_number(settings["top_layer"])

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import frozen_outline
+
 NORTH_PORTS = re.compile(r"^(req|rsp)(\d)_|^(clk|rst_n)$")
 SOUTH_PORTS = re.compile(r"^(fire)(\d)_|^ring_|^scan_|^test_mode$")
 NORTH_AXIS = ("clk", "rst_n")
@@ -198,6 +200,16 @@ def check_layers(design, report, args):
         report.rule("Pad" not in stripes, f"{net} has no straps above M9")
 
 
+def check_frozen(design, report, args):
+    pins = {name.replace("\\", ""): value for name, value in design["pins"].items()}
+    blocks = {name: (x, y, orient) for name, (master, x, y, orient) in design["components"].items()
+              if master == args.bank}
+    failures = frozen_outline.compare(args.frozen, design["die"], pins, blocks)
+    for failure in failures:
+        report.rule(False, failure)
+    report.rule(not failures, f"outline, {len(pins)} pins and {len(blocks)} partitions as frozen in {args.frozen}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -205,6 +217,7 @@ def main():
     parser.add_argument("--bank", default="tce_bank")
     parser.add_argument("--max-channel", type=float, default=10.0)
     parser.add_argument("--top-layer", default="M7")
+    parser.add_argument("--frozen", required=True, help="frozen outline, pin places and partitions")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -213,6 +226,7 @@ def main():
     check_partitions(design, bank, report, args)
     check_pins(design, report)
     check_layers(design, report, args)
+    check_frozen(design, report, args)
     print(f"{report.failures} rules failed" if report.failures else "floorplan rules met")
     return 1 if report.failures else 0
 
