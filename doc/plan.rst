@@ -449,11 +449,15 @@ faces west, still towards the spine, and the pin order from north to south is
 unchanged, so one abstract serves both orientations. The partition routes on
 M1 to M6 and has its supply pins on M6.
 
-The netlist came out smaller than planned (see Size), so the outline was
-narrowed to keep the starting utilization at 53%. The frozen partition outline
-is 102.384 x 143.910 um (aspect 1.41), die and core alike, with the pin order
-of flow/bank/pins.tcl. The width is 237 placement steps of 0.432 um, so the
-mirrored copies keep their pins and rows on the top's grid.
+The outline was set again once HAZARD_DEPTH was fixed by size (see Size),
+at 53% starting utilization over cells and macros. The frozen partition
+outline is 112.752 x 143.910 um (aspect 1.28), die and core alike. The width
+is 261 placement steps of 0.432 um, so the mirrored copies keep their pins and
+rows on the top's grid. The added width holds logic only, so the memory
+columns keep their places and orientation on the west edge, and every pin
+keeps its height on the east edge. The outline and the pin places of the
+placed layout are frozen in flow/frozen/tce_bank.toml, and the floorplan
+check fails on any difference.
 
 Top
 ~~~
@@ -462,15 +466,17 @@ Top
 instance   orientation  place                           lower-left corner (um)
 =========  ===========  ==============================  =========================
 u_bank0    R0           north-west                      (0, 160)
-u_bank1    MY           north-east                      (132, 160)
+u_bank1    MY           north-east                      (137, 160)
 u_bank2    R0           south-west                      (0, 10)
-u_bank3    MY           south-east                      (132, 10)
+u_bank3    MY           south-east                      (137, 10)
 =========  ===========  ==============================  =========================
 
-The frozen die is 228.960 x 315.900 um, from two partitions of 102.384 um, a
+The frozen die is 249.696 x 315.900 um, from two partitions of 112.752 um, a
 spine column of 24.192 um, a 12.15 um north band, a 5.13 um plain channel and
 a 10.8 um south band, each snapped to the 0.432 um and 2.16 um grid of the
-partition copies; the top pin order is that of flow/top/pins.tcl. The first
+partition copies; the top pin order is that of flow/top/pins.tcl, and
+flow/frozen/tce_top.toml holds the die, every pin's place and the partitions'
+places as frozen. The first
 sketch below was about 240 x 316 um. Its width is two partitions and a spine column
 of about 24 um (108 + 24 + 108). Its height is a 12 um north band for the
 request and response ports, two partitions of 144 um with a plain channel of
