@@ -1,7 +1,8 @@
 set limit_percent $::env(POWER_LIMIT_PERCENT)
 set scope $::env(POWER_SCOPE)
+set corner $::env(POWER_CORNER)
 
-# libraries, typical corner
+# libraries of one corner
 foreach liberty_file $::env(POWER_LIBERTY) {
   read_liberty $liberty_file
 }
@@ -37,6 +38,27 @@ if {$pin_count == 0} {
   error "no pins to annotate"
 }
 
+# the span of a SAIF file in clk cycles, from its header
+set clock [get_clocks clk]
+if {$clock eq ""} {
+  error "the constraints define no clock clk"
+}
+set period_s [sta::time_ui_sta [get_property $clock period]]
+proc saif_cycles {saif_file} {
+  global period_s
+  set channel [open $saif_file]
+  set header [read $channel 2000]
+  close $channel
+  set units {s 1 ms 1e-3 us 1e-6 ns 1e-9 ps 1e-12 fs 1e-15}
+  if {![regexp {\(TIMESCALE\s+(\d+)\s*(\w+)\)} $header -> scale unit]
+      || ![dict exists $units $unit]
+      || ![regexp {\(DURATION\s+(\d+)\)} $header -> duration]} {
+    error "no TIMESCALE or DURATION in the header of $saif_file"
+  }
+  set seconds [expr {double($duration) * $scale * [dict get $units $unit]}]
+  return [list [expr {$seconds * 1e9}] [expr {$seconds / $period_s}]]
+}
+
 # A second read_saif only overwrites the pins that it names, so each run must
 # name the same pins as the other.
 proc standard_cell_power {name saif_file} {
@@ -52,18 +74,46 @@ proc standard_cell_power {name saif_file} {
   if {[llength $groups] != 24} {
     error "unexpected power groups: $groups"
   }
-  set total [lindex $groups 3]
-  set macro [lindex $groups 19]
-  set pad [lindex $groups 23]
-  set standard [expr {$total - $macro - $pad}]
+  set power [dict create \
+    registers [lindex $groups 7] \
+    logic [lindex $groups 11] \
+    clock [lindex $groups 15] \
+    macros [lindex $groups 19] \
+    pads [lindex $groups 23]]
+  dict set power standard [expr {[lindex $groups 3] - [dict get $power macros] - [dict get $power pads]}]
   puts [format "%-8s standard cells %9.4f mW, macros %9.4f mW, %5.1f%% of pins annotated" \
-          $name [expr {$standard * 1e3}] [expr {$macro * 1e3}] $share]
-  return [list $standard $annotated $share]
+          $name [expr {[dict get $power standard] * 1e3}] [expr {[dict get $power macros] * 1e3}] $share]
+  return [list $power $annotated $share]
 }
 
-lassign [standard_cell_power idle $::env(POWER_IDLE_SAIF)] idle_power idle_pins idle_share
-lassign [standard_cell_power workload $::env(POWER_WORKLOAD_SAIF)] workload_power workload_pins workload_share
+lassign [standard_cell_power idle $::env(POWER_IDLE_SAIF)] idle idle_pins idle_share
+lassign [standard_cell_power workload $::env(POWER_WORKLOAD_SAIF)] workload workload_pins workload_share
 
+# breakdown
+lassign [saif_cycles $::env(POWER_IDLE_SAIF)] idle_ns idle_cycles
+lassign [saif_cycles $::env(POWER_WORKLOAD_SAIF)] workload_ns workload_cycles
+puts ""
+puts "corner $corner, mode func, clk period [format %.3f [expr {$period_s * 1e9}]] ns"
+puts [format "idle run %s: %.1f ns of activity, %.0f clk cycles" $::env(POWER_IDLE_RUN) $idle_ns $idle_cycles]
+puts [format "workload run %s: %.1f ns of activity, %.0f clk cycles" \
+        $::env(POWER_WORKLOAD_RUN) $workload_ns $workload_cycles]
+puts [format "%-26s %12s %12s %8s" group "idle mW" "workload mW" "ratio"]
+foreach {key label} {
+  clock "clock tree"
+  registers "registers"
+  logic "logic"
+  standard "standard cells"
+  macros "macros, apart"
+} {
+  set idle_value [expr {[dict get $idle $key] * 1e3}]
+  set workload_value [expr {[dict get $workload $key] * 1e3}]
+  set ratio [expr {$workload_value > 0 ? [format "%.1f%%" [expr {100.0 * $idle_value / $workload_value}]] : "n/a"}]
+  puts [format "%-26s %12.4f %12.4f %8s" $label $idle_value $workload_value $ratio]
+}
+puts ""
+
+set idle_power [dict get $idle standard]
+set workload_power [dict get $workload standard]
 set minimum_share $::env(POWER_MIN_ANNOTATED_PERCENT)
 if {$idle_share < $minimum_share || $workload_share < $minimum_share} {
   puts "IDLE POWER FAIL: fewer than $minimum_share% of pins carry simulated activity"

@@ -61,16 +61,20 @@ POWER_LIMIT_PERCENT ?= 15
 POWER_MIN_ANNOTATED_PERCENT ?= 95
 POWER_IDLE_SAIF ?= $(POWER_DIR)/idle.saif
 POWER_WORKLOAD_SAIF ?= $(POWER_DIR)/workload.saif
+POWER_IDLE_RUN ?= test=idle,seed=$(POWER_SEED)
+POWER_WORKLOAD_RUN ?= test=workload,seed=$(POWER_SEED)
 POWER_SIM_LIMIT_S ?= 1800
 POWER_STA_LIMIT_S ?= 1800
 
+# the memories have one view, read at every corner
+POWER_CORNER ?= TT
 power_nldm = $(ASAP7)/lib/NLDM
 POWER_LIBERTY ?= $(foreach vt,RVT LVT SLVT, \
-  $(power_nldm)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-  $(power_nldm)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  $(power_nldm)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-  $(power_nldm)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
-  $(power_nldm)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
+  $(power_nldm)/asap7sc7p5t_AO_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz \
+  $(power_nldm)/asap7sc7p5t_INVBUF_$(vt)_$(POWER_CORNER)_nldm_220122.lib.gz \
+  $(power_nldm)/asap7sc7p5t_OA_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz \
+  $(power_nldm)/asap7sc7p5t_SEQ_$(vt)_$(POWER_CORNER)_nldm_220123.lib \
+  $(power_nldm)/asap7sc7p5t_SIMPLE_$(vt)_$(POWER_CORNER)_nldm_211120.lib.gz) \
   $(power_nldm)/fakeram_256x128.lib $(power_nldm)/fakeram_256x64.lib
 
 power_runs = $(POWER_DIR)/idle.saif $(POWER_DIR)/workload.saif
@@ -102,7 +106,9 @@ $(power_runs): $(POWER_DIR)/%.saif: $(CELL_MODELS_STAMP)
 
 idle-power-report: $(POWER_IDLE_SAIF) $(POWER_WORKLOAD_SAIF)
 	@mkdir -p $(POWER_DIR)
-	@POWER_LIBERTY='$(POWER_LIBERTY)' POWER_NETLISTS='$(POWER_NETLISTS)' POWER_TOP='$(POWER_TOP)' \
+	@POWER_LIBERTY='$(POWER_LIBERTY)' POWER_CORNER='$(POWER_CORNER)' \
+	  POWER_NETLISTS='$(POWER_NETLISTS)' POWER_TOP='$(POWER_TOP)' \
+	  POWER_IDLE_RUN='$(POWER_IDLE_RUN)' POWER_WORKLOAD_RUN='$(POWER_WORKLOAD_RUN)' \
 	  POWER_SDC='$(POWER_SDC)' POWER_SPEF='$(POWER_SPEF)' POWER_SCOPE='$(POWER_SCOPE)' \
 	  POWER_IDLE_SAIF='$(POWER_IDLE_SAIF)' POWER_WORKLOAD_SAIF='$(POWER_WORKLOAD_SAIF)' \
 	  POWER_LIMIT_PERCENT='$(POWER_LIMIT_PERCENT)' POWER_MIN_ANNOTATED_PERCENT='$(POWER_MIN_ANNOTATED_PERCENT)' \
@@ -152,4 +158,5 @@ checks-fail-demo: checks-bad-inputs $(CELL_MODELS_STAMP)
 	  --no-print-directory idle-power-report POWER_NETLISTS=tests/cases/idle_power_ungated.v \
 	  POWER_TOP=idle_ungated POWER_SDC=tests/cases/idle_power_ungated.sdc POWER_SPEF= POWER_SCOPE=bench/dut \
 	  POWER_IDLE_SAIF=tests/cases/idle_power_ungated_idle.saif \
-	  POWER_WORKLOAD_SAIF=tests/cases/idle_power_ungated_workload.saif POWER_DIR=$(DEMO_DIR)/power)
+	  POWER_WORKLOAD_SAIF=tests/cases/idle_power_ungated_workload.saif POWER_DIR=$(DEMO_DIR)/power \
+	  POWER_IDLE_RUN=idle_power_ungated_idle POWER_WORKLOAD_RUN=idle_power_ungated_workload)
