@@ -78,7 +78,21 @@ signoff: bank-abstract top-gds
 	echo "make signoff: SIGNOFF PASS at both levels, and every own check passed"
 .PHONY: signoff
 
-views: bank-abstract top-views
+# hand-off views of both levels, each of them present and not empty
+views: bank-views top-views
+	@missing=0; \
+	for file in $(bank_handoff_files) $(top_handoff_files); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
+	@for file in $$(find $(HANDOFF) -type f ! -name SHA256SUMS); do \
+	  case " $(bank_handoff_files) $(top_handoff_files) " in \
+	    *" $$file "*) ;; \
+	    *) echo "views: $$file is no view, removed"; rm -f $$file ;; \
+	  esac; \
+	done
+	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(bank_handoff_files) $(top_handoff_files)) > SHA256SUMS
+	@ls -l $(bank_handoff_files) $(top_handoff_files)
 .PHONY: views
 
 .PHONY: ci-bench-top ci-bench-bank ci-model-test ci-flow ci-lec

@@ -47,8 +47,8 @@ bank_gds := $(foreach vt,R L SL,$(bank_platform)/gds/asap7sc7p5t_28_$(vt)_220121
 bank_views := $(foreach corner,SS FF TT,$(BANK_BUILD)/abstract/tce_bank_$(corner).lib)
 
 # the finish stage writes these beside its database
-$(BANK_BUILD)/abstract/tce_bank.lef $(BANK_BUILD)/finish/tce_bank.v $(BANK_BUILD)/finish/tce_bank.spef: \
-  $(BANK_BUILD)/finish/tce_bank.odb ;
+$(BANK_BUILD)/abstract/tce_bank.lef $(BANK_BUILD)/finish/tce_bank.v $(BANK_BUILD)/finish/tce_bank.spef \
+  $(BANK_BUILD)/finish/tce_bank.def: $(BANK_BUILD)/finish/tce_bank.odb ;
 
 $(BANK_BUILD)/finish/tce_bank.gds: $(BANK_BUILD)/finish/tce_bank.odb flow/scripts/merge_gds.py
 	$(KLAYOUT) -zz -rd def_file=$(BANK_BUILD)/finish/tce_bank.def -rd lef_files="$(bank_lefs)" \
@@ -62,6 +62,40 @@ $(BANK_BUILD)/abstract/tce_bank_%.lib: $(BANK_BUILD)/finish/tce_bank.odb flow/ba
 
 bank-abstract: $(BANK_BUILD)/finish/tce_bank.gds $(BANK_BUILD)/abstract/tce_bank.lef $(bank_views)
 .PHONY: bank-abstract
+
+# each mode's constraints as resolved on the finished layout
+$(BANK_BUILD)/abstract/tce_bank_%.sdc: $(BANK_BUILD)/finish/tce_bank.odb flow/scripts/mode_sdc.tcl $(bank_sdc)
+	@mkdir -p $(@D)
+	VIEW_LEVEL=tce_bank SIGNOFF_MODE=$* $(PNR) -exit flow/scripts/mode_sdc.tcl \
+	  > $(BANK_BUILD)/abstract/sdc_$*_log.txt 2>&1 || { tail -n 20 $(BANK_BUILD)/abstract/sdc_$*_log.txt; exit 1; }
+	$(PNR_LOG_CHECK) $(BANK_BUILD)/abstract/sdc_$*_log.txt
+
+# hand-off folder of the partition
+HANDOFF ?= build/handoff
+bank_handoff := $(HANDOFF)/tce_bank
+bank_abstract_views := tce_bank.lef $(foreach corner,SS FF TT,tce_bank_$(corner).lib) \
+  $(foreach mode,func shift,tce_bank_$(mode).sdc)
+bank_finish_views := tce_bank.v tce_bank.spef
+bank_handoff_files := $(addprefix $(bank_handoff)/,tce_bank.gds $(bank_abstract_views) $(bank_finish_views))
+
+$(addprefix $(bank_handoff)/,$(bank_abstract_views)): $(bank_handoff)/%: $(BANK_BUILD)/abstract/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(bank_handoff)/,$(bank_finish_views)): $(bank_handoff)/%: $(BANK_BUILD)/finish/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the partition's own cell tree, checked against its DEF and abstract
+$(bank_handoff)/tce_bank.gds: $(BANK_BUILD)/finish/tce_bank.gds $(BANK_BUILD)/finish/tce_bank.def \
+  $(BANK_BUILD)/abstract/tce_bank.lef flow/scripts/handoff_gds.py flow/scripts/check_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -rd in_file=$< -rd out_file=$@ -rd top_cell=tce_bank -r flow/scripts/handoff_gds.py
+	$(KLAYOUT) -zz -rd gds_file=$@ -rd def_file=$(BANK_BUILD)/finish/tce_bank.def \
+	  -rd lef_file=$(BANK_BUILD)/abstract/tce_bank.lef -r flow/scripts/check_gds.py || { rm -f $@; exit 1; }
+
+bank-views: $(bank_handoff_files)
+.PHONY: bank-views
 
 # floorplan rules on the placed partition, and on a case that must fail
 bank-check-floorplan: $(BANK_BUILD)/place/tce_bank.odb

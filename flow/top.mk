@@ -116,20 +116,59 @@ top-flat-timing-bad: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF
 
 # hand-off views of the top, each timing view from a session of its own
 top_views := $(foreach corner,SS FF TT,$(TOP_BUILD)/abstract/tce_top_$(corner).lib)
-$(TOP_BUILD)/abstract/tce_top_%.lib: $(TOP_BUILD)/finish/tce_top.odb flow/top/views.tcl $(TOP_SDC)
+$(TOP_BUILD)/abstract/tce_top_%.lib: $(TOP_BUILD)/finish/tce_top.odb flow/top/views.tcl $(TOP_SDC) \
+  $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LIB_TT)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* SIGNOFF_MODE=func PORT_DRIVERS=0 $(PNR) -exit flow/top/views.tcl \
 	  > $(TOP_BUILD)/abstract/view_$*_log.txt 2>&1 || { tail -n 20 $(TOP_BUILD)/abstract/view_$*_log.txt; exit 1; }
 
-# everything that is handed to chip integration, in one folder
-HANDOFF ?= build/handoff
-top-views: $(top_views) $(TOP_BUILD)/finish/tce_top.gds bank-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tce_top $(HANDOFF)/tce_bank
-	cp $(TOP_BUILD)/finish/tce_top.{gds,v,spef,def} $(TOP_BUILD)/abstract/tce_top.lef $(top_views) $(HANDOFF)/tce_top/
-	cp $(TOP_SDC) $(HANDOFF)/tce_top/tce_top.sdc
-	cp $(BANK_BUILD)/finish/tce_bank.{gds,v,spef,def} $(BANK_BUILD)/abstract/tce_bank.lef \
-	  $(BANK_BUILD)/abstract/tce_bank_{SS,FF,TT}.lib $(HANDOFF)/tce_bank/
-	cp flow/constraints/tce_bank.sdc $(HANDOFF)/tce_bank/tce_bank.sdc
-	ls -l $(HANDOFF)/*
+# the slow corner's session writes the abstract, and the finish stage the rest
+$(TOP_BUILD)/abstract/tce_top.lef: $(TOP_BUILD)/abstract/tce_top_SS.lib ;
+$(TOP_BUILD)/finish/tce_top.def $(TOP_BUILD)/finish/tce_top.v $(TOP_BUILD)/finish/tce_top.spef: \
+  $(TOP_BUILD)/finish/tce_top.odb ;
+
+# each mode's constraints as resolved on the finished layout
+$(TOP_BUILD)/abstract/tce_top_%.sdc: $(TOP_BUILD)/finish/tce_top.odb flow/scripts/mode_sdc.tcl $(TOP_SDC) \
+  $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LIB_TT)
+	@mkdir -p $(@D)
+	VIEW_LEVEL=tce_top SIGNOFF_MODE=$* $(PNR) -exit flow/scripts/mode_sdc.tcl \
+	  > $(TOP_BUILD)/abstract/sdc_$*_log.txt 2>&1 || { tail -n 20 $(TOP_BUILD)/abstract/sdc_$*_log.txt; exit 1; }
+	$(PNR_LOG_CHECK) $(TOP_BUILD)/abstract/sdc_$*_log.txt
+
+# hand-off folder of the top
+top_handoff := $(HANDOFF)/tce_top
+top_abstract_views := tce_top.lef $(foreach corner,SS FF TT,tce_top_$(corner).lib) \
+  $(foreach mode,func shift,tce_top_$(mode).sdc)
+top_finish_views := tce_top.v tce_top.spef
+top_handoff_files := $(addprefix $(top_handoff)/,tce_top.gds $(top_abstract_views) $(top_finish_views))
+
+$(addprefix $(top_handoff)/,$(top_abstract_views)): $(top_handoff)/%: $(TOP_BUILD)/abstract/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(top_handoff)/,$(top_finish_views)): $(top_handoff)/%: $(TOP_BUILD)/finish/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the whole block in one cell tree, checked against both levels' DEFs
+$(top_handoff)/tce_top.gds: $(TOP_BUILD)/finish/tce_top.gds $(TOP_BUILD)/finish/tce_top.def \
+  $(TOP_BUILD)/abstract/tce_top.lef $(BANK_BUILD)/finish/tce_bank.def \
+  flow/scripts/handoff_gds.py flow/scripts/check_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -rd in_file=$< -rd out_file=$@ -rd top_cell=tce_top -r flow/scripts/handoff_gds.py
+	$(KLAYOUT) -zz -rd gds_file=$@ -rd def_file=$(TOP_BUILD)/finish/tce_top.def \
+	  -rd lef_file=$(TOP_BUILD)/abstract/tce_top.lef -rd block=tce_bank \
+	  -rd block_def=$(BANK_BUILD)/finish/tce_bank.def -r flow/scripts/check_gds.py || { rm -f $@; exit 1; }
+
+top-views: $(top_handoff_files)
 .PHONY: top-views
+
+# the GDS check on the partition's GDS in the place of the top's
+top-check-gds-bad: $(bank_handoff)/tce_bank.gds $(TOP_BUILD)/finish/tce_top.def $(TOP_BUILD)/abstract/tce_top.lef \
+  $(BANK_BUILD)/finish/tce_bank.def
+	@if $(KLAYOUT) -zz -rd gds_file=$(bank_handoff)/tce_bank.gds -rd def_file=$(TOP_BUILD)/finish/tce_top.def \
+	  -rd lef_file=$(TOP_BUILD)/abstract/tce_top.lef -rd block=tce_bank \
+	  -rd block_def=$(BANK_BUILD)/finish/tce_bank.def -r flow/scripts/check_gds.py; then \
+	  echo "the GDS check passed a GDS without the partition copies"; exit 1; fi
+	@echo "the GDS check failed on the bad case, as it must"
+.PHONY: top-check-gds-bad
