@@ -78,8 +78,9 @@ signoff: bank-abstract top-gds
 	echo "make signoff: SIGNOFF PASS at both levels, and every own check passed"
 .PHONY: signoff
 
-# hand-off views of both levels, each of them present and not empty
-views: bank-views top-views
+# hand-off views of both levels, each of them present and not empty, and
+# the integration notes' tables those of the same layout
+views: bank-views top-views doc-tables-check
 	@missing=0; \
 	for file in $(bank_handoff_files) $(top_handoff_files); do \
 	  test -s $$file || { echo "views: $$file is missing or empty"; missing=1; }; \

@@ -172,3 +172,28 @@ top-check-gds-bad: $(bank_handoff)/tce_bank.gds $(TOP_BUILD)/finish/tce_top.def 
 	  echo "the GDS check passed a GDS without the partition copies"; exit 1; fi
 	@echo "the GDS check failed on the bad case, as it must"
 .PHONY: top-check-gds-bad
+
+# port table and ring map of the integration notes, from the placed top
+doc_tables := top_ports ring_nodes ring_path
+doc_table_inputs := $(TOP_BUILD)/place/tce_top.odb $(BANK_BUILD)/place/tce_bank.odb $(BANK_LEF) \
+  $(TOP_BUILD)/abstract/tce_top_func.sdc $(TOP_BUILD)/abstract/tce_top_shift.sdc flow/scripts/integration_tables.py
+define write_doc_tables
+	@mkdir -p $1
+	$(PYTHON) flow/scripts/integration_tables.py --def $(TOP_BUILD)/place/tce_top.def \
+	  --block-def $(BANK_BUILD)/place/tce_bank.def --lef $(top_lefs) \
+	  --func-sdc $(TOP_BUILD)/abstract/tce_top_func.sdc --shift-sdc $(TOP_BUILD)/abstract/tce_top_shift.sdc \
+	  --ports $1/top_ports.rst --ring $1/ring_nodes.rst --ring-path $1/ring_path.rst
+endef
+
+doc-tables: $(doc_table_inputs)
+	$(call write_doc_tables,doc/tables)
+
+# the committed tables must be those of the current layout
+doc-tables-check: $(doc_table_inputs)
+	$(call write_doc_tables,$(TOP_BUILD)/doc_tables)
+	@for table in $(doc_tables); do \
+	  cmp -s $(TOP_BUILD)/doc_tables/$$table.rst doc/tables/$$table.rst \
+	    || { echo "doc/tables/$$table.rst is not that of the current layout: run make doc-tables"; exit 1; }; \
+	done
+	@echo "the port table and ring map are those of the current layout"
+.PHONY: doc-tables doc-tables-check

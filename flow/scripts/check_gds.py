@@ -15,7 +15,7 @@ def read_def(path):
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     places = {}
     for name, master, x, y, orient in re.findall(
-            r"- (\S+) (\S+)(?: \+ \S+)*? \+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", section):
+            r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", section):
         places[name] = (master, int(x), int(y), orient)
     return units, die, count, places
 
