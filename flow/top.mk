@@ -79,6 +79,17 @@ top-flat-timing: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
 	  cat $(TOP_BUILD)/flat_timing/$${mode}_summary.txt; \
 	done
 
+# the same flat view broken down by partition placement, for the integration notes
+top-flat-timing-placements: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
+	mkdir -p $(TOP_BUILD)/flat_timing
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(PNR) -exit flow/scripts/flat_timing_placements.tcl \
+	    > $(TOP_BUILD)/flat_timing/$${mode}_placements.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/flat_timing/$${mode}_placements.log; exit 1; }; \
+	  cat $(TOP_BUILD)/flat_timing/$${mode}_placements.txt; \
+	done
+.PHONY: top-flat-timing-placements
+
 top-early: $(TOP_BUILD)/place/tce_top.odb
 	signoff run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def
 
