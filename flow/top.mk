@@ -184,16 +184,19 @@ top-check-gds-bad: $(bank_handoff)/tce_bank.gds $(TOP_BUILD)/finish/tce_top.def 
 	@echo "the GDS check failed on the bad case, as it must"
 .PHONY: top-check-gds-bad
 
-# port table and ring map of the integration notes, from the placed top
-doc_tables := top_ports ring_nodes ring_path
+# port tables and ring map of the integration notes, from the placed layouts
+doc_tables := top_ports bank_ports ring_nodes ring_path
 doc_table_inputs := $(TOP_BUILD)/place/tce_top.odb $(BANK_BUILD)/place/tce_bank.odb $(BANK_LEF) \
-  $(TOP_BUILD)/abstract/tce_top_func.sdc $(TOP_BUILD)/abstract/tce_top_shift.sdc flow/scripts/integration_tables.py
+  $(foreach level,$(TOP_BUILD)/abstract/tce_top $(BANK_BUILD)/abstract/tce_bank,$(level)_func.sdc $(level)_shift.sdc) \
+  flow/scripts/integration_tables.py
 define write_doc_tables
 	@mkdir -p $1
 	$(PYTHON) flow/scripts/integration_tables.py --def $(TOP_BUILD)/place/tce_top.def \
 	  --block-def $(BANK_BUILD)/place/tce_bank.def --lef $(top_lefs) \
 	  --func-sdc $(TOP_BUILD)/abstract/tce_top_func.sdc --shift-sdc $(TOP_BUILD)/abstract/tce_top_shift.sdc \
-	  --ports $1/top_ports.rst --ring $1/ring_nodes.rst --ring-path $1/ring_path.rst
+	  --block-func-sdc $(BANK_BUILD)/abstract/tce_bank_func.sdc \
+	  --block-shift-sdc $(BANK_BUILD)/abstract/tce_bank_shift.sdc \
+	  --ports $1/top_ports.rst --block-ports $1/bank_ports.rst --ring $1/ring_nodes.rst --ring-path $1/ring_path.rst
 endef
 
 doc-tables: $(doc_table_inputs)
