@@ -8,15 +8,22 @@ register ring on a separate clock of 125 MHz. Its behaviour at the ports is
 specified in the interface specification (Esashi-TCE interface), and its
 structure in the Esashi-TCE plan.
 
+Figures in these notes that come from a run name it. Unless stated
+otherwise they are those of the layouts of commit e046975, signed off in runs
+B5 (tce_bank) and T3 (tce_top), and are replaced from the final run. The
+tables of pins and of the ring are generated from the placed layouts by
+``make doc-tables``, and ``make views`` fails while they differ from the
+layout that it delivers.
+
 Placement
 ---------
 
-The block is about 240 x 316 um. The final outline and pin order are set at
-RTL freeze and are those of the delivered LEF. The request and response ports
-are on the north edge, which must face the handler clusters, and the fire
-ports, the ring and the scan ports are on the south edge, which must face the
-command engine. The core clock enters on the north edge and the ring clock on
-the south edge, both on the block's vertical centre line.
+The outline and pin places are those of the delivered LEF. At commit e046975
+the die is 228.960 x 315.900 um. The request and response ports are on the
+north edge, which must face the handler clusters, and the fire ports, the
+ring and the scan ports are on the south edge, which must face the command
+engine. The core clock enters on the north edge and the ring clock on the
+south edge, both on the block's vertical centre line.
 
 The block uses M1 to M7 for signals and M8 and M9 for its supply mesh, so no
 chip-level wire may cross its outline on any routing layer. Only R0 and MY
@@ -30,54 +37,154 @@ Ports and pins
 Every request, response, fire and ring port is driven or captured by a
 register next to its pin. The block is characterised with a
 BUFx4_ASAP7_75t_R driving each input and 5 fF on each output. The budgets
-below are the part of the clock period that the chip may use outside the
-block, counted from the mean arrival of the port's clock at the block's port
-registers.
+are the part of the clock period that the chip may use outside the block,
+counted from the mean arrival of the port's clock at the block's port
+registers. All signal pins are on M5, in the order below, which is frozen.
+A bus runs from the first bit named to the last, west to east. The func
+column is mission mode, the shift column scan shift at 10 ns.
 
-===============================  =====  =========  =======================
-ports                            edge   clock      chip-side budget (func)
-===============================  =====  =========  =======================
-reqN_valid, reqN_data            north  clk        input delay 530 ps
-reqN_ready                       north  clk        output delay 530 ps
-rspN_valid, rspN_data            north  clk        output delay 530 ps
-fireN_valid, fireN_data,         south  clk        output delay 470 ps
-fireN_link_up
-fireN_credit                     south  clk        input delay 470 ps
-ring_in_valid, ring_in_data      south  ring_clk   input delay 3.2 ns
-ring_out_valid, ring_out_data    south  ring_clk   output delay 3.2 ns
-scan_en, test_mode, scan_in,     south  shift      30% of 10 ns
-scan_out
-===============================  =====  =========  =======================
+.. include:: tables/top_ports.rst
 
 The response ports have no back-pressure. The chip must take one response a
 cycle on each port, and responses of one port return in that port's request
 order at the fixed latency given in the interface specification, section
 Latency. scan_en and test_mode must be held low in mission mode.
 
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+At SS the block's clock reaches its port registers about half a nanosecond
+after its clk pin, and the Liberty views count every arc from the pin. The table
+gives the views' figures at the smallest clock slew and load of their tables
+(commit e046975, in ps).
+
+=============================================  ==============  ===========  ===========
+ports                                          arc             SS           FF
+=============================================  ==============  ===========  ===========
+reqN_valid, reqN_data                          setup, hold     51, 373      32, 212
+reqN_ready                                     clock to out    720 to 813   403 to 451
+rspN_valid, rspN_data                          clock to out    529 to 621   295 to 339
+fireN_valid, fireN_data, fireN_link_up         clock to out    521 to 620   288 to 333
+fireN_credit                                   setup, hold     92, 269      40, 171
+ring_in_valid, ring_in_data                    setup, hold     202, 145     82, 93
+ring_out_valid, ring_out_data                  clock to out    315 to 383   173 to 200
+=============================================  ==============  ===========  ===========
+
+The budgets hold only if the chip's registers on these ports are clocked at
+the block's internal arrival, that is about one insertion delay after the
+block's clk pin. The chip's clock tree must therefore give the block's clk
+pin that insertion delay ahead of the chip's port registers, or a chip-level
+run with these views must close the hold times above. The same holds for
+ring_clk at its lower rate.
+
+Partition ports and budgets
+---------------------------
+
+Each partition has the same pins in each copy, all on its spine-facing edge,
+which is east in R0 and west in MY. The budgets delivered are those of the
+partition's own constraints, derived in the plan, section Partition port
+budgets (55% of the clock period outside the partition, 3.2 ns on the ring
+ports). The partition's sign-off judges them from its own mean clock
+arrival. Positions are in the partition's coordinates.
+
+.. include:: tables/bank_ports.rst
+
+Flat timing
+-----------
+
+Flat timing links both levels' final netlists with the partition's own
+parasitics on each of the four copies and the constraints of the top, with
+clocks propagated, at SS for setup and at SS and FF for hold. Register paths
+are judged. Port paths are listed apart, because in the flat view the
+reference pin of the port budgets falls on a partition flop, and the top's
+own sign-off judges them instead. Slack in ps, from ``make top-flat-timing``
+on the layouts of commit e046975 (runs B5 and T3).
+
+==============================  ============  ===========  ===========  =============  ============  ============
+paths                           func setup    func hold    func hold    shift setup    shift hold    shift hold
+                                SS            SS           FF           SS             SS            FF
+==============================  ============  ===========  ===========  =============  ============  ============
+register to register            +119.1        +40.8        +18.1        +8943.1        +40.8         +18.1
+across the partition pins       +181.6        +54.5        +19.9        +6535.6        +54.5         +19.9
+with port paths                 +111.5        -6.3         -11.7        +6444.7        -6.3          -11.7
+==============================  ============  ===========  ===========  =============  ============  ============
+
+By placement, from ``make top-flat-timing-placements`` on the same layouts,
+func mode. Register paths that end in a copy are the same in all four, since
+they are set by the partition's own counter loop and scan paths. Across the
+pins the copies differ by their distance from the spine's registers.
+
+========  ===========  ===============  ===================  ===================
+copy      orientation  ending inside    across its pins      with port paths
+                       setup, hold FF   setup, hold FF       setup, hold FF
+========  ===========  ===============  ===================  ===================
+u_bank0   R0           +119.1, +19.0    +214.2, +76.6        +185.8, +76.4
+u_bank1   MY           +119.1, +19.0    +192.9, +73.5        +181.6, +73.5
+u_bank2   R0           +119.1, +19.0    +186.7, +66.3        +186.7, +19.9
+u_bank3   MY           +119.1, +19.0    +217.3, +48.5        +217.3, +25.9
+========  ===========  ===============  ===================  ===================
+
+Hold at SS inside each copy is +47.0 ps. In shift mode hold is the same and
+setup is at least +6535.6 ps in every copy.
+
 Clocks and resets
 -----------------
 
-clk and ring_clk are asynchronous to each other, and both must run while
-either reset is asserted. The clock insertion delay of the block is given in
-its Liberty views. The chip's clock tree should balance the block's clk pin
-against the chip registers that drive and capture the request, response and
-fire ports, because the budgets above count from the block's internal mean
-arrival.
+==========  ======  ===============================================================
+port        period  how it must be driven
+==========  ======  ===============================================================
+clk         1.176   850 MHz in mission mode, 10 ns in scan shift
+ring_clk    8.0     125 MHz in mission mode, 10 ns in scan shift, asynchronous to clk
+==========  ======  ===============================================================
 
-rst_n and ring_rst_n are active low and can be asserted and released without
-regard to either clock, because the block synchronizes their release itself.
-Their minimum assertion length is given in the interface specification,
-section Clocks and resets. While rst_n is low and during the initialization
-sweep that follows it, the block takes no request and sends no response or
-fire, and no transfer completes in the cycle in which rst_n falls. A core
-reset alone leaves the ring running, and a ring reset alone leaves counters,
-lists and ports running.
+Both clocks must run whenever either reset is asserted. rst_n and ring_rst_n
+are active low and can be asserted and released without regard to either
+clock, because each level synchronizes their release itself.
 
-In shift mode both clocks run at 10 ns with scan_en and test_mode high. The
-10 scan chains are made of SDFHx1 flops, which have an inverting output, so
-a chain of odd length returns the inverse of the shifted pattern. The chain
-lengths are part of the hand-off. The SRAMs are disabled while scan_en is
-high and have no built-in self-test.
+===========  =================  ===========================================
+reset        minimum assertion  after release
+===========  =================  ===========================================
+rst_n        40 ns              initialization sweep of 260 cycles or less,
+                                after which reqN_ready rises, and
+                                fireN_link_up within four cycles
+ring_rst_n   40 ns              first ring frame from the eighth ring_clk
+                                cycle
+===========  =================  ===========================================
+
+The minimum lengths are those of the interface specification, section Clocks
+and resets, and cover the synchronizers of both clocks, because each reset
+also clears the other domain's half of every crossing. At power-up both
+resets are asserted together for at least 40 ns with both clocks running,
+and may then be released in either order. Either reset may also be asserted
+alone at any time. While rst_n is low and during the sweep, the block takes
+no request and sends no response or fire, and no transfer completes in the
+cycle in which rst_n falls. A core reset alone leaves the ring running, and a
+ring reset alone leaves counters, lists and ports running.
+
+Test mode
+~~~~~~~~~
+
+In scan shift both clocks run at 10 ns with scan_en and test_mode high. In
+test_mode the clock gates are forced open and the reset synchronizers pass
+the pin resets, so both resets are controlled from their pins. The SRAMs
+ignore every access while scan_en and test_mode are high and have no
+built-in self-test. A core reset must follow test mode before mission mode.
+
+The 10 chains are made of SDFHx1 flops, whose only output inverts. The
+lengths below are those of the final netlists of commit e046975, with the
+number of inverting stages that a bit passes from scan_in to scan_out. An
+even number returns the shifted pattern, an odd one its inverse.
+
+==========  ========  =====  ==========  ==========================================
+chain       clock     flops  inversions  flops of
+==========  ========  =====  ==========  ==========================================
+0, 2, 4, 6  clk       1,458  1,610       u_bank0 to u_bank3, first half of the core
+                                         flops
+1, 3, 5, 7  clk       1,458  1,510       u_bank0 to u_bank3, second half
+8           clk       3,842  3,842       spine
+9           ring_clk  519    519         ring domain of u_bank0 to u_bank3, then
+                                         the spine
+==========  ========  =====  ==========  ==========================================
 
 Fire-port link and credits
 --------------------------
@@ -101,19 +208,18 @@ bit 4). The protocol has no reset from the command engine's side. A command
 engine that is reset alone must be reset together with the block's rst_n,
 because the credit count can otherwise not be brought back in step.
 
-At full rate a fire port carries one word a cycle, fed by two banks. The 8
-credits sustain that rate only if each credit returns within 8 cycles of the
-word that took it, counted at the block's pins.
+At full rate a fire port carries one word a cycle, fed by two banks (u_bank0
+and u_bank2 on fire0, u_bank1 and u_bank3 on fire1). The 8 credits sustain
+that rate only if each credit returns within 8 cycles of the word that took
+it, counted at the block's pins.
 
 Register ring
 -------------
 
 The ring master sits outside the block on ring_clk. It sends 6-byte frames on
 ring_in and receives them back on ring_out, one byte in each ring_clk cycle
-in which the valid signal is high. The frame format and the register map of
-each node are given in the interface specification, section Register ring.
-Node 0 is the spine and nodes 1 to 4 are u_bank0 to u_bank3, selected by the
-hop field. The master must keep these rules:
+in which the valid signal is high. The frame format is given in the interface
+specification, section Register ring. The master must keep these rules:
 
 - Send the first frame no earlier than the eighth ring_clk cycle after
   ring_rst_n rises.
@@ -127,50 +233,181 @@ hop field. The master must keep these rules:
 Each of the five nodes forwards a frame within 40 ring_clk cycles of its last
 byte. When the nodes forward their bytes without gaps, a frame therefore
 returns within about 5 x (40 + 6) = 230 ring_clk cycles (1.84 us) of its last
-byte. A master timeout of 512 ring_clk cycles detects a
-broken ring with a wide margin.
+byte. A master timeout of 512 ring_clk cycles detects a broken ring with a
+wide margin.
+
+Ring map
+~~~~~~~~
+
+A node serves a frame whose hop field equals its number when the frame
+enters the ring, because every node before it takes one from the field. The
+order below is traced through the nets of the placed top. Node 0 holds the
+spine registers and nodes 1 to 4 the bank registers, whose maps are given in
+the interface specification, sections Spine registers (node 0) and Bank
+registers (nodes 1 to 4). Places are in die coordinates, in um.
+
+.. include:: tables/ring_nodes.rst
+
+The ring's path runs from the ring_in pins through node 0 to the north-west
+partition, across the spine to the north-east one, down to the south-west
+one, across again to the south-east one, and back through a return register
+of the spine to the ring_out pins. Each step below goes from pin to pin
+(ring_in_valid and ring_out_valid stand for their buses), with the
+rectilinear distance between them.
+
+.. include:: tables/ring_path.rst
 
 Power
 -----
 
-The supply nets are VDD and VSS. Their pins are the straps of the block's M8
-and M9 mesh, and the chip's supply network connects to the M9 straps. The
-static IR-drop limit of 3% per rail (21 mV at 0.7 V) is used up inside the
-block, 2.0% in its top level and 1.0% in the partitions, counted from the
-supply sources given in its sign-off configuration. The chip's drop up to
-those points must therefore be budgeted outside these 3%.
+The supply nets are VDD and VSS at 0.7 V typical. Their pins are the straps
+of the block's mesh, and the chip's supply network connects to the M9
+straps.
 
-==========================================  ========================
-load                                        power
-==========================================  ========================
-24 SRAM macros at 2.5 mW each (estimate)    60 mW
-standard cells, sustained workload (TT)     not yet measured
-standard cells, idle with clock running     at most 15% of the
-                                            workload figure
-==========================================  ========================
+=====  ==========  ============  =====  =============================================
+layer  direction   width (um)    pitch  use
+=====  ==========  ============  =====  =============================================
+M9     vertical    1.6           10.8   pins, VDD and VSS straps 3.8 um apart
+M8     horizontal  1.6           10.8   mesh, the same pairs
+M7     vertical    0.544         10.8   taps onto the spine's M6 straps and the
+                                        partitions' M6 pins
+=====  ==========  ============  =====  =============================================
 
-The measured figures come from the sign-off power check on the workload
-activity and from the idle run, and are entered when the first routed block
-exists.
+The drop analysis feeds the mesh from a bump array of 16 um pads at a 40 um
+pitch over the whole die, VDD and VSS alternating like a checkerboard. Each
+bump feeds the M9 straps of its net that pass under its pad, at three points
+along each strap. At commit e046975 that is 6 x 8 bumps with 120 VDD and 96
+VSS feed points, listed in signoff/tce_top_power.toml. The chip's bumps or
+redistribution must land on the M9 straps at these places, or the drop
+figures below do not apply.
+
+The static IR-drop limit of 3% per rail (21 mV at 0.7 V) is shared between
+the levels, whose drops add. The chip's own drop up to the bumps must be
+budgeted outside these 3%.
+
+=========  =====  =====  ======================  ======================
+level      share  limit  measured VDD            measured VSS
+=========  =====  =====  ======================  ======================
+tce_top    2.0%   14 mV  0.92% (6.46 mV)         0.94% (6.55 mV)
+tce_bank   1.0%   7 mV   0.25% (1.78 mV)         0.51% (3.58 mV)
+sum        3.0%   21 mV  1.17%                   1.45%
+=========  =====  =====  ======================  ======================
+
+The measured drops are those of the sign-off runs T3 and B5, from the bumps
+to the partitions' M6 pins and from those pins to the cells, at TT with the
+workload activity.
+
+The specification sets the limit for SRAMs of 2.5 mW each when active (an
+estimate), 15 mW a partition, and the plan counts each SRAM at that figure
+(section Power). The sign-off drop does not use it. It
+takes each SRAM's power from the kit's fakeram view under the workload
+activity, 4.3 mW a macro averaged over the partition's run B5, so the
+measured drops cover the 2.5 mW assumption. The top's finish stage makes its
+own estimate (0.91% on VDD and 0.99% on VSS) with a flat 40 mW booked for
+each partition. The fakeram view is itself an estimate, so every drop figure
+is one too.
+
+=======================================  =========  ===========  ============
+load, TT                                 idle (mW)  workload     idle share
+                                                    (mW)
+=======================================  =========  ===========  ============
+clock tree                               0.444      8.538        5.2%
+registers                                0.316      16.531       1.9%
+logic                                    0.079      5.805        1.4%
+standard cells                           0.838      30.875       2.7%
+SRAMs, apart                             3.094      58.224       5.3%
+=======================================  =========  ===========  ============
+
+These figures come from ``make idle-power`` on the final netlists of both
+levels of commit e046975 with their parasitics, in mode func, with the
+testbench's activity on the netlists (seed 1). The workload column is the
+measured window of the sustained workload run (bank-striped increments with
+one fire each), 1,920 clk cycles. The idle column is the idle run, from the
+end of the reset and initialization sweep, with both clocks running and no
+request, credit or ring frame, for 6,000 clk cycles. Idle standard-cell power
+is 2.7% of the workload's, against the specification's limit of 15%. In idle
+the SRAMs draw only their leakage.
+
+Estimates
+---------
+
+The SRAMs are the kit's fakeram_256x128 and fakeram_256x64, which have
+abstract views only: a typical-only Liberty view, a LEF and no layout. Every
+figure below rests on them and is an estimate.
+
+=======================================  =====================  ==============================================
+figure                                   value, e046975         what it rests on
+=======================================  =====================  ==============================================
+setup from SRAM read data                +150.1 ps at SS, flat  the typical-only view at every corner, with
+                                                                10% derating each way
+hold into SRAM inputs                    +20.3 ps at FF, flat   the same view's hold times of about 50 ps
+clock latency of each partition                                 the SRAM clock pins' capacitance from the
+                                                                same view, which loads the partition's tree
+IR drop of both levels                   see Power              the SRAMs' power from the same view under the
+                                                                workload activity, 4.3 mW a macro in the
+                                                                partition's sign-off, above the
+                                                                specification's assumed 2.5 mW
+SRAM power                               see Power              the same view
+IR-drop limit and partition grid                                2.5 mW per active macro, 15 mW a partition
+drop estimate of the top's finish stage  0.91% VDD, 0.99% VSS   40 mW booked for each partition
+GDS of both levels                                              the two SRAM cells have no layout (24 empty
+                                                                instances), so no DRC or LVS sees inside them
+=======================================  =====================  ==============================================
+
+Every port of both levels is registered, so no arc of the Liberty views
+passes through an SRAM, and the worst register paths of the flat timing
+above (+119.1 ps setup, +18.1 ps hold) do not either.
 
 Delivered views
 ---------------
 
-The Makefile builds all views from a clean checkout of the repository and
-the installed tools.
+``make views`` builds all views from a clean checkout of the repository and
+the installed tools, writes them to build/handoff with a SHA256SUMS file, and
+fails when one of them is missing or empty. The kit has one parasitic
+extraction rule set, so one SPEF of each level serves SS, FF and TT, and the
+corners differ in their cell libraries only. The constraints switch by
+SIGNOFF_MODE and take their port budgets from the clock tree, so each mode's
+file is written as resolved on the finished layout. The layout mode of the
+flow is the same file with scan_en free, used only for hold repair, and is
+not delivered.
 
-=========  =============================================================
-view       contents
-=========  =============================================================
-GDS        layout of tce_top with the four partitions merged in
-LEF        abstract of tce_top: outline, pins, obstructions on M1 to M9
-Liberty    timing model of tce_top for each corner (SS 0.63 V 100 C,
-           FF, TT), func mode
-netlist    gate-level Verilog of tce_top and tce_bank, scan inserted
-SPEF       parasitics of the top level, and of the partition for each of its
-           four instances
-SDC        constraints of tce_top for func and shift
-=========  =============================================================
+======================  ========  ==============  ================================================
+file                    level     corner or mode  written by
+======================  ========  ==============  ================================================
+tce_top.gds             top       all             finish stage, merged with tce_bank.gds; the
+                                                  hand-off copy keeps the top cell's own tree
+                                                  and is checked against both DEFs
+tce_top.lef             top       all             timing-view session at SS
+tce_top_SS.lib          top       SS, func        timing-view session of its own, constraints
+                                                  without input drivers, each partition by its
+                                                  own view of the same corner
+tce_top_FF.lib          top       FF, func        the same
+tce_top_TT.lib          top       TT, func        the same
+tce_top.v               top       all             finish stage, without tap and fill cells,
+                                                  partitions as instances of tce_bank
+tce_top.spef            top       SS, FF, TT      finish stage extraction
+tce_top_func.sdc        top       func            constraints resolved on the finished layout
+tce_top_shift.sdc       top       shift           the same
+tce_bank.gds            tce_bank  all             finish stage; the hand-off copy keeps the
+                                                  partition's own tree
+tce_bank.lef            tce_bank  all             finish stage, abstract for both orientations
+tce_bank_SS.lib         tce_bank  SS, func        timing-view session of its own, constraints
+                                                  without input drivers
+tce_bank_FF.lib         tce_bank  FF, func        the same
+tce_bank_TT.lib         tce_bank  TT, func        the same
+tce_bank.v              tce_bank  all             finish stage, without tap and fill cells
+tce_bank.spef           tce_bank  SS, FF, TT      finish stage extraction, read once for each
+                                                  of the four copies
+tce_bank_func.sdc       tce_bank  func            constraints resolved on the finished layout
+tce_bank_shift.sdc      tce_bank  shift           the same
+======================  ========  ==============  ================================================
 
-Timing in the Liberty views that passes through an SRAM rests on the
-macros' typical-only model and is an estimate.
+The check of the top's GDS finds one top cell, one instance for each DEF
+component, the four partition copies at the places and orientations of the
+DEF, each holding every component of the partition's DEF, and an outline
+that covers the die and stays inside the abstract. On commit e046975 it
+found 68,982 instances in the top cell and 45,832 in each copy, and an
+outline 23 nm beyond the die at the bottom and top edges, where the implant
+of the edge rows reaches, as the abstract also records. The sign-off GDS
+files hold several hundred unused library cells as further top cells, which
+the hand-off copies leave out.
