@@ -103,8 +103,8 @@ class Netlist:
     def is_block(self, inst):
         return inst != "PIN" and self.components[inst][0] == BLOCK
 
+    # registers, partition pins and top ports that drive a pin through plain logic
     def sources(self, inst, pin):
-        """Registers, partition pins and top ports that drive a pin through plain logic."""
         found, stack, seen = set(), [(inst, pin)], set()
         while stack:
             member = stack.pop()
@@ -123,8 +123,8 @@ class Netlist:
                           if d == "INPUT"]
         return found
 
+    # registers, partition pins and top ports that a pin drives through plain logic
     def loads(self, inst, pin):
-        """Registers, partition pins and top ports that a pin drives through plain logic."""
         found, stack, seen = set(), [(inst, pin)], set()
         while stack:
             member = stack.pop()
