@@ -56,6 +56,17 @@ $(BANK_BUILD)/finish/tce_bank.gds: $(BANK_BUILD)/finish/tce_bank.odb flow/script
 	  -rd out_file=$@ -r flow/scripts/merge_gds.py > $(BANK_BUILD)/finish/gds_log.txt 2>&1 \
 	  || { tail -n 20 $(BANK_BUILD)/finish/gds_log.txt; exit 1; }
 
+# the merge must stop when a cell has no layout: here the libraries of two
+# threshold voltages are left out
+bank-gds-merge-bad: $(BANK_BUILD)/finish/tce_bank.odb
+	@if $(KLAYOUT) -zz -rd def_file=$(BANK_BUILD)/finish/tce_bank.def -rd lef_files="$(bank_lefs)" \
+	  -rd gds_files="$(firstword $(bank_gds))" -rd layer_map_file=$(bank_platform)/KLayout/asap7.lyt \
+	  -rd out_file=$(BANK_BUILD)/finish/bad_merge/tce_bank.gds -r flow/scripts/merge_gds.py \
+	  > $(BANK_BUILD)/finish/bad_merge.txt 2>&1; then echo "the merge passed cells without layout"; exit 1; fi
+	@grep "cells without layout" $(BANK_BUILD)/finish/bad_merge.txt | cut -c1-100
+	@echo "the merge failed on cells without layout, as it must"
+.PHONY: bank-gds-merge-bad
+
 $(BANK_BUILD)/abstract/tce_bank_%.lib: $(BANK_BUILD)/finish/tce_bank.odb flow/bank/timing_view.tcl $(bank_sdc)
 	VIEW_CORNER=$* SIGNOFF_MODE=func PORT_DRIVERS=0 $(PNR) -exit flow/bank/timing_view.tcl \
 	  > $(BANK_BUILD)/abstract/view_$*_log.txt 2>&1 || { tail -n 20 $(BANK_BUILD)/abstract/view_$*_log.txt; exit 1; }
