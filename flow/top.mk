@@ -72,12 +72,21 @@ top-pictures: $(TOP_BUILD)/$(TOP_PICTURE_STAGE)/tce_top.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/scripts/top_picture.tcl \
 	  > $(TOP_BUILD)/$(TOP_PICTURE_STAGE)/picture.log 2>&1
 
+# flat timing, one session for each mode and corner
+FLAT_RUNS ?= func:SS func:FF shift:SS shift:FF
 top-flat-timing: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
 	mkdir -p $(TOP_BUILD)/flat_timing
-	for mode in func shift; do \
-	  SIGNOFF_MODE=$$mode $(PNR) -exit flow/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_timing/$$mode.log 2>&1 || exit 1; \
-	  cat $(TOP_BUILD)/flat_timing/$${mode}_summary.txt; \
-	done
+	@failed=""; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  log=$(TOP_BUILD)/flat_timing/$${mode}_$$corner.log; \
+	  if SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -exit flow/scripts/flat_timing.tcl > $$log 2>&1; then \
+	    head -n 1 $(TOP_BUILD)/flat_timing/$${mode}_$${corner}_summary.txt; \
+	  else \
+	    grep -h "flat timing" $$log || tail -n 5 $$log; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing fails in$$failed"; exit 1; fi
 
 top-early: $(TOP_BUILD)/place/tce_top.odb
 	signoff run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def
@@ -105,13 +114,19 @@ top-check-power-sources: $(TOP_BUILD)/pdn/tce_top.odb
 	  || { echo "signoff/tce_top_power.toml is not the bump plan of the pdn stage: run make top-power-sources"; exit 1; }
 .PHONY: top-power-sources top-check-power-sources
 
-# flat timing on constraints that the layout cannot meet
+# flat timing on constraints that the layout cannot meet: a period of 700 ps,
+# and a request input budget of 650 ps, which must fail on a port path
 top-flat-timing-bad: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
-	mkdir -p $(TOP_BUILD)/flat_timing_bad
-	@if SIGNOFF_MODE=func TOP_SDC=tests/cases/tce_top_tight.sdc FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad \
+	mkdir -p $(TOP_BUILD)/flat_timing_bad $(TOP_BUILD)/flat_timing_bad_port
+	@if SIGNOFF_MODE=func FLAT_CORNER=SS TOP_SDC=tests/cases/tce_top_tight.sdc FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad \
 	  $(PNR) -exit flow/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_timing_bad/log.txt 2>&1; then \
 	  echo "flat timing passed a period of 700 ps"; exit 1; fi
 	@grep -h "flat timing fails" $(TOP_BUILD)/flat_timing_bad/log.txt
+	@if SIGNOFF_MODE=func FLAT_CORNER=SS TOP_SDC=tests/cases/tce_top_tight_port.sdc FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad_port \
+	  $(PNR) -exit flow/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_timing_bad_port/log.txt 2>&1; then \
+	  echo "flat timing passed a request input budget of 650 ps"; exit 1; fi
+	@grep -h "flat timing fails.*port inputs setup" $(TOP_BUILD)/flat_timing_bad_port/log.txt \
+	  || { echo "flat timing failed the tight request budget, but not on a port path"; exit 1; }
 .PHONY: top-flat-timing-bad
 
 # hand-off views of the top, each timing view from a session of its own
