@@ -88,6 +88,14 @@ top-flat-timing: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing fails in$$failed"; exit 1; fi
 
+# cells that the layout adds to the top, by kind and place, from each stage's database
+top-spine-growth: $(TOP_BUILD)/finish/tce_top.odb
+	mkdir -p $(TOP_BUILD)/growth
+	$(PNR) -exit flow/scripts/spine_growth.tcl > $(TOP_BUILD)/growth/log.txt 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/growth/log.txt; exit 1; }
+	@cat $(TOP_BUILD)/growth/spine_growth.txt
+.PHONY: top-spine-growth
+
 top-early: $(TOP_BUILD)/place/tce_top.odb
 	signoff run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def
 
