@@ -61,6 +61,16 @@ proc snake_order {insts axis strip} {
   return [concat [lreplace $chain $last $last] [lindex $chain $last]]
 }
 
+# the clock gate that drives a flop, empty for an ungated flop
+proc clock_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc link_chain {chain first_net} {
   set net $first_net
   foreach inst $chain {
@@ -85,7 +95,18 @@ foreach inst [$block getInsts] {
 }
 set axis [expr {[[$block getDieArea] xMax] / 2}]
 set strip [ord::microns_to_dbu $scan_strip]
-set core [snake_order $core $axis $strip]
+# Chain 8 takes the flops of one clock gate after another, so that nearly
+# every shift path runs between flops of one gated tree. A path between two
+# gated trees shares only the tap tree above the gates, and needs hold
+# buffers for the skew and derates below them.
+set gated {}
+foreach inst $core {
+  dict lappend gated [clock_gate $inst] $inst
+}
+set core {}
+foreach gate [lsort [dict keys $gated]] {
+  lappend core {*}[snake_order [dict get $gated $gate] $axis $strip]
+}
 set ring [snake_order $ring $axis $strip]
 
 # chain 8, spine core flops, in place of the tie on scan_out[8]
