@@ -17,6 +17,7 @@ B5      tce_bank  sign-off, PASS           +112.5     0       +9.1     0        
 T1      tce_top   GDS, flow timing         +111.4     0       +9.7     0         0      72,328    n/a     top_01_first_pass.rst
 T2      tce_top   sign-off, FAIL           +62.0      0       +18.4    0         0      72,328    19,115  top_01_first_pass.rst
 T3      tce_top   sign-off, PASS           +79.9      0       +18.6    0         0      72,328    19,981  this table
+T4      tce_top   sign-off slack, PASS     +46.8      0       +18.3    0         0      72,328    18,133  top_02_spine_growth.rst
 P1      both      idle power, FAIL         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 P2      both      idle power, PASS         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
@@ -28,5 +29,9 @@ mutants (25 of 30) and the record. T2 failed crossings, equivalence and the
 RTL comparison on the chain 9 stitching. B5 and T3 are the sign-off runs of
 commit e046975, whose figures runs/signoff.csv records; the flat timing,
 scan shift, SLVT, idle-power and floorplan checks were run on the same
-layouts. P1 gave an idle ratio of 22.8%, P2 2.6%, and the final layouts
-2.7% (0.84 mW idle against 30.87 mW of workload standard-cell power).
+layouts. T4 is T3's flow rerun from placement with chain 8 stitched one
+clock gate at a time, on which only the slack, clocks and electrical checks
+of sign-off ran, and top_03_flat_port_paths.rst gives T3's flat timing with
+its port paths judged. P1 gave an idle ratio of 22.8%, P2 2.6%, and the final
+layouts 2.7% (0.84 mW idle against 30.87 mW of workload standard-cell
+power).
