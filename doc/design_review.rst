@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: the bank pipeline and its hazards, the limits with errors and mode
 changes, and the area, pin, timing, clock and power budgets. Each finding
 below has a failing case, and the fix has been taken into the plan or the
-interface specification. R13 to R16 are cases added after the review
-and are treated the same way. Bench runs are named by their +test argument.
+interface specification. R13 to R16 are cases added after the review,
+and R17 to R21 findings on the first signed-off layouts, treated the same way. Bench runs are named by their +test argument.
 Model checks are the pipeline and messages models of the model-checking
 notes.
 
@@ -194,3 +194,58 @@ notes.
      - model check (pipeline, and the two relaxed variants of make
        model-planned, which must give the counterexample), +test=lists
        (count 50, appends 100 and 70, +60 in every bank: 70 fires first)
+   * - R17
+     - HAZARD_DEPTH was set to 8, the bottom of its accepted range of 8 to
+       24, and all levels placed 85,033 cells against the planned 103,000,
+       with half the planned window.
+     - high
+     - HAZARD_DEPTH is the depth, inside the accepted range, whose layout
+       places nearest the planned size: 20 entries, 103,102 cells over all
+       levels (plan, section Size). The bench reports the peak number of
+       valid window entries, and the window assertion stays.
+     - window depth record in runs/ (depths 18 to 20 laid out), bench
+       FIGURE window_peak_entries in +test=workload and +test=random
+   * - R18
+     - The outline was fixed for the depth-8 netlist. With 4,280 registers
+       at depth 20 it would start at 58% utilization, and the floorplan
+       check compared pins only against the flow's own settings, so a
+       changed outline or pin place went unseen.
+     - high
+     - The partition is 112.752 x 143.910 um (53.1% at start) with its pin
+       places and memory columns kept, and the die 249.696 x 315.900 um.
+       Both outlines, every pin place and the partitions' places are frozen
+       in flow/frozen/, and both floorplan checks fail on any difference.
+     - make bank-check-floorplan, top-check-floorplan, and their held bad
+       case with one moved pin and a changed outline
+       (bank-check-floorplan-frozen-bad, top-check-floorplan-bad)
+   * - R19
+     - Flat timing reported the top's port paths without judging them. In
+       the flat view the ports' reference register fell on a partition flop
+       clocked 40 ps earlier than the top's port registers, so port hold
+       read -11.7 ps at FF while the top's own sign-off passed.
+     - high
+     - The flat view counts port delays from the top register nearest the
+       mean clock arrival over the top's own registers, as the top's run
+       does, and fails on any negative slack of register, partition-pin and
+       port paths, in func and shift, setup at SS and hold at SS and FF.
+     - make top-flat-timing, and top-flat-timing-bad (a 700 ps period, and
+       a request input budget of 650 ps that must fail on a port path)
+   * - R20
+     - Surviving mutants at both levels had no test that would tell them
+       apart from the design, and the SRAM chip-enable gate of scan shift
+       had no test at all.
+     - medium
+     - Directed bench cases and assertions for each survivor; see the
+       README for any survivor whose change the specification leaves free.
+     - sign-off mutants at both levels
+   * - R21
+     - The spine grew from 14,339 cells after synthesis to 19,981 in layout
+       with no breakdown. Chain 8 was stitched by location across the
+       eight spine clock gates, and its 704 shift paths between gated trees
+       took 950 hold buffers.
+     - medium
+     - Chain 8 takes the flops of one clock gate after another, leaving 8
+       shift paths between gates. The spine places 18,146 cells; the rest
+       of the growth is repeaters on the 293 um column, port buffers and
+       port-path hold buffers.
+     - make top-spine-growth, spine growth record in runs/

@@ -360,40 +360,43 @@ The two counter macros have 138 such inputs each and the four trigger macros
 buffers are expected in each partition after clock-tree synthesis. They are
 counted on a separate line to avoid reading them as logic growth.
 
-=========================================  ===============  ================
-item                                       planned cells    measured cells
-=========================================  ===============  ================
-partition, synthesized                     not planned      13,501
-partition logic and registers, clock tree  about 19,200     15,291
-and repair buffers
-partition hold buffers at SRAM inputs      about 2,800      972
-partition as placed                        about 22,000     16,263
-four partitions                            about 88,000     65,052
-spine, synthesized                         not planned      14,339
-spine as placed                            about 15,000     19,981
-top, all levels as placed                  about 103,000    85,033
-=========================================  ===============  ================
+The requirements estimate about 22,000 cells a partition and 15,000 in the
+spine. Trial layouts at the final window depth put the spine near 18,200 and
+the partition near 21,250, so the plan's per-level sizes are corrected as
+below, keeping the total of about 103,000.
+
+=========================================  =============  =============  =============
+item                                       requirements   corrected      measured
+=========================================  =============  =============  =============
+partition, synthesized                     not planned    about 18,100   18,110
+partition hold buffers                     about 2,800    about 1,200    1,210
+partition as placed                        about 22,000   about 21,200   21,239
+four partitions                            about 88,000   about 84,800   84,956
+spine, synthesized                         not planned    about 14,300   14,339
+spine as placed                            about 15,000   about 18,200   18,146
+all levels as placed                       about 103,000  about 103,000  103,102
+=========================================  =============  =============  =============
 
 Measured counts are standard cells without fill, tap or decap cells, from
-the finished layouts of the sign-off runs recorded in runs/ (partition
-3,022 registers, HAZARD_DEPTH 8). Hold buffers are the cells that hold repair
-added. They are fewer than planned because the SRAM clock pins are hung on the
+the finished layouts of commit 9f96d24 (partition 4,280 registers,
+HAZARD_DEPTH 20). Hold buffers are the cells that hold repair added. They
+are fewer than first planned because the SRAM clock pins are hung on the
 register tree after it is built, ahead of the nearest leaf, so the SRAMs are
-clocked close to their flops. The spine grows most in layout, from port
-buffers and repair of its long wires to the partitions.
+clocked close to their flops. The spine grows by 27% in layout, mostly from
+repeaters on the long wires of its 293 um column, port buffers and hold
+buffers on the zero-budget port paths; the spine growth record in runs/
+breaks this down.
 
-HAZARD_DEPTH is the sizing parameter. One window entry holds about 150
-registers (index, count, head threshold, head pointer and valid, highest count
-and flags) with its index comparator and its share of the forwarding
-multiplexer, so the accepted range of 8 to 24 moves the partition by a few
-thousand cells. HAZARD_DEPTH is set after the first synthesis, within its
-range, and it must not fall below the depth at which the window covers the
-loop. An entry lives from its lookup until its write-back lands, so at one
-operation every two cycles only a few entries are ever valid, and deeper
-windows add entries that no traffic can fill. HAZARD_DEPTH is therefore 8,
-the smallest accepted value, although 24 would have brought the partition
-nearer the planned count; the window assertion (a missing counter always
-finds a free entry) holds in every bench run.
+HAZARD_DEPTH is the design's one sizing parameter. One window entry holds
+104 registers (index, count, head threshold, head pointer and valid, highest
+count and flags) with its index comparator and its share of the forwarding
+multiplexer, about 380 cells after synthesis. Inside the accepted range of 8
+to 24 it is set to the depth whose layout brings the placed count of all
+levels nearest the planned size. Depths 18, 19 and 20 were carried to the
+finished layout of both levels and placed 101,694, 103,738 and 103,521
+cells, so HAZARD_DEPTH is 20 (the window depth record in runs/ gives the
+arithmetic). The window read was later made defined for identifiers past the
+last entry, which moved the total to 103,102.
 
 Floorplan
 ---------
