@@ -115,3 +115,30 @@ layout, and the bank partition was not rebuilt. The flow scripts name no
 inserted cell themselves apart from the clock trunk, so the counting script
 goes by the prefixes that the repair and tree commands give, and a cell
 with another name is counted under other.
+
+On the final layouts (HAZARD_DEPTH 20, partition 112.752 um wide, chain 8
+stitched by clock gate, commit 9f96d24, run T5) the spine places 18,146
+cells, 3,805 more than synthesis:
+
+==========================================  =====  ======  =======  =====  =====
+kind (run T5)                               north  column  channel  south  total
+==========================================  =====  ======  =======  =====  =====
+setup and slew repair, long nets               31   1,067       27      2  1,127
+setup and slew repair, fan-out trees           45     561       12     19    637
+setup and slew repair, short nets               3      51        0      0     54
+hold buffers, port paths                      212     332        0      2    546
+hold buffers, scan shift paths                 66     191        0      9    266
+hold buffers, between spine registers           9      23        0     80    112
+hold buffers, partition-pin paths               0       1        0      0      1
+port buffers                                  337      63        2     80    482
+scan enable tree                               56     212        4     20    292
+clock tree                                     26     208       30     20    284
+rebuilt logic and tie cells, net                0       7        0      0      4
+total                                         785   2,716       75    232  3,805
+==========================================  =====  ======  =======  =====  =====
+
+Repeaters on the column's long nets and fan-out trees remain the largest
+group, and their count is set by the column's 293 um length and the bits
+that cross it, which the requirements fix (the request and response bundles
+cross the full die height). The port-path hold buffers come from the zero
+hold budget of the ports, not from clock arrivals, as above.
