@@ -72,7 +72,8 @@ signoff: bank-abstract top-gds
 	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
 	done; \
 	for step in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  set -o pipefail; \
+	  $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/$$step.log || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS at both levels, and every own check passed"

@@ -99,11 +99,12 @@ top-spine-growth: $(TOP_BUILD)/finish/tce_top.odb
 # the same flat view broken down by partition placement, for the integration notes
 top-flat-timing-placements: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
 	mkdir -p $(TOP_BUILD)/flat_timing
-	for mode in func shift; do \
-	  SIGNOFF_MODE=$$mode $(PNR) -exit flow/scripts/flat_timing_placements.tcl \
-	    > $(TOP_BUILD)/flat_timing/$${mode}_placements.log 2>&1 \
-	    || { tail -n 20 $(TOP_BUILD)/flat_timing/$${mode}_placements.log; exit 1; }; \
-	  cat $(TOP_BUILD)/flat_timing/$${mode}_placements.txt; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner $(PNR) -exit flow/scripts/flat_timing_placements.tcl \
+	    > $(TOP_BUILD)/flat_timing/placements_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/flat_timing/placements_$${mode}_$$corner.log; exit 1; }; \
+	  cat $(TOP_BUILD)/flat_timing/placements_$${mode}_$$corner.txt; \
 	done
 .PHONY: top-flat-timing-placements
 
