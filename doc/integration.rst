@@ -9,17 +9,18 @@ specified in the interface specification (Esashi-TCE interface), and its
 structure in the Esashi-TCE plan.
 
 Figures in these notes that come from a run name it. Unless stated
-otherwise they are those of the layouts of commit e046975, signed off in runs
-B5 (tce_bank) and T3 (tce_top), and are replaced from the final run. The
-tables of pins and of the ring are generated from the placed layouts by
-``make doc-tables``, and ``make views`` fails while they differ from the
-layout that it delivers.
+otherwise they are those of the layouts of commit 179c2df, on which the
+sign-off command ran as runs B6 (tce_bank) and T5 (tce_top). Figures of the
+project's own checks on the same layouts name the make target that gives
+them. The tables of pins and of the ring are
+generated from the placed layouts by ``make doc-tables``, and ``make views``
+fails while they differ from the layout that it delivers.
 
 Placement
 ---------
 
-The outline and pin places are those of the delivered LEF. At commit e046975
-the die is 228.960 x 315.900 um. The request and response ports are on the
+The outline and pin places are those of the delivered LEF. At commit 179c2df
+the die is 249.696 x 315.900 um. The request and response ports are on the
 north edge, which must face the handler clusters, and the fire ports, the
 ring and the scan ports are on the south edge, which must face the command
 engine. The core clock enters on the north edge and the ring clock on the
@@ -53,21 +54,23 @@ Latency. scan_en and test_mode must be held low in mission mode.
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
-At SS the block's clock reaches its port registers about half a nanosecond
-after its clk pin, and the Liberty views count every arc from the pin. The table
-gives the views' figures at the smallest clock slew and load of their tables
-(commit e046975, in ps).
+At SS the block's clock reaches its port registers about 400 ps after its clk
+pin (about 230 ps at FF), and the Liberty views count every arc from the pin.
+The table gives the views' figures at the smallest clock slew and load of
+their tables (commit 179c2df, in ps). Setup and hold are the largest over the
+bits of a row, and clock to out runs from the earliest to the latest time
+over them.
 
 =============================================  ==============  ===========  ===========
 ports                                          arc             SS           FF
 =============================================  ==============  ===========  ===========
-reqN_valid, reqN_data                          setup, hold     51, 373      32, 212
-reqN_ready                                     clock to out    720 to 813   403 to 451
-rspN_valid, rspN_data                          clock to out    529 to 621   295 to 339
-fireN_valid, fireN_data, fireN_link_up         clock to out    521 to 620   288 to 333
-fireN_credit                                   setup, hold     92, 269      40, 171
-ring_in_valid, ring_in_data                    setup, hold     202, 145     82, 93
-ring_out_valid, ring_out_data                  clock to out    315 to 383   173 to 200
+reqN_valid, reqN_data                          setup, hold     83, 327      32, 192
+reqN_ready                                     clock to out    669 to 750   390 to 419
+rspN_valid, rspN_data                          clock to out    495 to 591   285 to 326
+fireN_valid, fireN_data, fireN_link_up         clock to out    504 to 582   279 to 314
+fireN_credit                                   setup, hold     65, 273      28, 173
+ring_in_valid, ring_in_data                    setup, hold     259, 149     110, 90
+ring_out_valid, ring_out_data                  clock to out    309 to 358   168 to 188
 =============================================  ==============  ===========  ===========
 
 The budgets hold only if the chip's registers on these ports are clocked at
@@ -80,12 +83,12 @@ ring_clk at its lower rate.
 Partition ports and budgets
 ---------------------------
 
-Each partition has the same pins in each copy, all on its spine-facing edge,
-which is east in R0 and west in MY. The budgets delivered are those of the
-partition's own constraints, derived in the plan, section Partition port
-budgets (55% of the clock period outside the partition, 3.2 ns on the ring
-ports). The partition's sign-off judges them from its own mean clock
-arrival. Positions are in the partition's coordinates.
+The partition is 112.752 x 143.910 um. It has the same pins in each copy, all
+on its spine-facing edge, which is east in R0 and west in MY. The budgets
+delivered are those of the partition's own constraints, derived in the plan,
+section Partition port budgets (55% of the clock period outside the partition,
+3.2 ns on the ring ports). The partition's sign-off judges them from its own
+mean clock arrival. Positions are in the partition's coordinates.
 
 .. include:: tables/bank_ports.rst
 
@@ -94,38 +97,52 @@ Flat timing
 
 Flat timing links both levels' final netlists with the partition's own
 parasitics on each of the four copies and the constraints of the top, with
-clocks propagated, at SS for setup and at SS and FF for hold. Register paths
-are judged. Port paths are listed apart, because in the flat view the
-reference pin of the port budgets falls on a partition flop, and the top's
-own sign-off judges them instead. Slack in ps, from ``make top-flat-timing``
-on the layouts of commit e046975 (runs B5 and T3).
+clocks propagated, at SS for setup and at SS and FF for hold, one corner in
+each session. The port budgets count from the mean clock arrival at the top's
+own registers, as in the top's sign-off, and each port delay is set again from
+the top's register nearest that mean. The partitions' registers are left out
+of the mean because they are clocked earlier and outnumber the top's, and
+would move the reference onto a partition flop. At SS the mean is 403.2 ps
+over 3,844 registers for clk and 229.0 ps over 113 registers for ring_clk.
+
+Every group below is judged, and flat timing fails on any negative slack.
+Slack in ps, from ``make top-flat-timing`` on the layouts of commit 179c2df
+(runs B6 and T5).
 
 ==============================  ============  ===========  ===========  =============  ============  ============
 paths                           func setup    func hold    func hold    shift setup    shift hold    shift hold
                                 SS            SS           FF           SS             SS            FF
 ==============================  ============  ===========  ===========  =============  ============  ============
-register to register            +119.1        +40.8        +18.1        +8943.1        +40.8         +18.1
-across the partition pins       +181.6        +54.5        +19.9        +6535.6        +54.5         +19.9
-with port paths                 +111.5        -6.3         -11.7        +6444.7        -6.3          -11.7
+register to register            +47.7         +53.3        +18.5        +8871.7        +53.3         +18.5
+across the partition pins       +163.1        +89.4        +34.1        +8987.1        +89.4         +34.1
+from the input ports            +96.4         +55.5        +20.7        +6450.4        +55.5         +20.7
+to the output ports             +130.9        +75.5        +32.4        +6484.9        +75.5         +32.4
+all paths                       +47.7         +53.3        +18.5        +6450.4        +53.3         +18.5
 ==============================  ============  ===========  ===========  =============  ============  ============
 
+The worst setup path runs inside a partition, from an item of the list
+manager to its state register. The worst hold paths run between entries of a
+partition's hazard window. The worst port paths are the request inputs for
+setup (req3_valid) and the ring inputs for hold at FF (ring_in_data).
+
 By placement, from ``make top-flat-timing-placements`` on the same layouts,
-func mode. Register paths that end in a copy are the same in all four, since
-they are set by the partition's own counter loop and scan paths. Across the
-pins the copies differ by their distance from the spine's registers.
+func mode, in ps. Register paths that end in a copy are the same in all four,
+since they are set by the partition's own list manager and hazard window.
+Across the pins the copies differ by their distance from the spine's
+registers.
 
-========  ===========  ===============  ===================  ===================
-copy      orientation  ending inside    across its pins      with port paths
-                       setup, hold FF   setup, hold FF       setup, hold FF
-========  ===========  ===============  ===================  ===================
-u_bank0   R0           +119.1, +19.0    +214.2, +76.6        +185.8, +76.4
-u_bank1   MY           +119.1, +19.0    +192.9, +73.5        +181.6, +73.5
-u_bank2   R0           +119.1, +19.0    +186.7, +66.3        +186.7, +19.9
-u_bank3   MY           +119.1, +19.0    +217.3, +48.5        +217.3, +25.9
-========  ===========  ===============  ===================  ===================
+========  ===========  ===============  ===================
+copy      orientation  ending inside    across its pins
+                       setup, hold FF   setup, hold FF
+========  ===========  ===============  ===================
+u_bank0   R0           +47.7, +18.5     +163.1, +76.9
+u_bank1   MY           +47.7, +18.5     +164.5, +62.1
+u_bank2   R0           +47.7, +18.5     +217.6, +67.9
+u_bank3   MY           +47.7, +18.5     +164.0, +34.1
+========  ===========  ===============  ===================
 
-Hold at SS inside each copy is +47.0 ps. In shift mode hold is the same and
-setup is at least +6535.6 ps in every copy.
+Hold at SS inside each copy is +53.3 ps. In shift mode hold is the same and
+setup is at least +8871.7 ps in every copy.
 
 Clocks and resets
 -----------------
@@ -170,17 +187,21 @@ the pin resets, so both resets are controlled from their pins. The SRAMs
 ignore every access while scan_en and test_mode are high and have no
 built-in self-test. A core reset must follow test mode before mission mode.
 
-The 10 chains are made of SDFHx1 flops, whose only output inverts. The
-lengths below are those of the final netlists of commit e046975, with the
+The 10 chains are made of SDFH flops (x1 to x4), whose only output inverts.
+The lengths below are those of the final netlists of commit 179c2df, with the
 number of inverting stages that a bit passes from scan_in to scan_out. An
-even number returns the shifted pattern, an odd one its inverse.
+even number returns the shifted pattern, an odd one its inverse. They come
+from ``make scan-shift`` with the finish stage's netlists in place of the
+placed ones (SCAN_BANK_NETLIST and SCAN_NETLIST_tce_top), which shifts 256
+bits through every chain of both levels. The placed netlists have the same
+chains with a few more inverter pairs (2,167 and 2,227 stages).
 
 ==========  ========  =====  ==========  ==========================================
 chain       clock     flops  inversions  flops of
 ==========  ========  =====  ==========  ==========================================
-0, 2, 4, 6  clk       1,458  1,610       u_bank0 to u_bank3, first half of the core
+0, 2, 4, 6  clk       2,087  2,165       u_bank0 to u_bank3, first half of the core
                                          flops
-1, 3, 5, 7  clk       1,458  1,510       u_bank0 to u_bank3, second half
+1, 3, 5, 7  clk       2,087  2,223       u_bank0 to u_bank3, second half
 8           clk       3,842  3,842       spine
 9           ring_clk  519    519         ring domain of u_bank0 to u_bank3, then
                                          the spine
@@ -405,9 +426,9 @@ tce_bank_shift.sdc      tce_bank  shift           the same
 The check of the top's GDS finds one top cell, one instance for each DEF
 component, the four partition copies at the places and orientations of the
 DEF, each holding every component of the partition's DEF, and an outline
-that covers the die and stays inside the abstract. On commit e046975 it
-found 68,982 instances in the top cell and 45,832 in each copy, and an
+that covers the die and stays inside the abstract. On commit 179c2df it
+found 66,206 instances in the top cell and 58,514 in each copy, and an
 outline 23 nm beyond the die at the bottom and top edges, where the implant
-of the edge rows reaches, as the abstract also records. The sign-off GDS
-files hold several hundred unused library cells as further top cells, which
-the hand-off copies leave out.
+of the edge rows reaches, as the abstract also records. The finish stage's
+GDS of either level already holds only the design's cell tree, so the
+hand-off copies leave out no library cell.
