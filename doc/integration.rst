@@ -297,7 +297,7 @@ M7     vertical    0.544         10.8   taps onto the spine's M6 straps and the
 The drop analysis feeds the mesh from a bump array of 16 um pads at a 40 um
 pitch over the whole die, VDD and VSS alternating like a checkerboard. Each
 bump feeds the M9 straps of its net that pass under its pad, at three points
-along each strap. At commit e046975 that is 6 x 8 bumps with 120 VDD and 96
+along each strap. At commit 179c2df that is 6 x 8 bumps with 108 VDD and 96
 VSS feed points, listed in signoff/tce_top_power.toml. The chip's bumps or
 redistribution must land on the M9 straps at these places, or the drop
 figures below do not apply.
@@ -309,45 +309,50 @@ budgeted outside these 3%.
 =========  =====  =====  ======================  ======================
 level      share  limit  measured VDD            measured VSS
 =========  =====  =====  ======================  ======================
-tce_top    2.0%   14 mV  0.92% (6.46 mV)         0.94% (6.55 mV)
-tce_bank   1.0%   7 mV   0.25% (1.78 mV)         0.51% (3.58 mV)
-sum        3.0%   21 mV  1.17%                   1.45%
+tce_top    2.0%   14 mV  1.14% (7.96 mV)         1.10% (7.73 mV)
+tce_bank   1.0%   7 mV   0.25% (1.78 mV)         0.53% (3.71 mV)
+sum        3.0%   21 mV  1.39% (9.74 mV)         1.63% (11.44 mV)
 =========  =====  =====  ======================  ======================
 
-The measured drops are those of the sign-off runs T3 and B5, from the bumps
+The measured drops are those of the sign-off runs T5 and B6, from the bumps
 to the partitions' M6 pins and from those pins to the cells, at TT with the
-workload activity.
+workload activity. The worst points are in u_bank0 (VDD) and u_bank1 (VSS)
+at the top, and at an SRAM of the trigger table (VDD) and a memory clock
+buffer (VSS) in the partition.
 
-The specification sets the limit for SRAMs of 2.5 mW each when active (an
-estimate), 15 mW a partition, and the plan counts each SRAM at that figure
-(section Power). The sign-off drop does not use it. It
-takes each SRAM's power from the kit's fakeram view under the workload
-activity, 4.3 mW a macro averaged over the partition's run B5, so the
-measured drops cover the 2.5 mW assumption. The top's finish stage makes its
-own estimate (0.91% on VDD and 0.99% on VSS) with a flat 40 mW booked for
-each partition. The fakeram view is itself an estimate, so every drop figure
-is one too.
+The specification assumes 2.5 mW for each active SRAM (an estimate), 15 mW a
+partition, and the plan counts each SRAM at that figure (section Power). The
+partition's sign-off books these 2.5 mW for each macro on top of what the
+kit's fakeram view gives under the workload activity, which is 1.84 mW a
+macro averaged over run B6. Each macro therefore draws 4.34 mW in the drop
+analysis, and the partition 31.19 mW, which is also the power of each copy
+in the top's run T5. The top's finish stage makes its own estimate (1.01% on
+VDD and 1.04% on VSS) with a flat 40 mW booked for each partition. The
+fakeram view is itself an estimate, so every drop figure is one too.
 
 =======================================  =========  ===========  ============
 load, TT                                 idle (mW)  workload     idle share
                                                     (mW)
 =======================================  =========  ===========  ============
-clock tree                               0.444      8.538        5.2%
-registers                                0.316      16.531       1.9%
-logic                                    0.079      5.805        1.4%
-standard cells                           0.838      30.875       2.7%
+clock tree                               0.432      10.948       3.9%
+registers                                0.320      21.937       1.5%
+logic                                    0.060      5.799        1.0%
+standard cells                           0.812      38.684       2.1%
 SRAMs, apart                             3.094      58.224       5.3%
 =======================================  =========  ===========  ============
 
 These figures come from ``make idle-power`` on the final netlists of both
-levels of commit e046975 with their parasitics, in mode func, with the
+levels of commit 179c2df with their parasitics, in mode func, with the
 testbench's activity on the netlists (seed 1). The workload column is the
 measured window of the sustained workload run (bank-striped increments with
-one fire each), 1,920 clk cycles. The idle column is the idle run, from the
-end of the reset and initialization sweep, with both clocks running and no
-request, credit or ring frame, for 6,000 clk cycles. Idle standard-cell power
-is 2.7% of the workload's, against the specification's limit of 15%. In idle
-the SRAMs draw only their leakage.
+one fire each), 1,920 clk cycles (2,257.9 ns) from the 32nd cycle after its
+first accepted increment. The idle column is the idle run, from the end of the
+reset and initialization sweep, with both clocks running and no request,
+credit or ring frame, for 6,000 clk cycles (7,055.7 ns). The bounds of both
+windows come from the same tests on the RTL. Idle standard-cell power is 2.1%
+of the workload's, against the specification's limit of 15%. The SRAM row is
+the fakeram view alone, without the 2.5 mW booked in sign-off, and in idle the
+SRAMs draw only their leakage.
 
 Estimates
 ---------
@@ -357,27 +362,27 @@ abstract views only: a typical-only Liberty view, a LEF and no layout. Every
 figure below rests on them and is an estimate.
 
 =======================================  =====================  ==============================================
-figure                                   value, e046975         what it rests on
+figure                                   value, 179c2df         what it rests on
 =======================================  =====================  ==============================================
-setup from SRAM read data                +150.1 ps at SS, flat  the typical-only view at every corner, with
+setup from SRAM read data                +106.1 ps at SS, flat  the typical-only view at every corner, with
                                                                 10% derating each way
-hold into SRAM inputs                    +20.3 ps at FF, flat   the same view's hold times of about 50 ps
+hold into SRAM inputs                    +21.4 ps at FF, flat   the same view's hold times of about 50 ps
 clock latency of each partition                                 the SRAM clock pins' capacitance from the
                                                                 same view, which loads the partition's tree
 IR drop of both levels                   see Power              the SRAMs' power from the same view under the
-                                                                workload activity, 4.3 mW a macro in the
-                                                                partition's sign-off, above the
-                                                                specification's assumed 2.5 mW
-SRAM power                               see Power              the same view
+                                                                workload activity, with the specification's
+                                                                2.5 mW added for each active macro
+SRAM power                               1.84 mW a macro, B6    the same view under the partition's workload
+                                                                activity, 4.34 mW with the 2.5 mW added
 IR-drop limit and partition grid                                2.5 mW per active macro, 15 mW a partition
-drop estimate of the top's finish stage  0.91% VDD, 0.99% VSS   40 mW booked for each partition
+drop estimate of the top's finish stage  1.01% VDD, 1.04% VSS   40 mW booked for each partition
 GDS of both levels                                              the two SRAM cells have no layout (24 empty
                                                                 instances), so no DRC or LVS sees inside them
 =======================================  =====================  ==============================================
 
 Every port of both levels is registered, so no arc of the Liberty views
 passes through an SRAM, and the worst register paths of the flat timing
-above (+119.1 ps setup, +18.1 ps hold) do not either.
+above (+47.7 ps setup, +18.5 ps hold) do not either.
 
 Delivered views
 ---------------
