@@ -129,20 +129,22 @@ By placement, from ``make top-flat-timing-placements`` on the same layouts,
 func mode, in ps. Register paths that end in a copy are the same in all four,
 since they are set by the partition's own list manager and hazard window.
 Across the pins the copies differ by their distance from the spine's
-registers.
+registers. The last column adds the port paths that pass through the copy's
+pins, with the port budgets counted from the same reference as above.
 
-========  ===========  ===============  ===================
-copy      orientation  ending inside    across its pins
-                       setup, hold FF   setup, hold FF
-========  ===========  ===============  ===================
-u_bank0   R0           +47.7, +18.5     +163.1, +76.9
-u_bank1   MY           +47.7, +18.5     +164.5, +62.1
-u_bank2   R0           +47.7, +18.5     +217.6, +67.9
-u_bank3   MY           +47.7, +18.5     +164.0, +34.1
-========  ===========  ===============  ===================
+========  ===========  ===============  ===============  ===============
+copy      orientation  ending inside    across its pins  with port paths
+                       setup, hold FF   setup, hold FF   setup, hold FF
+========  ===========  ===============  ===============  ===============
+u_bank0   R0           +47.7, +18.5     +163.1, +76.9    +130.9, +76.9
+u_bank1   MY           +47.7, +18.5     +164.5, +62.1    +154.9, +62.1
+u_bank2   R0           +47.7, +18.5     +217.6, +67.9    +217.6, +43.5
+u_bank3   MY           +47.7, +18.5     +164.0, +34.1    +164.0, +34.1
+========  ===========  ===============  ===============  ===============
 
-Hold at SS inside each copy is +53.3 ps. In shift mode hold is the same and
-setup is at least +8871.7 ps in every copy.
+Hold at SS inside each copy is +53.3 ps. In shift mode hold is the same,
+setup is at least +8871.7 ps on register paths in every copy and at least
++6484.9 ps with the port paths.
 
 Clocks and resets
 -----------------

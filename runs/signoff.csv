@@ -7,19 +7,19 @@ tce_bank,bench_random_mixed_per_cycle,0.472
 tce_bank,bench_random_updates_per_cycle,1.57
 tce_bank,bench_workload_end_ns,15083.4
 tce_bank,bench_workload_start_ns,12825.5
-tce_bank,cell_area_um2,2415.85
-tce_bank,core_area_um2,14734.1
-tce_bank,die_area_um2,14734.1
-tce_bank,excepted_endpoints,1430
+tce_bank,cell_area_um2,3227.6
+tce_bank,core_area_um2,16226.1
+tce_bank,die_area_um2,16226.1
+tce_bank,excepted_endpoints,1502
 tce_bank,exceptions,9
-tce_bank,hold_slack_ns,0.009061
+tce_bank,hold_slack_ns,0.018224
 tce_bank,max_delays_ns,19.176
 tce_bank,period_ns,1.176
-tce_bank,power_mw,29.7942
-tce_bank,setup_slack_ns,0.112511
-tce_bank,synth_cells,13501
-tce_bank,timed_endpoints,13402
-tce_bank,wire_length_um,141522
+tce_bank,power_mw,31.1928
+tce_bank,setup_slack_ns,0.059827
+tce_bank,synth_cells,18104
+tce_bank,timed_endpoints,18434
+tce_bank,wire_length_um,175211
 tce_top,bench_fadd_latency_cycles,10
 tce_top,bench_idle_end_ns,7486.42
 tce_top,bench_idle_start_ns,430.71
