@@ -200,7 +200,7 @@ notes.
        with half the planned window.
      - high
      - HAZARD_DEPTH is the depth, inside the accepted range, whose layout
-       places nearest the planned size: 20 entries, 103,102 cells over all
+       places nearest the planned size: 20 entries, 102,856 cells over all
        levels (plan, section Size). The bench reports the peak number of
        valid window entries, and the window assertion stays.
      - window depth record in runs/ (depths 18 to 20 laid out), bench
@@ -245,7 +245,7 @@ notes.
        took 950 hold buffers.
      - medium
      - Chain 8 takes the flops of one clock gate after another, leaving 8
-       shift paths between gates. The spine places 18,146 cells; the rest
+       shift paths between gates. The spine places 17,900 cells; the rest
        of the growth is repeaters on the 293 um column, port buffers and
        port-path hold buffers.
      - make top-spine-growth, spine growth record in runs/

@@ -361,7 +361,7 @@ buffers are expected in each partition after clock-tree synthesis. They are
 counted on a separate line to avoid reading them as logic growth.
 
 The requirements estimate about 22,000 cells a partition and 15,000 in the
-spine. Trial layouts at the final window depth put the spine near 18,200 and
+spine. Trial layouts at the final window depth put the spine near 18,000 and
 the partition near 21,250, so the plan's per-level sizes are corrected as
 below, keeping the total of about 103,000.
 
@@ -372,17 +372,18 @@ partition, synthesized                     not planned    about 18,100   18,110
 partition hold buffers                     about 2,800    about 1,200    1,210
 partition as placed                        about 22,000   about 21,200   21,239
 four partitions                            about 88,000   about 84,800   84,956
-spine, synthesized                         not planned    about 14,300   14,339
-spine as placed                            about 15,000   about 18,200   18,146
-all levels as placed                       about 103,000  about 103,000  103,102
+spine, synthesized                         not planned    about 14,300   14,341
+spine as placed                            about 15,000   about 18,000   17,900
+all levels as placed                       about 103,000  about 103,000  102,856
 =========================================  =============  =============  =============
 
 Measured counts are standard cells without fill, tap or decap cells, from
-the finished layouts of commit 9f96d24 (partition 4,280 registers,
-HAZARD_DEPTH 20). Hold buffers are the cells that hold repair added. They
+the finished layouts of commit 179c2df built from an empty build folder
+(partition 4,280 registers, HAZARD_DEPTH 20), as the sign-off command's
+placement check counts them, tie cells included. Hold buffers are the cells that hold repair added. They
 are fewer than first planned because the SRAM clock pins are hung on the
 register tree after it is built, ahead of the nearest leaf, so the SRAMs are
-clocked close to their flops. The spine grows by 27% in layout, mostly from
+clocked close to their flops. The spine grows by 25% in layout, mostly from
 repeaters on the long wires of its 293 um column, port buffers and hold
 buffers on the zero-budget port paths; the spine growth record in runs/
 breaks this down.
@@ -396,7 +397,8 @@ levels nearest the planned size. Depths 18, 19 and 20 were carried to the
 finished layout of both levels and placed 101,694, 103,738 and 103,521
 cells, so HAZARD_DEPTH is 20 (the window depth record in runs/ gives the
 arithmetic). The window read was later made defined for identifiers past the
-last entry, which moved the total to 103,102.
+last entry. Built again from an empty build folder, depth 19 places 101,978
+cells and depth 20 places 102,856, so depth 20 stays nearest.
 
 Floorplan
 ---------

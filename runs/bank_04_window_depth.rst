@@ -47,3 +47,22 @@ memory columns stay on the west edge, since the new width adds room only for
 logic. The top die follows at 249.696 by 315.900 um. These outlines and both
 pin orders were frozen (flow/frozen/) from the placed layouts of commit
 4179f63.
+
+The trial layouts above were built in a build folder that was not emptied
+between depths. Depths 19 and 20 were built again from an empty folder at
+commit 179c2df (depth 19 on its own 112.320 um outline, in a scratch copy),
+with placed counts from the finished databases, tap, fill and decap cells
+aside:
+
+=====================  ========  ========
+figure                 19        20
+=====================  ========  ========
+partition as placed    20,719    21,239
+spine as placed        19,102    17,900
+all levels as placed   101,978   102,856
+against 103,000        -1,022    -144
+=====================  ========  ========
+
+Depth 20 stays nearest. The spine's count moves by about 1,200 cells
+between the two layouts although its logic is the same, because its repair
+buffers follow the placement of the long column nets.

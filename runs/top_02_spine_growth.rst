@@ -117,25 +117,36 @@ goes by the prefixes that the repair and tree commands give, and a cell
 with another name is counted under other.
 
 On the final layouts (HAZARD_DEPTH 20, partition 112.752 um wide, chain 8
-stitched by clock gate, commit 9f96d24, run T5) the spine places 18,146
-cells, 3,805 more than synthesis:
+stitched by clock gate), built from an empty build folder at commit 179c2df
+(run T5), the spine places 17,900 cells, 3,559 more than synthesis (25%).
+An earlier count of 18,146 on the same sources came from a build folder that
+had not been rebuilt from empty, and is replaced by this one.
 
 ==========================================  =====  ======  =======  =====  =====
 kind (run T5)                               north  column  channel  south  total
 ==========================================  =====  ======  =======  =====  =====
-setup and slew repair, long nets               31   1,067       27      2  1,127
-setup and slew repair, fan-out trees           45     561       12     19    637
-setup and slew repair, short nets               3      51        0      0     54
-hold buffers, port paths                      212     332        0      2    546
-hold buffers, scan shift paths                 66     191        0      9    266
-hold buffers, between spine registers           9      23        0     80    112
-hold buffers, partition-pin paths               0       1        0      0      1
-port buffers                                  337      63        2     80    482
-scan enable tree                               56     212        4     20    292
-clock tree                                     26     208       30     20    284
-rebuilt logic and tie cells, net                0       7        0      0      4
-total                                         785   2,716       75    232  3,805
+setup and slew repair, long nets               29   1,060       25      2  1,116
+setup and slew repair, fan-out trees           45     518       14     21    598
+setup and slew repair, short nets               3      52        1      0     56
+hold buffers, port paths                      169     296        0      3    468
+hold buffers, scan shift paths                 34     161        3     16    214
+hold buffers, between spine registers           3     107        3      4    117
+port buffers                                  336      68        2     79    485
+scan enable tree                               39     174        3     13    229
+clock tree                                     30     199       18     25    272
+rebuilt logic and tie cells, net                0       5        1      0      4
+total                                         688   2,640       70    163  3,559
 ==========================================  =====  ======  =======  =====  =====
+
+The net row adds the 7 cells of logic rebuilt by repair and the tie cells,
+less the synthesis cells that repair removed. Two of the removed cells were
+never placed, so the columns add up to two more than the total. Before hold repair, on the clock tree
+stage's database with its hold buffers taken out::
+
+    SS port paths               125 under the margin,   103 under 0, worst -47.4 ps
+    FF port paths               151 under the margin,   125 under 0, worst -32.4 ps
+    FF scan shift paths         198 under the margin,     0 under 0, worst +8.1 ps
+    FF spine register paths       2 under the margin,     0 under 0, worst +20.0 ps
 
 Repeaters on the column's long nets and fan-out trees remain the largest
 group, and their count is set by the column's 293 um length and the bits
