@@ -48,7 +48,8 @@
       "+test=errors +seed=4",
       "+test=resets +seed=5",
       "+test=ring +seed=6",
-      "+test=turns +seed=7"
+      "+test=turns +seed=7",
+      "+test=saturate +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -647,6 +647,8 @@ errors     each error outcome through fault injection in the SRAM models,
 resets     each reset alone and together in mid-traffic, at the minimum
            length, and the first access after each
 ring       all registers of all nodes, bad addresses and lost frames
+saturate   uncorrectable-error and append-error counters of every bank held
+           at 65,535 after more than 65,536 appends to poisoned counters
 =========  =================================================================
 
 The project's own scripts cover a scan shift simulation through each chain,
