@@ -201,10 +201,12 @@ notes.
      - high
      - HAZARD_DEPTH is the depth, inside the accepted range, whose layout
        places nearest the planned size: 20 entries, 103,102 cells over all
-       levels (plan, section Size). The bench reports the peak number of
-       valid window entries, and the window assertion stays.
-     - window depth record in runs/ (depths 18 to 20 laid out), bench
-       FIGURE window_peak_entries in +test=workload and +test=random
+       levels (plan, section Size). A probe bound into each partition's
+       intake reports the peak number of valid window entries (2 in the
+       workload, 3 in random traffic), and the window assertion stays.
+     - window depth record in runs/ (depths 18 to 20 laid out), make
+       window-peak (FIGURE window_peak_entries of +test=workload and
+       +test=random)
    * - R18
      - The outline was fixed for the depth-8 netlist. With 4,280 registers
        at depth 20 it would start at 58% utilization, and the floorplan

@@ -1,0 +1,28 @@
+WINDOW_DIR ?= $(CHECKS_DIR)/window
+WINDOW_TESTS ?= workload random
+WINDOW_SEED ?= 1
+WINDOW_LIMIT_S ?= 600
+
+window_bench = $(CHECK_MEMORY_MODELS) $(sort $(wildcard tb/cells/*.sv)) tb/tce_tb_pkg.sv tb/tce_tb.sv
+
+.PHONY: window-peak
+
+# Peak number of valid hazard-window entries in any partition over each run.
+# The sign-off bench must not reach inside the design, so the probe is bound
+# into the intake for these runs alone and prints its figure after the bench.
+window-peak:
+	@mkdir -p $(WINDOW_DIR)
+	@failed=0; \
+	for test in $(WINDOW_TESTS); do \
+	  log=$(WINDOW_DIR)/$$test.log; \
+	  if timeout $(WINDOW_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(RTL_FILES) $(window_bench) \
+	       tests/window/tce_window_probe.sv +test=$$test +seed=$(WINDOW_SEED) > $$log 2>&1 \
+	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	     && grep -q "^FIGURE window_peak_entries [0-9]" $$log; then \
+	    echo "window: $$test, $$(grep -m 1 '^FIGURE window_peak_entries' $$log)"; \
+	  else \
+	    echo "window: the $$test run fails or gives no peak, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -93,8 +93,10 @@ level and the project's own checks:
     make signoff
 
 Other targets: `make views` (hand-off views of both levels in build/handoff),
-`make model` (the Murphi protocol models, outside CI), `make bank-place`,
-`make top-place` and the other stages of flow/bank.mk and flow/top.mk.
+`make model` (the Murphi protocol models, outside CI), `make window-peak`
+(the peak number of valid hazard-window entries in the workload and random
+runs), `make bank-place`, `make top-place` and the other stages of
+flow/bank.mk and flow/top.mk.
 
 The project needs the sign-off command `signoff`, which alone decides what is
 signed off, and the synthesis, place-and-route, simulation and equivalence
