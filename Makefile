@@ -61,7 +61,7 @@ ci-floorplan-bad: bank-check-floorplan-bad bank-check-floorplan-frozen-bad top-c
 ci-stage-bad: bank-check-stage-bad
 
 # every level from RTL to GDS, the sign-off command on each, then the own checks
-SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power \
+SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
   bank-check-floorplan top-check-floorplan top-check-power-sources
 
 signoff: bank-abstract top-gds

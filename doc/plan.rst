@@ -153,6 +153,16 @@ before. The window has HAZARD_DEPTH entries, planned at 16 and accepted from
 8 to 24. The single-counter rate holds only while the window covers the whole
 loop from lookup to landed write.
 
+One operation enters a bank every two cycles, and an entry is held from the
+lookup in cycle 1 to the landed write-back about five cycles later, so three
+entries cover the loop. Pops and inserts keep their counter's entry while
+they run, but one counter takes one entry however many operations it has in
+flight. Traffic therefore fills few entries: ``make window-peak`` reports a
+peak of 2 valid entries in any bank over the sustained workload and 3 over
+random traffic with all four ports saturated. Every depth in the accepted
+range covers the loop, and HAZARD_DEPTH is set by size (section Size). The
+entries beyond the third are not reached by any run of the testbench.
+
 Each update with a valid head reads its head entry in cycle 3, before its
 compare is known. The successor pointer, threshold and valid bit are then
 ready with the compare of cycle 4 and are forwarded into the compare of the
