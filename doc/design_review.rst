@@ -237,8 +237,14 @@ notes.
        apart from the design, and the SRAM chip-enable gate of scan shift
        had no test at all.
      - medium
-     - Directed bench cases and assertions for each survivor; see the
-       README for any survivor whose change the specification leaves free.
+     - Directed cases for each survivor: counters read on both lookup
+       phases, error counters run to saturation, queued appends raised by
+       one add, and head fields checked after each single-bit correction.
+       Survivors that stay are in unallocated window entries, the
+       per-port arbiter pointer whose order the specification leaves free,
+       and terms that only move the clock gate or a sampling instant that
+       the specification leaves free; the mutant record in runs/ gives the
+       test run against each.
      - sign-off mutants at both levels
    * - R21
      - The spine grew from 14,339 cells after synthesis to 19,981 in layout
