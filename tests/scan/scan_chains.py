@@ -388,7 +388,7 @@ def count_scan_flops(modules, name):
     return total
 
 
-def write_bench(path, module, chains, clocks, high_inputs):
+def write_bench(path, module, chains, clocks, high_inputs, memory_package):
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     lines.append(f"  localparam int CHAINS = {len(chains)};")
     lines.append(f"  localparam int LENGTH [CHAINS] = '{{{', '.join(str(c['length']) for c in chains)}}};")
@@ -422,7 +422,7 @@ def write_bench(path, module, chains, clocks, high_inputs):
     lines.append("")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-        handle.write(BENCH_BODY)
+        handle.write(BENCH_BODY.replace("MEMORY_PACKAGE", memory_package))
 
 
 BENCH_BODY = """  bit     sent [CHAINS][$];
@@ -480,6 +480,18 @@ BENCH_BODY = """  bit     sent [CHAINS][$];
                  INVERTS[k] ? "inverted" : "true");
       end
     end
+
+    // memories ignore every access while test_mode and scan_en are high
+    $display("scan shift: %0d SRAM accesses while shifting, in %0d macro clock edges",
+             MEMORY_PACKAGE::sram_accesses, MEMORY_PACKAGE::sram_edges);
+    if (MEMORY_PACKAGE::sram_accesses != 0) begin
+      failures++;
+    end
+    if (MEMORY_PACKAGE::sram_edges == 0) begin
+      $display("scan shift: no memory model saw a clock edge");
+      failures++;
+    end
+
     if (failures == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
@@ -501,6 +513,8 @@ def main():
     parser.add_argument("--bench", required=True, help="testbench to write")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--high", action="append", default=[], help="input held high during shift")
+    parser.add_argument("--memory-package", required=True,
+                        help="package in which the memory models count clock edges and accesses")
     arguments = parser.parse_args()
 
     try:
@@ -530,7 +544,7 @@ def main():
     for number, chain in enumerate(chains):
         print(f"{number:>5}  {chain['length']:>6}  {chain['inversions']:>10}  {chain['first']}")
     print(f"{sum(c['length'] for c in chains)} of {total} scan flops on the chains")
-    write_bench(arguments.bench, top, chains, arguments.clock, arguments.high)
+    write_bench(arguments.bench, top, chains, arguments.clock, arguments.high, arguments.memory_package)
     return 0
 
 

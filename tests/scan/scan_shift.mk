@@ -12,11 +12,13 @@ scan_lef = $(addprefix $(ASAP7)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t
 
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
-# shift through every chain with scan_en and test_mode high, the resets released
+# shift through every chain with scan_en and test_mode high, the resets
+# released, and no memory access
 $(addprefix scan-shift-,tce_bank tce_top): scan-shift-%: $(CELL_MODELS_STAMP)
 	@mkdir -p $(SCAN_DIR)/$*
 	@$(PYTHON3) tests/scan/scan_chains.py $(SCAN_NETLIST_$*) --top $* $(addprefix --lef ,$(scan_lef)) \
 	  --clock clk --clock ring_clk --high scan_en --high test_mode --high rst_n --high ring_rst_n \
+	  --memory-package tce_sram_fault_pkg \
 	  --bench $(SCAN_DIR)/$*/scan_shift_tb.sv > $(SCAN_DIR)/$*/chains.txt 2>&1 \
 	  || { cat $(SCAN_DIR)/$*/chains.txt; echo "scan shift: cannot trace the chains of $*"; exit 1; }
 	@cat $(SCAN_DIR)/$*/chains.txt
@@ -25,4 +27,4 @@ $(addprefix scan-shift-,tce_bank tce_top): scan-shift-%: $(CELL_MODELS_STAMP)
 	  && grep -qx "SCAN SHIFT PASS" $(SCAN_DIR)/$*/shift.log \
 	  || { grep -v "warning:" $(SCAN_DIR)/$*/shift.log | tail -n 30; \
 	       echo "scan shift: $* fails, see $(SCAN_DIR)/$*/shift.log"; exit 1; }
-	@grep -h "^chain" $(SCAN_DIR)/$*/shift.log
+	@grep -h -e "^chain" -e "^scan shift:" $(SCAN_DIR)/$*/shift.log
