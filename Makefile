@@ -20,7 +20,7 @@ help:
 
 # checks of every landing
 CI_STEPS := ci-bench-top ci-bench-bank ci-model-test \
-  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad
+  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan
 
 ci:
 	@mkdir -p build/ci
@@ -60,6 +60,10 @@ ci-floorplan-bad: bank-check-floorplan-bad bank-check-floorplan-frozen-bad top-c
 
 ci-stage-bad: bank-check-stage-bad
 
+ci-scan: bank-place
+	$(MAKE) --no-print-directory scan-shift-tce_bank
+	$(MAKE) --no-print-directory scan-shift-sram-bad
+
 # every level from RTL to GDS, the sign-off command on each, then the own checks
 SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
   bank-check-floorplan top-check-floorplan top-check-power-sources
@@ -98,4 +102,4 @@ views: bank-views top-views doc-tables-check
 .PHONY: views
 
 .PHONY: ci-bench-top ci-bench-bank ci-model-test ci-flow ci-lec
-.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad
+.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan

@@ -153,6 +153,7 @@ checks-fail-demo: checks-bad-inputs $(CELL_MODELS_STAMP)
 	  XCHECK_RTL="$(sort $(wildcard $(DEMO_DIR)/rtl/*.sv))" XCHECK_DIR=$(DEMO_DIR)/xcheck)
 	$(call expect_failure,scan shift,$(DEMO_DIR)/scan.log,tied to a constant,$(MAKE) --no-print-directory \
 	  scan-shift-tce_bank SCAN_NETLIST_tce_bank=$(DEMO_DIR)/tce_bank.v SCAN_DIR=$(DEMO_DIR)/scan)
+	@$(MAKE) --no-print-directory scan-shift-sram-bad
 	$(call expect_failure,vt share,$(DEMO_DIR)/vt_share.log,^VT SHARE FAIL,$(MAKE) --no-print-directory \
 	  vt-share VT_NETLISTS=tests/cases/vt_share_slvt_heavy.v)
 	$(call expect_failure,idle power,$(DEMO_DIR)/idle_power.log,^IDLE POWER FAIL: idle is,$(MAKE) \

@@ -8,7 +8,7 @@ SCAN_NETLIST_tce_top ?= build/tce_top/place/tce_top.v $(SCAN_BANK_NETLIST)
 scan_lef = $(addprefix $(ASAP7)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef)
 
-.PHONY: scan-shift $(addprefix scan-shift-,tce_bank tce_top)
+.PHONY: scan-shift $(addprefix scan-shift-,tce_bank tce_top) scan-shift-sram-bad
 
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
@@ -28,3 +28,12 @@ $(addprefix scan-shift-,tce_bank tce_top): scan-shift-%: $(CELL_MODELS_STAMP)
 	  || { grep -v "warning:" $(SCAN_DIR)/$*/shift.log | tail -n 30; \
 	       echo "scan shift: $* fails, see $(SCAN_DIR)/$*/shift.log"; exit 1; }
 	@grep -h -e "^chain" -e "^scan shift:" $(SCAN_DIR)/$*/shift.log
+
+# bad case: every memory of the partition enabled while shifting
+scan-shift-sram-bad: $(CELL_MODELS_STAMP)
+	@mkdir -p $(DEMO_DIR)
+	@sed -f tests/cases/scan_sram_enabled.sed $(SCAN_BANK_NETLIST) > $(DEMO_DIR)/tce_bank_sram_enabled.v
+	@! cmp -s $(SCAN_BANK_NETLIST) $(DEMO_DIR)/tce_bank_sram_enabled.v || { echo "scan shift: no memory enable to tie"; exit 1; }
+	$(call expect_failure,scan shift,$(DEMO_DIR)/scan_sram.log,^scan shift: [1-9][0-9]* SRAM accesses while shifting,$(MAKE) \
+	  --no-print-directory scan-shift-tce_bank SCAN_NETLIST_tce_bank=$(DEMO_DIR)/tce_bank_sram_enabled.v \
+	  SCAN_DIR=$(DEMO_DIR)/scan_sram)
