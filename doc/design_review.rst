@@ -239,7 +239,11 @@ notes.
      - medium
      - Directed bench cases and assertions for each survivor; see the
        README for any survivor whose change the specification leaves free.
-     - sign-off mutants at both levels
+       The scan shift simulation counts the accesses that the SRAM models
+       see and fails on any.
+     - sign-off mutants at both levels, make scan-shift (no SRAM access at
+       either level), and scan-shift-sram-bad (ce_in of every partition
+       SRAM tied high, which must fail)
    * - R21
      - The spine grew from 14,339 cells after synthesis to 19,981 in layout
        with no breakdown. Chain 8 was stitched by location across the

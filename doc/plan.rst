@@ -664,7 +664,7 @@ saturate   uncorrectable-error and append-error counters of every bank held
 =========  =================================================================
 
 The project's own scripts cover a scan shift simulation through each chain,
-a four-state simulation in which no control output is unknown after reset,
-flat timing of the top with all four partitions and their parasitics, and
-the floorplan rules (utilization, channel widths, pin sides, macro
-orientation, chains and routing layers).
+in which no SRAM may see an access, a four-state simulation in which no
+control output is unknown after reset, flat timing of the top with all four
+partitions and their parasitics, and the floorplan rules (utilization,
+channel widths, pin sides, macro orientation, chains and routing layers).

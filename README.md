@@ -71,9 +71,9 @@ Open points and weaknesses, none of them failing a check:
   pending count, the ring reset into a core-side synchronizer, two 16-bit
   event counters' saturation (65,536 events), the ring node's acknowledge
   term, two list-manager terms and a clock-gate enable term. The SRAM
-  chip-enable gate of scan shift has no test: a scan netlist scrambles its
-  registers while shifting, and the reset that must follow test mode sweeps
-  the memories.
+  chip-enable gate of scan shift is tested on the placed netlists only,
+  where the scan shift counts the accesses of the SRAM models. The RTL has
+  no chains, and the reset that must follow test mode sweeps the memories.
 - The ring nodes are not clock gated. The drop figures rest on the SRAMs'
   estimated 2.5 mW each, and every path through an SRAM rests on its
   typical-only timing view, so those figures are estimates.
