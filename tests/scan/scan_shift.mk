@@ -29,11 +29,17 @@ $(addprefix scan-shift-,tce_bank tce_top): scan-shift-%: $(CELL_MODELS_STAMP)
 	       echo "scan shift: $* fails, see $(SCAN_DIR)/$*/shift.log"; exit 1; }
 	@grep -h -e "^chain" -e "^scan shift:" $(SCAN_DIR)/$*/shift.log
 
-# bad case: every memory of the partition enabled while shifting
+# bad cases: the partition's memories enabled, or never clocked, while shifting
 scan-shift-sram-bad: $(CELL_MODELS_STAMP)
 	@mkdir -p $(DEMO_DIR)
-	@sed -f tests/cases/scan_sram_enabled.sed $(SCAN_BANK_NETLIST) > $(DEMO_DIR)/tce_bank_sram_enabled.v
-	@! cmp -s $(SCAN_BANK_NETLIST) $(DEMO_DIR)/tce_bank_sram_enabled.v || { echo "scan shift: no memory enable to tie"; exit 1; }
-	$(call expect_failure,scan shift,$(DEMO_DIR)/scan_sram.log,^scan shift: [1-9][0-9]* SRAM accesses while shifting,$(MAKE) \
+	@for case in enabled unclocked; do \
+	  sed -f tests/cases/scan_sram_$$case.sed $(SCAN_BANK_NETLIST) > $(DEMO_DIR)/tce_bank_sram_$$case.v; \
+	  ! cmp -s $(SCAN_BANK_NETLIST) $(DEMO_DIR)/tce_bank_sram_$$case.v \
+	    || { echo "scan shift: the $$case case leaves the netlist unchanged"; exit 1; }; \
+	done
+	$(call expect_failure,scan shift,$(DEMO_DIR)/scan_sram_enabled.log,^scan shift: [1-9][0-9]* SRAM accesses while shifting,$(MAKE) \
 	  --no-print-directory scan-shift-tce_bank SCAN_NETLIST_tce_bank=$(DEMO_DIR)/tce_bank_sram_enabled.v \
-	  SCAN_DIR=$(DEMO_DIR)/scan_sram)
+	  SCAN_DIR=$(DEMO_DIR)/scan_sram_enabled)
+	$(call expect_failure,scan shift,$(DEMO_DIR)/scan_sram_unclocked.log,^scan shift: no memory model saw a clock edge,$(MAKE) \
+	  --no-print-directory scan-shift-tce_bank SCAN_NETLIST_tce_bank=$(DEMO_DIR)/tce_bank_sram_unclocked.v \
+	  SCAN_DIR=$(DEMO_DIR)/scan_sram_unclocked)
