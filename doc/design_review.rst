@@ -244,8 +244,11 @@ notes.
        per-port arbiter pointer whose order the specification leaves free,
        and terms that only move the clock gate or a sampling instant that
        the specification leaves free; the mutant record in runs/ gives the
-       test run against each.
-     - sign-off mutants at both levels
+       test run against each. The scan shift simulation counts the
+       accesses that the SRAM models see and fails on any.
+     - sign-off mutants at both levels, make scan-shift (no SRAM access at
+       either level), and scan-shift-sram-bad (ce_in of every partition
+       SRAM tied high, which must fail)
    * - R21
      - The spine grew from 14,339 cells after synthesis to 19,981 in layout
        with no breakdown. Chain 8 was stitched by location across the
