@@ -80,6 +80,26 @@ pin that insertion delay ahead of the chip's port registers, or a chip-level
 run with these views must close the hold times above. The same holds for
 ring_clk at its lower rate.
 
+Fetch-and-add latency
+---------------------
+
+The latency run of the testbench (+test=latency, seed 1) issues a
+fetch-and-add from every port to every bank without contention and counts
+the clk cycles from the cycle in which reqN_valid and reqN_ready are both
+high to the cycle in which rspN_valid is high. It fails unless every pair
+gives the specified 10 cycles, against the limit of 12 and the requirement
+that every bank gives the same. The figures below are its FIGURE lines
+(fadd_latency_portP_bankB) in the sign-off bench runs B7 and T6.
+
+======  ======  ======  ======  ======
+port    bank 0  bank 1  bank 2  bank 3
+======  ======  ======  ======  ======
+0       10      10      10      10
+1       10      10      10      10
+2       10      10      10      10
+3       10      10      10      10
+======  ======  ======  ======  ======
+
 Partition ports and budgets
 ---------------------------
 
