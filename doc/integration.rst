@@ -9,8 +9,9 @@ specified in the interface specification (Esashi-TCE interface), and its
 structure in the Esashi-TCE plan.
 
 Figures in these notes that come from a run name it. Unless stated
-otherwise they are those of the layouts of commit 179c2df, on which the
-sign-off command ran as runs B6 (tce_bank) and T5 (tce_top). Figures of the
+otherwise they are those of the layouts built from commit 179c2df, which
+later commits leave unchanged and which are signed off in runs B7 (tce_bank)
+and T6 (tce_top), both SIGNOFF PASS. Figures of the
 project's own checks on the same layouts name the make target that gives
 them. The tables of pins and of the ring are
 generated from the placed layouts by ``make doc-tables``, and ``make views``
@@ -127,7 +128,7 @@ over 3,844 registers for clk and 229.0 ps over 113 registers for ring_clk.
 
 Every group below is judged, and flat timing fails on any negative slack.
 Slack in ps, from ``make top-flat-timing`` on the layouts of commit 179c2df
-(runs B6 and T5).
+(runs B7 and T6).
 
 ==============================  ============  ===========  ===========  =============  ============  ============
 paths                           func setup    func hold    func hold    shift setup    shift hold    shift hold
@@ -336,7 +337,7 @@ tce_bank   1.0%   7 mV   0.25% (1.78 mV)         0.53% (3.71 mV)
 sum        3.0%   21 mV  1.39% (9.74 mV)         1.63% (11.44 mV)
 =========  =====  =====  ======================  ======================
 
-The measured drops are those of the sign-off runs T5 and B6, from the bumps
+The measured drops are those of the sign-off runs T6 and B7, from the bumps
 to the partitions' M6 pins and from those pins to the cells, at TT with the
 workload activity. The worst points are in u_bank0 (VDD) and u_bank1 (VSS)
 at the top, and at an SRAM of the trigger table (VDD) and a memory clock
@@ -346,9 +347,9 @@ The specification assumes 2.5 mW for each active SRAM (an estimate), 15 mW a
 partition, and the plan counts each SRAM at that figure (section Power). The
 partition's sign-off books these 2.5 mW for each macro on top of what the
 kit's fakeram view gives under the workload activity, which is 1.84 mW a
-macro averaged over run B6. Each macro therefore draws 4.34 mW in the drop
+macro averaged over run B7. Each macro therefore draws 4.34 mW in the drop
 analysis, and the partition 31.19 mW, which is also the power of each copy
-in the top's run T5. The top's finish stage makes its own estimate (1.01% on
+in the top's run T6. The top's finish stage makes its own estimate (1.01% on
 VDD and 1.04% on VSS) with a flat 40 mW booked for each partition. The
 fakeram view is itself an estimate, so every drop figure is one too.
 
@@ -394,7 +395,7 @@ clock latency of each partition                                 the SRAM clock p
 IR drop of both levels                   see Power              the SRAMs' power from the same view under the
                                                                 workload activity, with the specification's
                                                                 2.5 mW added for each active macro
-SRAM power                               1.84 mW a macro, B6    the same view under the partition's workload
+SRAM power                               1.84 mW a macro, B7    the same view under the partition's workload
                                                                 activity, 4.34 mW with the 2.5 mW added
 IR-drop limit and partition grid                                2.5 mW per active macro, 15 mW a partition
 drop estimate of the top's finish stage  1.01% VDD, 1.04% VSS   40 mW booked for each partition

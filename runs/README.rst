@@ -18,6 +18,10 @@ T1      tce_top   GDS, flow timing         +111.4     0       +9.7     0        
 T2      tce_top   sign-off, FAIL           +62.0      0       +18.4    0         0      72,328    19,115  top_01_first_pass.rst
 T3      tce_top   sign-off, PASS           +79.9      0       +18.6    0         0      72,328    19,981  this table
 T4      tce_top   sign-off slack, PASS     +46.8      0       +18.3    0         0      72,328    18,133  top_02_spine_growth.rst
+B6      tce_bank  sign-off, FAIL           +59.8      0       +18.2    0         0      16,226    21,239  bank_06_mutants.rst
+T5      tce_top   sign-off, FAIL           +96.9      0       +19.4    0         0      78,879    17,900  bank_06_mutants.rst
+B7      tce_bank  sign-off, PASS           +59.8      0       +18.2    0         0      16,226    21,239  this table
+T6      tce_top   sign-off, PASS           +96.9      0       +19.4    0         0      78,879    17,900  this table
 P1      both      idle power, FAIL         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 P2      both      idle power, PASS         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
@@ -35,3 +39,14 @@ of sign-off ran, and top_03_flat_port_paths.rst gives T3's flat timing with
 its port paths judged. P1 gave an idle ratio of 22.8%, P2 2.6%, and the final
 layouts 2.7% (0.84 mW idle against 30.87 mW of workload standard-cell
 power).
+
+B6 and T5 are the first sign-off runs at HAZARD_DEPTH 20 on the 112.752 um
+partition, with both levels built from an empty build folder at commit
+179c2df (the window depth and window read records give the trial layouts
+before them). Both failed mutants alone, at 25 of 30; T5 also failed levels
+and record, which follow the partition's verdict and the recorded figures.
+B7 and T6 are the same layouts after the testbench changes of the mutant
+record, run with --record, and give SIGNOFF PASS at both levels. The top
+places 17,900 cells there against 18,146 in the spine growth record's
+earlier count, which came from a build folder not rebuilt from empty. The
+release run of make signoff is recorded in release_1_0.rst.
