@@ -22,6 +22,7 @@ B6      tce_bank  sign-off, FAIL           +59.8      0       +18.2    0        
 T5      tce_top   sign-off, FAIL           +96.9      0       +19.4    0         0      78,879    17,900  bank_06_mutants.rst
 B7      tce_bank  sign-off, PASS           +59.8      0       +18.2    0         0      16,226    21,239  this table
 T6      tce_top   sign-off, PASS           +96.9      0       +19.4    0         0      78,879    17,900  this table
+R1      both      make signoff, PASS       +59.8      0       +18.2    0         0      78,879    n/a     release_1_0.rst
 P1      both      idle power, FAIL         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 P2      both      idle power, PASS         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
@@ -49,4 +50,7 @@ B7 and T6 are the same layouts after the testbench changes of the mutant
 record, run with --record, and give SIGNOFF PASS at both levels. The top
 places 17,900 cells there against 18,146 in the spine growth record's
 earlier count, which came from a build folder not rebuilt from empty. The
-release run of make signoff is recorded in release_1_0.rst.
+release run of make signoff, R1 on commit 9360008 in a fresh clone, repeated
+every figure of B7 and T6 and is recorded in release_1_0.rst; its slack
+column gives the worst of both levels, its area the die, and its cells are
+21,239 a partition and 17,900 in the spine, 102,856 in all.

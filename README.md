@@ -14,11 +14,10 @@ in R0 west of the spine and two mirrored east of it, with 24 SRAMs and
 
 ## Targets and results
 
-Sign-off figures are from runs B7 (tce_bank) and T6 (tce_top) in
-runs/README.rst, both SIGNOFF PASS, on layouts built from an empty build
-folder and recorded in runs/signoff.csv. The own checks ran on the same
-layouts. The release run of `make signoff` in a fresh clone is recorded in
-runs/ with its commit.
+Figures are from the release run R1 of `make signoff` on commit 9360008
+(runs/release_1_0.rst), built in a fresh clone from an empty build folder:
+SIGNOFF PASS at both levels, every own check passed, and the figures equal
+to those of the sign-off runs B7 and T6 recorded in runs/signoff.csv.
 
 | target | limit | tce_bank | tce_top | source |
 |---|---|---|---|---|
@@ -49,7 +48,8 @@ notes (doc/integration.rst).
 
 ## Status
 
-Release 1.0. Both levels give SIGNOFF PASS (tce_bank 27 checks passed,
+Release 1.0 is commit 9360008 (tag v1.0), signed off by run R1. Both
+levels give SIGNOFF PASS (tce_bank 27 checks passed,
 tce_top 29), and every own check passes: flat timing over both levels with
 all four placements and their port paths, the four-state reset run, scan
 shift through all ten chains with no SRAM access, SLVT share, idle power,
