@@ -59,3 +59,7 @@ placed standard cells                       21,239          17,900
 ==========================================  ==============  ==============
 
 Nothing was skipped or waived. signoff/pending holds no row.
+
+The CI script (.ci/run, which calls ``make ci``) ran on another fresh clone
+of the same commit with an empty HOME and build/ a link to an empty folder:
+``ci: 11 passed, 0 failed`` in 812 s (13.5 minutes).
