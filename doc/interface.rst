@@ -144,10 +144,32 @@ spine grants them, which the ports do not see, so the order between ports is
 free. Every outcome is that of some serial order of the granted operations
 that keeps each port's order.
 
-Each bank takes the heads of the four port queues that hold a request for it
-in round-robin order, so a port that keeps a request waiting for a bank sees
-at most three grants of that bank to other ports before its own. Each fire
-port takes its two banks in turn while both have a word.
+The spine keeps a queue for each port and bank, and in each cycle it grants
+every bank that can take an operation at most one queue head and every port
+at most one grant. A head is eligible while its bank is neither holding nor
+taking an operation, and, for a fetch-and-add, set or append, while it is the
+oldest such operation of its port. Allocation runs in two rounds in the same
+cycle:
+
+1. Each bank with eligible heads picks one port, and each port accepts one of
+   the banks that picked it.
+2. The banks and ports left unmatched repeat this among themselves, so a bank
+   whose first pick was taken by another bank is still served in that cycle
+   when another port holds an eligible head for it.
+
+A bank picks among its eligible heads in three classes, taken in this order:
+aged heads, then heads of queues that hold their port's ready low (a queue
+with two entries, or with one and another arriving from the port register),
+then the rest. A port accepts an aged head first. Within a class the choice is
+round-robin, starting after the port (or bank) last granted in a first round,
+so the pointers do not move in the second round. A head ages when its bank
+has served other ports 7 times while it was eligible, and its age clears when
+it is granted. A head is granted within 16 cycles in which it is eligible.
+
+Release 1.0 allocates in the first round alone, with one class, so a port that
+keeps a request waiting for a bank sees at most three grants of that bank to
+other ports before its own. Each fire port takes its two banks in turn while
+both have a word.
 
 The responses of one port come back in that port's request order, at most one
 a cycle. Fires of one counter with equal thresholds leave in append order, and

@@ -272,8 +272,8 @@ Each request port has a port register in the north band and a 2-entry queue
 for each bank at the crossbar in the die centre. Ready is a register, low
 while any of the port's queues could overflow, counting the request in the
 port register and the one being accepted. The slot arbiter grants each bank
-at most once every two cycles, round-robin among the four queue heads for
-that bank, and grants each port at most once a cycle. It keeps the
+at most once every two cycles and each port at most once a cycle, in two
+rounds of picks and accepts (see Slot allocation). It keeps the
 fetch-and-adds, sets and appends of one port in port order across banks,
 while posted increments may pass them. The granted operation goes through the
 crossbar register to the bank's op_data, with the port number in bits 60:59.
@@ -344,20 +344,74 @@ two cycles.
 
 On uniform random counters with saturated ports, a model of in-order port
 queues reached 1.45 updates a cycle, and the 2-entry queues for each port and
-bank 1.71, against the ceiling of 2.
+bank 1.71, against the ceiling of 2. That early model left out the registered
+ready and the allocation rule. The cycle model of the spine (model/slot_model.py)
+has both, and it repeats every one of the 4,000 accept cycles of the random
+run of release 1.0.
 
-=====================================  ==========  ================
-figure                                 planned     measured
-=====================================  ==========  ================
-sustained workload, per microsecond    1,700.7     1,700.68
-random traffic, updates a cycle        1.71        1.57
-fetch-and-add latency, cycles          10          10
-=====================================  ==========  ================
+=====================================  ==========  ===========  ===========
+figure                                 planned     release 1.0  release 1.1
+=====================================  ==========  ===========  ===========
+sustained workload, per microsecond    1,700.7     1,700.68     1,700.68
+random traffic, updates a cycle        1.686       1.570        1.686
+fetch-and-add latency, cycles          10          10           10
+=====================================  ==========  ===========  ===========
 
-The measured column comes from the FIGURE lines of the workload, random and
-latency runs in sign-off. The random run saturates all four ports with
-uniform increments; it stays under the queue model's 1.71 because a bank
-whose chosen port is taken by another bank in the same cycle loses its slot.
+The measured columns come from the FIGURE lines of the workload, random and
+latency runs. The random run saturates all four ports with uniform
+increments. In release 1.0 a bank whose chosen port is taken by another bank
+in the same cycle loses its slot, which the allocation of release 1.1 mends.
+
+Slot allocation
+~~~~~~~~~~~~~~~
+
+Each of the rules below was run in the cycle model on the traffic of the
+random run (seed 1, taken from its trace with the banks' hold), on 20 other
+seeds of uniform traffic, and on 20 seeds of traffic in which three ports
+send nine requests in ten to bank 0. The wait is the largest number of
+cycles in which a queue head was eligible and not granted.
+
+==========================  ========  ============  ========  ========  =========
+rule                        random    uniform mean  lowest    wait      hot wait
+==========================  ========  ============  ========  ========  =========
+one round (release 1.0)     1.570     1.573         1.539     7         5
+two rounds                  1.621     1.634         1.597     7         7
+two rounds, urgent first    1.686     1.671         1.625     21        1,866
+booking over the two-cycle  1.615     1.633         1.603     13        24
+slot
+two rounds, aged and        1.686     1.677         1.649     8         7
+urgent first (chosen)
+==========================  ========  ============  ========  ========  =========
+
+A second round alone gains little, because a port whose queue for one bank
+is full holds its ready low and stops feeding the other banks. Serving such
+queues first (urgent) removes most of those stalls. On its own that class
+starves a head whose queue is not urgent, as the hot-bank traffic shows, so
+a head that has seen its bank serve other ports 7 times goes ahead of both
+other classes, at the bank and at its port. A booking rule, in which a bank
+that is taking an operation reserves a port left free for its next open cycle,
+was tried as the second candidate and gave no more than the second round.
+
+The chosen rule gives 1.686 on the random run, and the patched RTL gives the
+same figure with every accept cycle equal to the model's. The goal of release
+1.1 is therefore at least 1.68 updates a cycle on that run. Port order of
+fetch-and-adds, sets and appends is kept because eligibility is decided before
+the rounds and each port takes at most one grant a cycle. Hold acts as
+before, since a holding bank has no eligible head. The first round decides in
+the same cycle as release 1.0 (cycle 2 of the latency table), so the latency
+stays 10 cycles.
+
+The interface specification bounds the wait at 16 eligible cycles. The
+largest wait seen is 8 in queue traffic and 11 in a random search of the
+arbiter alone over 200 seeds of 20,000 cycles with free inputs (eligibility,
+urgency and hold drawn at random, one head kept eligible). The bound rests on
+those runs and on the assertion that checks it in every bench run. It has not
+been proved.
+
+The arbiter adds 48 registers for the ages of the 16 queue heads. Its logic
+is two picks and two accepts deep where release 1.0 had one of each, on the
+path from the queue registers to the crossbar register, the queue counts and
+the ages.
 
 Size
 ----
@@ -499,6 +553,15 @@ request and response ports, two partitions of 144 um with a plain channel of
 scan (12 + 144 + 6 + 144 + 10). Plain channels must be at most 10 um wide.
 The top routes signals up to M7, and M8 and M9 carry the supply mesh.
 
+The north and south bands run the full die width because the die is a
+rectangle whose width the two partitions and the column set, and the bands
+must be as tall as the port registers and fire logic over the column need.
+No other reason applies: the 494 north pins take 76 um of edge (86.4 to
+162.4 um), the supply mesh would cover the die either way, and the cells of
+both bands sit over the column alone. Outside the column the bands hold
+225.5 x 22.95 um = 5,175 um² (6.6% of the die) without a cell, of which only
+the north band between 86.4 and 162.4 um carries port wires.
+
 The column width is set by its vertical wires. Just north of the die centre
 it carries the 296 request and ready wires and the 196 response wires of the
 four ports, the 127 op and response wires of each north partition, and the
@@ -629,7 +692,16 @@ chain        clock       flops
 ===========  ==========  ==============================================
 
 Inside a partition these are scan_in and scan_out bits 0 and 1 (core) and
-2 (ring). In test_mode the clock gates are forced open, the reset
+2 (ring).
+
+The chains are not balanced. Chain 8 holds the spine's 3,842 core flops
+against 2,087 in each partition chain, so a shift takes 3,842 cycles, 1.84
+times the partition chains' length. The split follows the scan ports: each
+partition has two core chains of its own, and the spine's flops were given the
+one core chain left at the top. Spread over the nine core chains, the same
+20,538 core flops would give about 2,282 flops a chain. Release 1.1 adds the
+slot arbiter's 48 age registers to chain 8 (3,890 flops). Rebalancing without
+new scan ports is left for a later release. In test_mode the clock gates are forced open, the reset
 synchronizers pass the pin resets, and the SRAMs are disabled while scan_en
 is high.
 
