@@ -7,6 +7,7 @@ include flow/top.mk
 -include tools/sim.mk
 -include tests/checks.mk
 -include model/murphi/model.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -19,7 +20,7 @@ help:
 .PHONY: help
 
 # checks of every landing
-CI_STEPS := ci-bench-top ci-bench-bank ci-model-test \
+CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-model-test \
   ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan
 
 ci:
@@ -39,6 +40,9 @@ ci-bench-top:
 
 ci-bench-bank:
 	$(SIGNOFF) run signoff/tce_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bank_bench
+
+ci-bench-eco: eco-sources
+	$(SIGNOFF) run signoff/tce_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/eco_bench
 
 ci-model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -101,5 +105,5 @@ views: bank-views top-views doc-tables-check
 	@ls -l $(bank_handoff_files) $(top_handoff_files)
 .PHONY: views
 
-.PHONY: ci-bench-top ci-bench-bank ci-model-test ci-flow ci-lec
+.PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
 .PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan

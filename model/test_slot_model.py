@@ -1,0 +1,55 @@
+from slot_model import Arbiter, Spine, hot_bank, run, uniform
+
+NOT_HELD = (False,) * 4
+
+
+def no_urgency():
+    return [[False] * 4 for _ in range(4)]
+
+
+def test_second_round_serves_a_refused_bank():
+    # banks 0 and 1 both pick port 0, which takes bank 0; port 1 holds work for bank 1
+    eligible = [[True, False, False, False], [True, True, False, False], [False] * 4, [False] * 4]
+    assert Arbiter("single").allocate(eligible, no_urgency(), NOT_HELD) == {0: 0}
+    assert Arbiter("aged").allocate(eligible, no_urgency(), NOT_HELD) == {0: 0, 1: 1}
+
+
+def test_second_round_leaves_pointers():
+    arbiter = Arbiter("aged")
+    eligible = [[True, False, False, False], [True, True, False, False], [False] * 4, [False] * 4]
+    arbiter.allocate(eligible, no_urgency(), NOT_HELD)
+    assert arbiter.bank_pointer == [1, 0, 0, 0]
+    assert arbiter.port_pointer == [1, 0, 0, 0]
+
+
+def test_held_bank_gets_nothing():
+    eligible = [[True] * 4 for _ in range(4)]
+    matches = Arbiter("aged").allocate(eligible, no_urgency(), (True, False, False, False))
+    assert 0 not in matches
+    assert matches == {1: 0, 2: 1}
+
+
+def test_port_order_with_sets_behind_increments():
+    # port 0: increments to bank 1, then a response-bearing operation to bank 0 and one to bank 1
+    requests = [[(1, False, 0), (1, False, 0), (0, True, 0), (1, True, 0), (2, True, 0)]]
+    requests += [[(0, False, 0)] * 40, [(1, False, 0)] * 40, [(0, False, 0)] * 40]
+    spine = run(Spine("aged", requests))
+    port_zero = [(cycle, bank) for cycle, port, bank in spine.grants if port == 0]
+    assert [bank for _, bank in port_zero][-3:] == [0, 1, 2]
+
+
+def test_hot_bank_wait_stays_within_the_bound():
+    for seed in range(4):
+        assert run(Spine("aged", hot_bank(seed))).longest_wait <= 16
+
+
+def test_urgent_class_alone_starves_a_head():
+    assert max(run(Spine("two_round_blocking", hot_bank(seed))).longest_wait for seed in range(4)) > 16
+
+
+def test_chosen_rule_beats_one_round_on_uniform_traffic():
+    for seed in range(3):
+        single = run(Spine("single", uniform(seed)))
+        aged = run(Spine("aged", uniform(seed)))
+        assert len(aged.accepts) == len(single.accepts) == 4000
+        assert aged.accepts[-1] < single.accepts[-1]
