@@ -50,6 +50,17 @@ define synthesize
 	@cat build/$1/synth/vt_share.txt
 endef
 
+# synthesis of a level from other sources into another folder, for an ECO
+define synthesize_into
+	@echo "synthesis of $1 into $2, log in $2/synth.log"
+	@rm -rf $2/stages $2/$1.v
+	@mkdir -p $2
+	@SIGNOFF_MODE=func LIBERTY_FILES='$(LIBERTY_FILES)' $(SYNTH) tools/synth.tcl $1 $2 flow/constraints/$1.sdc $3 \
+	  > $2/synth.log 2>&1 || { tail -n 30 $2/synth.log; exit 1; }
+	@grep -h "FLOW-040" $2/synth.log
+	@cat $2/vt_share.txt
+endef
+
 build/tce_bank/synth/sources.sha256: tools/tools.mk tools/synth.tcl flow/constraints/tce_bank.sdc $(RTL_FILES) FORCE
 	$(stamp_inputs)
 
