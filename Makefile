@@ -8,6 +8,7 @@ include flow/top.mk
 -include tests/checks.mk
 -include model/murphi/model.mk
 include eco/eco.mk
+-include model/slot.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
