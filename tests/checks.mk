@@ -36,6 +36,7 @@ $(CELL_MODELS_STAMP): tests/checks.mk
 include tests/xcheck/xcheck.mk
 include tests/scan/scan_shift.mk
 include tests/window/window.mk
+-include tests/slot/slot.mk
 
 # vt share
 VT_NETLISTS ?= build/tce_top/finish/tce_top.v build/tce_bank/finish/tce_bank.v

@@ -50,7 +50,8 @@
       "+test=resets +seed=5",
       "+test=ring +seed=6",
       "+test=turns +seed=7",
-      "+test=saturate +seed=8"
+      "+test=saturate +seed=8",
+      "+test=allocation +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
