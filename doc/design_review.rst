@@ -6,7 +6,9 @@ it: the bank pipeline and its hazards, the limits with errors and mode
 changes, and the area, pin, timing, clock and power budgets. Each finding
 below has a failing case, and the fix has been taken into the plan or the
 interface specification. R13 to R16 are cases added after the review,
-and R17 to R21 findings on the first signed-off layouts, treated the same way. Bench runs are named by their +test argument.
+and R17 to R21 findings on the first signed-off layouts, treated the same way.
+R22 to R30 are the review of the slot allocation of release 1.1, worked from
+the requirements, the plan and the interface specification alone. Bench runs are named by their +test argument.
 Model checks are the pipeline and messages models of the model-checking
 notes.
 
@@ -260,3 +262,89 @@ notes.
        of the growth is repeaters on the 293 um column, port buffers and
        port-path hold buffers.
      - make top-spine-growth, spine growth record in runs/
+   * - R22
+     - The hold input of the arbiter now passes two picks and two accepts, about
+       14 levels at 25 ps a level against the 8 of the partition port budget
+       (420 ps), which leaves between -32 and +44 ps of the 586 ps that the
+       spine has after uncertainty and OCV. The urgent class also reads the
+       port register's bank field in the north band in the grant cycle.
+     - high
+     - The plan gives the depth and the synthesis estimate (met by 1 ps) and names
+       the hold path as the first to read on the ECO layout. Not yet closed:
+       the ECO layout was not built (signoff/pending), so no layout timing of
+       the new arbiter exists.
+     - sign-off slack and make top-flat-timing on the ECO layout, open
+   * - R23
+     - A directed search of the rule with free inputs kept the head of port 0's
+       queue for bank 0 eligible for 16 cycles without a grant, against a
+       stated bound of 16 cycles to the grant. Aging starts late while the
+       bank serves urgent heads, and after aging other aged heads still win
+       by round-robin while second-round grants move no pointer.
+     - medium
+     - The interface specification states the largest wait found (16) and that
+       no bound is proved, and every bench run is held to 32 by an assertion
+       in the project's own runs. A proof of a bound, or a rule that serves aged
+       heads oldest first, is open.
+     - make slot-wait (assertion in every bench run), model tests of the hot-bank
+       traffic
+   * - R24
+     - Port 0 sends a fetch-and-add to counter x (bank 1) and then an increment
+       to counter y (bank 0); port 1 sends a fetch-and-add to y and then one to
+       x, with bank 1 kept busy. The legal grant order gives responses that no
+       serial order keeping both ports' full order explains, because a posted
+       increment may pass.
+     - medium
+     - The Ordering section now states the order that is kept: a port's
+       operations on one counter, and its fetch-and-adds, sets and appends among
+       themselves.
+     - random run checker (shared counters, outcomes of any serial order)
+   * - R25
+     - The plan said that the spine grants a bank nothing from cycle t + 1 when
+       hold is high in cycle t, while the arbiter masks the bank in cycle t, as
+       the partition port table requires (op_valid low from t + 1).
+     - medium
+     - The plan now says that nothing is granted from cycle t. The rule is the
+       one of release 1.0, and the arbiter was not changed.
+     - lists and errors runs (hold from the list manager), fire queue and window
+       assertions in every run
+   * - R26
+     - A core reset in mid-allocation: a granted fetch-and-add and a queued set
+       are in flight, and nothing said what happens to them, to the ages or to
+       the pointers.
+     - medium
+     - Behaviour in reset now says that the queues empty, the pointers and ages
+       clear, and operations in flight get no response and leave no effect
+       after the sweep.
+     - resets run (each reset in mid-traffic, first access after it), four-state
+       reset run
+   * - R27
+     - Bank 0 has heads at ports 0, 2 and 3. Bank 1 takes port 0 in the first
+       round and bank 3 takes port 2 in the second; port 3 stays free but bank
+       0 is idle, since there is no third round. The text promised service
+       whenever another port held work.
+     - low
+     - The Ordering section now says that the second round serves the bank only
+       through a port that the first round left unmatched and that accepts it.
+     - model test test_held_bank_gets_nothing (two matches of three possible)
+   * - R28
+     - The wait bound did not say whether round-2 grants count as losses, at
+       which count a head ages, or whether 16 counted the granting cycle.
+     - low
+     - The specification now counts losses in either round, ages a head from its
+       seventh loss and gives the largest wait as cycles without a grant.
+     - make slot-wait
+   * - R29
+     - The fire-port alternation stood in a paragraph about release 1.0 inside
+       Ordering, so it was unclear whether it still held.
+     - low
+     - The release 1.0 text is gone from the specification, and the alternation
+       rule is in Fire ports.
+     - turns run
+   * - R30
+     - Release 1.1 adds cells to the spine, and HAZARD_DEPTH was chosen as the
+       depth whose placed total is nearest 103,000 cells.
+     - low
+     - The partitions are frozen and unchanged by the ECO, so HAZARD_DEPTH stays
+       20. The added count is given by the ECO's run record once its layout
+       exists.
+     - plan, Slot allocation

@@ -142,34 +142,36 @@ Operations from one port on one counter take effect in port order. Operations
 from different ports on one counter take effect in the order in which the
 spine grants them, which the ports do not see, so the order between ports is
 free. Every outcome is that of some serial order of the granted operations
-that keeps each port's order.
+that keeps, for each port, the order of its operations on one counter and the
+order of its fetch-and-adds, sets and appends among themselves. An increment
+may take effect before or after the same port's earlier operations on other
+counters.
 
 The spine keeps a queue for each port and bank, and in each cycle it grants
 every bank that can take an operation at most one queue head and every port
-at most one grant. A head is eligible while its bank is neither holding nor
-taking an operation, and, for a fetch-and-add, set or append, while it is the
-oldest such operation of its port. Allocation runs in two rounds in the same
+at most one grant. A head is eligible in a cycle in which its bank's hold is low and
+its bank takes no operation, and, for a fetch-and-add, set or append, while it
+is the oldest such operation of its port. Allocation runs in two rounds in the same
 cycle:
 
 1. Each bank with eligible heads picks one port, and each port accepts one of
    the banks that picked it.
 2. The banks and ports left unmatched repeat this among themselves, so a bank
    whose first pick was taken by another bank is still served in that cycle
-   when another port holds an eligible head for it.
+   when a port left unmatched by the first round holds an eligible head for
+   it and accepts it. There is no third round.
 
 A bank picks among its eligible heads in three classes, taken in this order:
 aged heads, then heads of queues that hold their port's ready low (a queue
 with two entries, or with one and another arriving from the port register),
 then the rest. A port accepts an aged head first. Within a class the choice is
 round-robin, starting after the port (or bank) last granted in a first round,
-so the pointers do not move in the second round. A head ages when its bank
-has served other ports 7 times while it was eligible, and its age clears when
-it is granted. A head is granted within 16 cycles in which it is eligible.
-
-Release 1.0 allocates in the first round alone, with one class, so a port that
-keeps a request waiting for a bank sees at most three grants of that bank to
-other ports before its own. Each fire port takes its two banks in turn while
-both have a word.
+so the pointers do not move in the second round. A head counts a loss in each cycle in which it is eligible
+and its bank is granted to another port in either round. It is aged from its
+seventh loss until it is granted, when its count returns to 0. Aging bounds
+the wait of every head. The largest number of eligible cycles without a grant
+found so far is 16, by a directed search of the rule with free inputs, and every bench
+run is held to at most 32. A bound has not been proved.
 
 The responses of one port come back in that port's request order, at most one
 a cycle. Fires of one counter with equal thresholds leave in append order, and
@@ -188,7 +190,8 @@ Fire ports
 ----------
 
 fireN_valid is high for one cycle for each fire word, and only while the
-port's credit count is above zero. Each fire word takes one credit. Each
+port's credit count is above zero. Each fire port takes its two banks in turn
+while both have a word. Each fire word takes one credit. Each
 cycle with fireN_credit high returns one credit.
 
 The credit count is 0 after a core reset. fireN_link_up rises within four
@@ -215,7 +218,9 @@ While test_mode and scan_en are both high, the SRAMs ignore every access,
 so no counter word, list or free-list entry changes, whatever the logic in
 front of them does. Normal operation needs a core reset after test mode.
 
-A core reset alone leaves the ring nodes and their scratch registers as they
+A core reset empties the port queues and clears the slot arbiter's pointers
+and head ages. Operations that were accepted or granted before the reset get
+no response and leave no effect after the sweep. A core reset alone leaves the ring nodes and their scratch registers as they
 are. A ring access to core state during a core reset or sweep is answered
 with the status "core not ready". A ring reset alone leaves counters, lists
 and ports running. Either reset clears both halves of every crossing between

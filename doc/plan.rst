@@ -196,8 +196,8 @@ notes describe.
    its grant needs no entry.
 6. A second pop and a head insert take an empty slot. The bank asks for one by
    raising hold. If hold is high in cycle t, the spine grants the bank nothing
-   from cycle t + 1 until hold falls, so only the operations granted before
-   then still arrive. Window entries, fire-queue places and append-queue
+   from cycle t until hold falls, so op_valid is low from cycle t + 1 and only
+   the operations granted before then still arrive. Window entries, fire-queue places and append-queue
    places are reserved for those.
 7. An entry returns to the free list only after its fire is in the fire
    queue.
@@ -401,17 +401,25 @@ before, since a holding bank has no eligible head. The first round decides in
 the same cycle as release 1.0 (cycle 2 of the latency table), so the latency
 stays 10 cycles.
 
-The interface specification bounds the wait at 16 eligible cycles. The
-largest wait seen is 8 in queue traffic and 11 in a random search of the
-arbiter alone over 200 seeds of 20,000 cycles with free inputs (eligibility,
-urgency and hold drawn at random, one head kept eligible). The bound rests on
-those runs and on the assertion that checks it in every bench run. It has not
-been proved.
+The largest wait seen is 8 eligible cycles without a grant in queue traffic
+and 11 in a random search of the arbiter alone over 200 seeds of 20,000
+cycles with free inputs (eligibility, urgency and hold drawn at random, one
+head kept eligible). A directed search with free inputs found 16. Every
+bench run is held to at most 32 by an assertion in the project's own runs.
+No bound has been proved, so the wait bound is an open point.
 
 The arbiter adds 48 registers for the ages of the 16 queue heads. Its logic
 is two picks and two accepts deep where release 1.0 had one of each, on the
-path from the queue registers to the crossbar register, the queue counts and
-the ages.
+path from the queue registers and the partitions' hold to the crossbar
+register, the queue counts and the ages. The urgent class also reads the
+bank field of each port register. Synthesis of the patched top meets the
+clock by 1 ps in its own estimate of the layout (15,952 cells against
+14,345), with the latest path from a port's order count through both rounds
+to a queue data register. The hold input keeps its budget of the partition
+port table, which was set for 8 levels of grant logic and now has about 14,
+so the hold path has little margin and is the first path to read on the ECO
+layout. The partitions are unchanged, so HAZARD_DEPTH stays 20 whatever the
+spine adds.
 
 Size
 ----
