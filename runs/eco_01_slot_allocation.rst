@@ -49,8 +49,10 @@ differently.
 
 A random search of the arbiter alone (200 seeds of 20,000 cycles, with
 eligibility, urgency and hold drawn at random and one head kept eligible)
-gave a largest wait of 11 eligible cycles, against the bound of 16 in the
-interface specification. The bound is not proved.
+gave a largest wait of 11 eligible cycles without a grant. A directed search
+of the rule, made for its review, found 16. The bench runs are held to 32 by
+the probe of ``make slot-wait``, whose largest count in the 12 runs is 8 (the
+random, gaps and resets runs). No bound is proved.
 
 Synthesis of the patched top gives 15,952 cells against 14,345, 4,005
 registers against 3,957 (the 48 age registers), and meets the clock by 1 ps
