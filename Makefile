@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/bank.mk
 include flow/top.mk
+-include flow/eco.mk
 -include tools/sim.mk
 -include tests/checks.mk
 -include model/murphi/model.mk
