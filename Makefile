@@ -16,7 +16,7 @@ SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "make ci          the checks of every landing"
-	@echo "make signoff     both levels from RTL to GDS, then sign-off and the own checks"
+	@echo "make signoff     both levels from RTL to GDS and the ECO on the routed top, then sign-off and the own checks"
 	@echo "make views       hand-off views of both levels"
 	@echo "make model       protocol models"
 .PHONY: help
@@ -72,12 +72,13 @@ ci-scan: bank-place
 
 # every level from RTL to GDS, the sign-off command on each, then the own checks
 SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
-  bank-check-floorplan top-check-floorplan top-check-power-sources
+  bank-check-floorplan top-check-floorplan top-check-power-sources \
+  eco-patch-check eco-check-frozen eco-check slot-wait
 
-signoff: bank-abstract top-gds
+signoff: bank-abstract top-gds eco-gds
 	@mkdir -p build/signoff
 	@failed=""; \
-	for level in tce_bank tce_top; do \
+	for level in tce_bank tce_top tce_top_eco; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff/$$level.log; \
 	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
 	done; \
@@ -86,7 +87,7 @@ signoff: bank-abstract top-gds
 	  $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/$$step.log || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS at both levels, and every own check passed"
+	echo "make signoff: SIGNOFF PASS at both levels and the ECO, and every own check passed"
 .PHONY: signoff
 
 # hand-off views of both levels, each of them present and not empty, and

@@ -25,6 +25,8 @@ T6      tce_top   sign-off, PASS           +96.9      0       +19.4    0        
 R1      both      make signoff, PASS       +59.8      0       +18.2    0         0      78,879    n/a     release_1_0.rst
 P1      both      idle power, FAIL         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 P2      both      idle power, PASS         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
+E1      spine     model and RTL bench      n/a        n/a     n/a      n/a       n/a    n/a       n/a     eco_01_slot_allocation.rst
+E2      ECO top   sign-off, FAIL           -39.7      -5,880  +18.2    0         0      78,879    24,973  eco_02_layout.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -54,3 +56,9 @@ release run of make signoff, R1 on commit 9360008 in a fresh clone, repeated
 every figure of B7 and T6 and is recorded in release_1_0.rst; its slack
 column gives the worst of both levels, its area the die, and its cells are
 21,239 a partition and 17,900 in the spine, 102,856 in all.
+
+E1 is the choice of the slot allocation rule of release 1.1 in the cycle
+model, with the patched RTL's bench runs. E2 is the sign-off run of the ECO
+configuration tce_top_eco on the ECO layout of the routed release 1.0 top,
+at commit b08c52b; its TNS is that of sign-off (682 endpoints), its area the
+die and its cells those of the top alone.

@@ -38,8 +38,9 @@ to those of the sign-off runs B7 and T6 recorded in runs/signoff.csv.
 | coverage, lines and branches | >= 90% | 96.2%, 95.5% | 96.8%, 96.2% | sign-off coverage |
 | mutants, all and control | >= 85%, 70% | 90.0%, 80% | 86.7%, 90% | sign-off mutants |
 
-Further measurements: the random-traffic rate is 1.57 updates a cycle
-against the queue model's 1.71 (plan, section Throughput), and the hazard
+Further measurements: the random-traffic rate of release 1.0 is 1.570 updates
+a cycle, which the cycle model of the spine repeats cycle by cycle (plan,
+section Throughput), and the hazard
 window holds at most 2 valid entries in the sustained workload and 3 in
 random traffic (`make window-peak`; plan, section Hazard window). Idle
 against full-load power with its breakdown, the latency of every port and
@@ -47,6 +48,29 @@ bank, the drops and the flat timing of each placement are in the integration
 notes (doc/integration.rst).
 
 ## Status
+
+Release 1.1, the ECO of the spine's slot allocation on the routed release
+1.0 top, is not signed off and has not been cut. Its RTL and bench patches
+(eco/slot_allocation/) give 1.686 random updates a cycle against the goal of
+1.68, every other bench run and the latency of 10 cycles unchanged, and pass
+the sign-off bench, coverage and mutants (93.3% and 90%). The ECO layout
+(`make eco-layout`, commit b08c52b) passes equivalence with the patched RTL,
+routing, DRC, LVS, frozen placement, power and drop, but sign-off run E2
+fails setup by 39.7 ps (the hold input through the two allocation rounds),
+the clock-pin slew of 29 new registers (81 ps against 60), and levels and
+record (runs/eco_02_layout.rst). signoff/pending lists these, and the own
+checks that were not run on the ECO layout. The wait bound of the new rule
+is not proved: the bench probe holds every queue head to 32 eligible cycles
+(largest seen 8) and a directed search found 16.
+
+| ECO figure | goal | result | source |
+|---|---|---|---|
+| random updates a cycle | >= 1.68 | 1.686 | sign-off bench, run E2 |
+| setup slack, SS | >= 0 | -39.7 ps | sign-off slack, run E2 |
+| hold slack | >= 0 | +18.2 ps | sign-off slack, run E2 |
+| cells added, removed, resized, moved | | 13,265, 6,192, 3,015, 367 | sign-off frozen, run E2 |
+| top placed cells | | 24,973 (17,900 at 1.0) | sign-off placement, run E2 |
+| largest queue-head wait, eligible cycles | <= 32 | 8 | make slot-wait |
 
 Release 1.0 is commit 9360008 (tag v1.0), signed off by run R1. Both
 levels give SIGNOFF PASS (tce_bank 27 checks passed,
@@ -102,6 +126,11 @@ Open points and weaknesses:
 
 ## Use
 
+The ECO is built by `make eco-sources` (the patched copies under
+build/eco/), `make eco-synth`, `make eco-patch`, `make eco-layout`,
+`make eco-gds` and `make eco-views`; `make model-slot` repeats the traced
+random runs in the cycle model, and `make slot-wait` runs the wait probe.
+
 The checks of every landing, as CI runs them:
 
     make ci
@@ -133,7 +162,8 @@ rebuilt from committed files.
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file |
 | tb/ | testbench, SRAM models with fault injection, kit cell models for own runs |
-| model/ | Python reference model with its self-test, Murphi models |
+| model/ | Python reference model with its self-test, cycle model of slot allocation, Murphi models |
+| eco/ | ECO patches of the released RTL and bench, their design file and make rules |
 | doc/ | plan, interface specification, design review, model checking, integration notes |
 | flow/ | constraints by mode, the layout stages of both levels, own layout checks, frozen outlines |
 | tools/ | tool make includes, synthesis script and equivalence job |
