@@ -88,6 +88,16 @@ from a report, a review finding or a failing test.
 
 Open points and weaknesses:
 
+- The north and south bands run the full die width for no reason beyond the
+  rectangular die, and 5,175 um² of them (6.6% of the die) hold no cell
+  (plan, section Floorplan). The outline is frozen.
+- Scan chain 8 holds the spine's 3,842 flops (3,890 with the ECO) against
+  2,087 in each partition chain, so a shift takes 1.84 times the partition
+  chains' length; nine balanced chains would hold about 2,282 each (plan,
+  section Test). Rebalancing without new scan ports is a later job.
+- The ECO's netlist patch copies whole cones, 11,140 cells for 2,664 changed
+  register inputs, and the ECO top places 24,973 cells against 17,900, so
+  all levels would hold about 109,900 against the planned 103,000.
 - The hazard window has 20 entries, the depth that brings the placed count
   nearest the planned size, but no run of the testbench holds more than 3
   of them valid (`make window-peak`): an entry lives about five cycles and a
