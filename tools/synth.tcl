@@ -18,7 +18,10 @@ read_lef $platform/lef/fakeram_256x64.lef
 flow_source $platform/setRC.tcl
 # Port budgets count from the mean clock arrival at the registers, so the
 # depth of the tree must not be charged to the port paths.
-set_layout_estimate -figures {latency 0 latency_growth 0}
+# An ECO aims below the period, so that the margin survives the patch and
+# the incremental layout (SYNTH_AIM, a share of the period).
+set aim [expr {[info exists ::env(SYNTH_AIM)] ? $::env(SYNTH_AIM) : 1}]
+set_layout_estimate -figures [list latency 0 latency_growth 0 aim $aim]
 
 # cells
 # Flip-flops stay in the DFFHQN family, whose SDFH twins are swapped in after
