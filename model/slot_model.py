@@ -17,7 +17,10 @@ PORTS = 4
 BANKS = 4
 AGE_LIMIT = 7
 
-RULES = ("single", "two_round", "two_round_blocking", "reserve", "aged")
+RULES = ("single", "two_round", "two_round_blocking", "reserve", "aged", "late_hold")
+TWO_ROUNDS = ("two_round", "two_round_blocking", "aged", "late_hold")
+URGENT_FIRST = ("two_round_blocking", "aged", "late_hold")
+AGED_FIRST = ("aged", "late_hold")
 
 
 def round_robin(request, pointer):
@@ -45,25 +48,26 @@ class Arbiter:
         self.bank_pointer = [0] * BANKS
         self.port_pointer = [0] * PORTS
         self.op_valid = [False] * BANKS
+        self.hold_last = [False] * BANKS
         self.losses = [[0] * BANKS for _ in range(PORTS)]
         self.reserved = {}
 
     def bank_classes(self, eligible, blocking, aged, port_free, bank):
         request = [eligible[bank][p] and port_free[p] for p in range(PORTS)]
-        if self.rule in ("two_round_blocking", "aged"):
+        if self.rule in URGENT_FIRST:
             urgent = [request[p] and blocking[p][bank] for p in range(PORTS)]
-            if self.rule == "aged":
+            if self.rule in AGED_FIRST:
                 oldest = [request[p] and aged[p][bank] for p in range(PORTS)]
                 return [oldest, urgent, request]
             return [urgent, request]
         return [request]
 
     def port_classes(self, offer, aged, port):
-        if self.rule == "aged":
+        if self.rule in AGED_FIRST:
             return [[offer[b] and aged[port][b] for b in range(BANKS)], offer]
         return [offer]
 
-    def one_round(self, eligible, blocking, aged, bank_free, port_free, first, matches):
+    def one_round(self, eligible, blocking, aged, bank_free, port_free):
         pick = {}
         for b in range(BANKS):
             if bank_free[b]:
@@ -71,6 +75,7 @@ class Arbiter:
                                      self.bank_pointer[b])
                 if chosen is not None:
                     pick[b] = chosen
+        matches = {}
         for p in range(PORTS):
             offer = [pick.get(b) == p for b in range(BANKS)]
             winner = first_class(self.port_classes(offer, aged, p), self.port_pointer[p])
@@ -79,12 +84,16 @@ class Arbiter:
             matches[winner] = p
             bank_free[winner] = False
             port_free[p] = False
-            if first:
-                self.port_pointer[p] = (winner + 1) % BANKS
-                self.bank_pointer[winner] = (p + 1) % PORTS
+        return matches
 
     def allocate(self, eligible, blocking, hold):
-        bank_open = [not hold[b] and not self.op_valid[b] for b in range(BANKS)]
+        # Under late_hold the rounds read the hold of the cycle before and the
+        # present hold masks the final grant, so a bank whose hold has just
+        # risen can take a port that then gets nothing in that cycle.
+        if self.rule == "late_hold":
+            bank_open = [not self.hold_last[b] and not self.op_valid[b] for b in range(BANKS)]
+        else:
+            bank_open = [not hold[b] and not self.op_valid[b] for b in range(BANKS)]
         eligible = [[eligible[b][p] and bank_open[b] for p in range(PORTS)] for b in range(BANKS)]
         aged = [[self.losses[p][b] >= AGE_LIMIT for b in range(BANKS)] for p in range(PORTS)]
         matches = {}
@@ -100,9 +109,19 @@ class Arbiter:
                     self.bank_pointer[b] = (p + 1) % PORTS
                     self.port_pointer[p] = (b + 1) % BANKS
 
-        self.one_round(eligible, blocking, aged, bank_free, port_free, True, matches)
-        if self.rule in ("two_round", "two_round_blocking", "aged"):
-            self.one_round(eligible, blocking, aged, bank_free, port_free, False, matches)
+        first = self.one_round(eligible, blocking, aged, bank_free, port_free)
+        matches.update(first)
+        if self.rule in TWO_ROUNDS:
+            matches.update(self.one_round(eligible, blocking, aged, bank_free, port_free))
+
+        # Pointers move on first-round grants. Under late_hold they move on a
+        # match that hold drops too, so that a bank whose hold rises in
+        # alternate cycles cannot keep winning one port.
+        for b, p in first.items():
+            if not hold[b] or self.rule == "late_hold":
+                self.bank_pointer[b] = (p + 1) % PORTS
+                self.port_pointer[p] = (b + 1) % BANKS
+        matches = {b: p for b, p in matches.items() if not hold[b]}
 
         # a bank closed now opens next cycle; it books a port left free now
         if self.rule == "reserve":
@@ -126,9 +145,14 @@ class Arbiter:
             for p in range(PORTS):
                 if matches.get(b) == p:
                     self.losses[p][b] = 0
+                elif self.rule == "late_hold":
+                    # every eligible cycle without a grant counts
+                    if eligible[b][p] and not hold[b]:
+                        self.losses[p][b] = min(self.losses[p][b] + 1, AGE_LIMIT)
                 elif b in matches and eligible[b][p]:
                     self.losses[p][b] = min(self.losses[p][b] + 1, AGE_LIMIT)
         self.op_valid = [b in matches for b in range(BANKS)]
+        self.hold_last = list(hold)
         return matches
 
 
@@ -266,6 +290,7 @@ def replay(rule, setup, phase, holds, release):
     spine = Spine(rule, phase)
     spine.arbiter = arbiter
     arbiter.op_valid = [False] * BANKS
+    arbiter.hold_last = list(holds.get(release - 2, (False,) * BANKS))
     run(spine, lambda cycle: holds.get(cycle - 1, (False,) * BANKS), start=release)
     return spine
 

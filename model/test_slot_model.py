@@ -29,6 +29,64 @@ def test_held_bank_gets_nothing():
     assert matches == {1: 0, 2: 1}
 
 
+def test_late_hold_lets_a_held_bank_take_a_port():
+    # held bank 0 and open bank 1 both pick port 0, which takes bank 0 and so gets nothing
+    eligible = [[True, False, False, False], [True, False, False, False], [False] * 4, [False] * 4]
+    held = (True, False, False, False)
+    assert Arbiter("aged").allocate(eligible, no_urgency(), held) == {1: 0}
+    assert Arbiter("late_hold").allocate(eligible, no_urgency(), held) == {}
+
+
+def test_late_hold_moves_pointers_past_a_dropped_match():
+    eligible = [[True, False, False, False], [True, False, False, False], [False] * 4, [False] * 4]
+    arbiter = Arbiter("late_hold")
+    assert arbiter.allocate(eligible, no_urgency(), (True, False, False, False)) == {}
+    # bank 0's dropped match moves port 0's pointer past it; bank 1 lost an eligible cycle
+    assert arbiter.bank_pointer == [1, 0, 0, 0]
+    assert arbiter.port_pointer == [1, 0, 0, 0]
+    assert arbiter.losses[0] == [0, 1, 0, 0]
+    assert arbiter.op_valid == [False] * 4
+    # the rounds still read the hold of the cycle before, so bank 1 takes port 0
+    assert arbiter.allocate(eligible, no_urgency(), NOT_HELD) == {1: 0}
+    assert arbiter.bank_pointer == [1, 1, 0, 0]
+    assert arbiter.port_pointer == [2, 0, 0, 0]
+    assert arbiter.losses[0] == [0, 0, 0, 0]
+
+
+def test_late_hold_costs_only_the_first_held_cycle():
+    eligible = [[True, False, False, False], [True, False, False, False], [False] * 4, [False] * 4]
+    held = (True, False, False, False)
+    arbiter = Arbiter("late_hold")
+    assert arbiter.allocate(eligible, no_urgency(), held) == {}
+    assert arbiter.allocate(eligible, no_urgency(), held) == {1: 0}
+
+
+def test_late_hold_lets_a_held_bank_take_a_port_in_the_second_round():
+    # port 0 takes bank 1 first, then held bank 0 and open bank 2 meet at port 1
+    eligible = [[True, True, False, False], [True, False, False, False], [True, True, False, False], [False] * 4]
+    held = (True, False, False, False)
+    aged = Arbiter("aged")
+    aged.port_pointer = [1, 0, 0, 0]
+    assert aged.allocate(eligible, no_urgency(), held) == {1: 0, 2: 1}
+    late = Arbiter("late_hold")
+    late.port_pointer = [1, 0, 0, 0]
+    assert late.allocate(eligible, no_urgency(), held) == {1: 0}
+    assert late.bank_pointer == [0, 1, 0, 0]
+    assert late.port_pointer == [2, 0, 0, 0]
+
+
+def test_late_hold_ages_a_head_whose_bank_serves_nobody():
+    # banks 0 and 1 only want port 0, which takes them in turn: each head loses
+    # in every eligible cycle without a grant, also when its bank is idle
+    eligible = [[True, False, False, False], [True, False, False, False], [False] * 4, [False] * 4]
+    arbiter = Arbiter("late_hold")
+    arbiter.allocate(eligible, no_urgency(), NOT_HELD)
+    assert arbiter.losses[0] == [0, 1, 0, 0]
+    aged = Arbiter("aged")
+    aged.allocate(eligible, no_urgency(), NOT_HELD)
+    assert aged.losses[0] == [0, 0, 0, 0]
+
+
 def test_port_order_with_sets_behind_increments():
     # port 0: increments to bank 1, then a response-bearing operation to bank 0 and one to bank 1
     requests = [[(1, False, 0), (1, False, 0), (0, True, 0), (1, True, 0), (2, True, 0)]]

@@ -30,7 +30,7 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
    input  logic [3:0]               fire_pending,
    input  logic [3:0]               bank_hold,
    output logic [3:0][3:0]          grant,
-@@ -16,20 +17,33 @@
+@@ -16,20 +17,35 @@
    output logic                     active
  );
  
@@ -50,7 +50,8 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 -  logic [3:0]       wake_next;
 +  localparam logic [2:0] AGE_LIMIT = 3'd7;
 +
-+  logic [3:0]            bank_open;
++  logic [3:0]            bank_free;
++  logic [3:0]            hold_last;
 +  logic [3:0][3:0]       eligible;
 +  logic [3:0][3:0]       blocking;
 +  logic [3:0][3:0][2:0]  losses;
@@ -61,13 +62,14 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +  logic [3:0][3:0]       first_grant;
 +  logic [3:0][3:0]       first_bank_grant;
 +  logic [3:0]            first_bank_granted;
-+  logic [3:0]            first_port_granted;
++  logic [3:0]            first_port_taken;
 +  logic [3:0][1:0]       first_bank_winner;
 +  logic [3:0][1:0]       first_port_winner;
 +  logic [3:0][3:0]       remaining;
 +  logic [3:0][3:0]       second_pick;
 +  logic [3:0][3:0]       second_offer;
 +  logic [3:0][3:0]       second_grant;
++  logic [3:0][3:0]       matched;
 +  logic [3:0][3:0]       bank_grant;
 +  logic [3:0]            bank_granted;
 +  logic [3:0][1:0]       bank_pointer;
@@ -78,10 +80,12 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
  
    function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] pointer);
      logic [3:0] choice;
-@@ -55,29 +69,81 @@
+@@ -55,29 +71,96 @@
      return index;
    endfunction
  
+-  // a bank takes one op every two cycles and none while it holds
+-  assign bank_open = ~bank_hold & ~bank_op_valid;
 +  // aged heads first, then queues that hold their port's ready low
 +  function automatic logic [3:0] bank_choice(input logic [3:0] request, input logic [3:0] oldest,
 +                                             input logic [3:0] urgent, input logic [1:0] pointer);
@@ -107,15 +111,25 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +    return choice;
 +  endfunction
 +
-   // a bank takes one op every two cycles and none while it holds
-   assign bank_open = ~bank_hold & ~bank_op_valid;
++  // A bank takes one op every two cycles. The rounds read the hold of the
++  // cycle before, since the partition's hold arrives late, and the present
++  // hold masks the final grant.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      hold_last <= 4'b0000;
++    end else begin
++      hold_last <= bank_hold;
++    end
++  end
++
++  assign bank_free = ~bank_op_valid & ~hold_last;
  
    // increments may pass, other ops keep port order across banks
    for (genvar p = 0; p < 4; p++) begin : g_eligible
      for (genvar b = 0; b < 4; b++) begin : g_bank
 -      assign eligible[b][p] = queue_valid[p][b] && bank_open[b]
 -                              && (!queue_response[p][b] || (order_valid[p] && order_bank[p] == 2'(b)));
-+      assign eligible[b][p]  = queue_valid[p][b] && bank_open[b]
++      assign eligible[b][p]  = queue_valid[p][b] && bank_free[b]
 +                               && (!queue_response[p][b] || (order_valid[p] && order_bank[p] == 2'(b)));
 +      assign blocking[b][p]  = queue_blocking[p][b];
 +      assign aged[p][b]      = losses[p][b] == AGE_LIMIT;
@@ -132,9 +146,10 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +    for (genvar b = 0; b < 4; b++) begin : g_offer
 +      assign first_offer[p][b] = first_pick[b][p];
      end
-+    assign first_grant[p]        = port_choice(first_offer[p], aged[p], port_pointer[p]);
-+    assign first_port_granted[p] = |first_grant[p];
-+    assign first_port_winner[p]  = encode(first_grant[p]);
++    assign first_grant[p]       = port_choice(first_offer[p], aged[p], port_pointer[p]);
++    // a port with an offer accepts one, so the offers tell which ports are taken
++    assign first_port_taken[p]  = |first_offer[p];
++    assign first_port_winner[p] = encode(first_grant[p]);
    end
  
 -  // each bank picks a port, each port accepts one bank
@@ -146,31 +161,35 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +    end
 +    assign first_bank_granted[b] = |first_bank_grant[b];
 +    assign first_bank_winner[b]  = encode(first_bank_grant[b]);
++  end
++
++  // second round among the ports left untaken, picked by every bank in
++  // parallel with the first accept; a bank matched in the first round
++  // withdraws its second pick
++  for (genvar b = 0; b < 4; b++) begin : g_second_pick
++    for (genvar p = 0; p < 4; p++) begin : g_port
++      assign remaining[b][p] = eligible[b][p] && !first_port_taken[p];
++    end
++    assign second_pick[b] = bank_choice(remaining[b], bank_aged[b], blocking[b], bank_pointer[b]);
    end
  
 -  for (genvar p = 0; p < 4; p++) begin : g_accept
-+  // second round among the banks and ports left unmatched
-+  for (genvar b = 0; b < 4; b++) begin : g_second_pick
-+    for (genvar p = 0; p < 4; p++) begin : g_port
-+      assign remaining[b][p] = eligible[b][p] && !first_bank_granted[b] && !first_port_granted[p];
-+    end
-+    assign second_pick[b] = bank_choice(remaining[b], bank_aged[b], blocking[b], bank_pointer[b]);
-+  end
-+
 +  for (genvar p = 0; p < 4; p++) begin : g_second_accept
      for (genvar b = 0; b < 4; b++) begin : g_offer
 -      assign offer[p][b] = pick[b][p];
-+      assign second_offer[p][b] = second_pick[b][p];
++      assign second_offer[p][b] = second_pick[b][p] && !first_bank_granted[b];
      end
 -    assign grant[p]        = round_robin(offer[p], port_pointer[p]);
 -    assign port_granted[p] = |grant[p];
 -    assign port_winner[p]  = encode(grant[p]);
 +    assign second_grant[p] = port_choice(second_offer[p], aged[p], port_pointer[p]);
-+    assign grant[p]        = first_grant[p] | second_grant[p];
++    assign matched[p]      = first_grant[p] | second_grant[p];
++    // nothing is granted to a bank in a cycle in which its hold is high
++    assign grant[p]        = matched[p] & ~bank_hold;
    end
  
    for (genvar b = 0; b < 4; b++) begin : g_bank_grant
-@@ -85,23 +151,40 @@
+@@ -85,23 +168,40 @@
        assign bank_grant[b][p] = grant[p][b];
      end
      assign bank_granted[b] = |bank_grant[b];
@@ -178,8 +197,8 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
    end
  
 -  // pointers move past the winner
-+  // pointers move past first-round winners only, so that a pick refused in
-+  // the first round keeps its place
++  // Pointers move past every first-round match, also one that hold drops,
++  // so that a bank whose hold rises cannot keep winning the same port.
    always_ff @(posedge clk) begin
      if (rst) begin
        bank_pointer <= '0;
@@ -195,14 +214,14 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
        for (int p = 0; p < 4; p++) begin
 -        if (port_granted[p]) begin
 -          port_pointer[p] <= port_winner[p] + 2'd1;
-+        if (first_port_granted[p]) begin
++        if (|first_grant[p]) begin
 +          port_pointer[p] <= first_port_winner[p] + 2'd1;
 +        end
 +      end
 +    end
 +  end
 +
-+  // a head ages each time its bank serves another port
++  // a head ages in each cycle in which it is eligible and not granted
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      losses <= '0;
@@ -211,12 +230,20 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +        for (int b = 0; b < 4; b++) begin
 +          if (grant[p][b]) begin
 +            losses[p][b] <= 3'd0;
-+          end else if (bank_granted[b] && eligible[b][p] && !aged[p][b]) begin
++          end else if (eligible[b][p] && !bank_hold[b] && !aged[p][b]) begin
 +            losses[p][b] <= losses[p][b] + 3'd1;
 +          end
          end
        end
      end
+@@ -152,6 +252,6 @@
+   end
+ 
+   // registers that change at the next edge
+-  assign active = (|queue_valid) || (|bank_op_valid) || (bank_wake != wake_next);
++  assign active = (|queue_valid) || (|bank_op_valid) || (bank_wake != wake_next) || (hold_last != bank_hold);
+ 
+ endmodule
 diff -ru a/rtl/tce_spine.sv b/rtl/tce_spine.sv
 --- a/rtl/tce_spine.sv
 +++ b/rtl/tce_spine.sv
