@@ -54,16 +54,21 @@ eco-check: $(TOP_ECO_BUILD)/finish/tce_top.odb flow/eco/check.tcl flow/eco/compa
 
 # timing views and constraints of the ECO layout, by the 1.0 scripts
 eco_abstract := $(TOP_ECO_BUILD)/abstract
-$(eco_abstract)/tce_top_%.lib: $(TOP_ECO_BUILD)/finish/tce_top.odb flow/top/views.tcl $(TOP_SDC) \
+
+# The views take the ECO layout by its absolute path, which no rule makes, so
+# that a view never starts the ECO layout or the release flow again.
+eco_layout := $(abspath $(TOP_ECO_BUILD))/finish
+eco_view_inputs := $(eco_layout)/tce_top.odb $(eco_layout)/tce_top.spef $(TOP_SDC) \
   $(abspath $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LIB_TT))
+
+$(eco_abstract)/tce_top_%.lib: $(eco_view_inputs) flow/top/views.tcl
 	@mkdir -p $(@D)
 	TOP_BUILD=$(TOP_ECO_BUILD) VIEW_CORNER=$* SIGNOFF_MODE=func PORT_DRIVERS=0 $(PNR) -exit flow/top/views.tcl \
 	  > $(eco_abstract)/view_$*_log.txt 2>&1 || { tail -n 20 $(eco_abstract)/view_$*_log.txt; exit 1; }
 
 $(eco_abstract)/tce_top.lef: $(eco_abstract)/tce_top_SS.lib ;
 
-$(eco_abstract)/tce_top_%.sdc: $(TOP_ECO_BUILD)/finish/tce_top.odb flow/scripts/mode_sdc.tcl $(TOP_SDC) \
-  $(abspath $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LIB_TT))
+$(eco_abstract)/tce_top_%.sdc: $(eco_view_inputs) flow/scripts/mode_sdc.tcl
 	@mkdir -p $(@D)
 	TOP_BUILD=$(TOP_ECO_BUILD) VIEW_LEVEL=tce_top SIGNOFF_MODE=$* $(PNR) -exit flow/scripts/mode_sdc.tcl \
 	  > $(eco_abstract)/sdc_$*_log.txt 2>&1 || { tail -n 20 $(eco_abstract)/sdc_$*_log.txt; exit 1; }
@@ -80,17 +85,31 @@ $(addprefix $(eco_handoff)/,$(eco_abstract_views)): $(eco_handoff)/%: $(eco_abst
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(addprefix $(eco_handoff)/,$(eco_finish_views)): $(eco_handoff)/%: $(TOP_ECO_BUILD)/finish/%
+$(addprefix $(eco_handoff)/,$(eco_finish_views)): $(eco_handoff)/%: $(eco_layout)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 eco_bank_def := $(abspath $(BANK_BUILD))/finish/tce_bank.def
-$(eco_handoff)/tce_top.gds: $(TOP_ECO_BUILD)/finish/tce_top.gds $(TOP_ECO_BUILD)/finish/tce_top.def \
+$(eco_handoff)/tce_top.gds: $(eco_layout)/tce_top.gds $(eco_layout)/tce_top.def \
   $(eco_abstract)/tce_top.lef $(eco_bank_def) flow/scripts/handoff_gds.py flow/scripts/check_gds.py
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -rd in_file=$< -rd out_file=$@ -rd top_cell=tce_top -r flow/scripts/handoff_gds.py
-	$(KLAYOUT) -zz -rd gds_file=$@ -rd def_file=$(TOP_ECO_BUILD)/finish/tce_top.def \
+	$(KLAYOUT) -zz -rd gds_file=$@ -rd def_file=$(eco_layout)/tce_top.def \
 	  -rd lef_file=$(eco_abstract)/tce_top.lef -rd block=tce_bank \
 	  -rd block_def=$(eco_bank_def) -r flow/scripts/check_gds.py || { rm -f $@; exit 1; }
 
+# the folder keeps a checksum list of its own, which make views leaves alone
 eco-views: $(eco_handoff_files)
+	@missing=0; \
+	for file in $(eco_handoff_files); do \
+	  test -s $$file || { echo "eco views: $$file is missing or empty"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
+	@cd $(eco_handoff) && sha256sum $(notdir $(eco_handoff_files)) > SHA256SUMS
+	@ls -l $(eco_handoff_files)
+
+# where the ECO's cells stand against the release, for the run record
+eco-picture: $(TOP_ECO_BUILD)/finish/tce_top.def flow/eco/cell_map.py
+	$(PYTHON) flow/eco/cell_map.py --start $(eco_start)/tce_top.def --eco $(TOP_ECO_BUILD)/finish/tce_top.def \
+	  -o $(TOP_IMAGES)/tce_top_eco_cells.png
+.PHONY: eco-picture

@@ -18,6 +18,49 @@ set chain [trace_chain 8]
 set sync_end [string match $sync_first_stage [[lindex $chain end] getName]]
 
 report_clock_skew > $checks/skew.txt
+
+# clock arrival of the new registers against the arbiter's released ones
+set block [ord::get_db_block]
+set new_pins {}
+foreach net [$block getNets] {
+  if {[string match eco_clock_leaf_net_* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend new_pins "[[$iterm getInst] getName]/CLK"
+      }
+    }
+  }
+}
+set released_pins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_spine.u_arbiter.*} $name] && [is_register $inst] && [$inst findITerm CLK] ne "NULL"
+      && [[[$inst findITerm CLK] getNet] getName] ni {NULL}
+      && ![string match eco_clock_leaf_net_* [[[$inst findITerm CLK] getNet] getName]]} {
+    lappend released_pins "$name/CLK"
+  }
+}
+if {[llength $new_pins] == 0 || [llength $released_pins] == 0} {
+  error "no new or no released arbiter registers found for the skew figure"
+}
+set skew_report [open $checks/new_register_skew.txt w]
+foreach {label property} {SS arrival_max_rise FF arrival_min_rise} {
+  foreach group {new released} {
+    set values {}
+    foreach pin [set ${group}_pins] {
+      lappend values [get_property [get_pins $pin] $property]
+    }
+    set values [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set figures($label,$group) [list [lindex $values 0] $mean [lindex $values end]]
+    puts $skew_report [format "%s %-8s %3d registers, clock arrival %.1f to %.1f ps, mean %.1f ps" \
+      $label $group [llength $values] [lindex $values 0] [lindex $values end] $mean]
+  }
+  puts $skew_report [format "%s new minus released: mean %.1f ps, widest spread %.1f ps" $label \
+    [expr {[lindex $figures($label,new) 1] - [lindex $figures($label,released) 1]}] \
+    [expr {max([lindex $figures($label,new) 2], [lindex $figures($label,released) 2]) - min([lindex $figures($label,new) 0], [lindex $figures($label,released) 0])}]]
+}
+close $skew_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $checks/electrical.txt
 set electrical 0
 foreach line [split [read [set channel [open $checks/electrical.txt]]] "\n"] {

@@ -59,9 +59,7 @@ if {[llength $new_cells] > $spread_cells} {
 }
 eco_step place
 
-# new registers on the nearest leaf of their gated tree and in chain 8
-# Their clock pins leave whatever net the patch gave them first, so that the
-# released leaf loads set the limit.
+# new registers on leaves of their own below their gated tree, and in chain 8
 set registers [patch_registers $patch]
 foreach {name root} $registers {
   set inst [find_inst $name]
@@ -73,16 +71,23 @@ foreach {name root} $registers {
     $clock_pin disconnect
   }
 }
+set roots [dict create]
+foreach {name root} $registers {
+  dict lappend roots $root $name
+}
+set leaf_group 12
+dict for {root names} $roots {
+  connect_to_own_leaves $names $root $leaf_group
+}
 set chain [trace_chain 8]
 foreach {name root} $registers {
   set inst [find_inst $name]
-  set leaf [connect_to_leaf $inst $root]
   if {[$inst findITerm SI] eq "NULL"} {
-    puts "eco: register $name on $leaf, [[$inst getMaster] getName] has no scan input and stays off the chain"
+    puts "eco: register $name, [[$inst getMaster] getName] has no scan input and stays off the chain"
     continue
   }
   set neighbour [chain_insert $inst $chain]
-  puts "eco: register $name on $leaf, chained ahead of $neighbour"
+  puts "eco: register $name chained ahead of $neighbour"
 }
 foreach name $kept_flops {
   [$block findInst $name] setDoNotTouch 1
@@ -121,44 +126,67 @@ check_placement -verbose
 eco_step repair
 
 # wires of nets whose pins changed or moved are routed again
-set touched [touched_nets $start_cells $start_nets]
-set destroyed 0
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+proc route_changed {start_cells start_nets reports} {
+  global signal_layers fill_cells design tap_master rc_rules
+  set block [ord::get_db_block]
+  set touched [touched_nets $start_cells $start_nets]
+  set destroyed 0
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  puts "eco: [llength $touched] nets touched, wires of $destroyed destroyed"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  eco_step global_route
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  set antenna_violations [check_antennas -report_file $reports/antenna.rpt]
+  if {$antenna_violations > 0} {
+    error "$antenna_violations antenna violations after detailed route"
+  }
+  eco_step detailed_route
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  eco_step fill
+
+  # The database is written ahead of extraction, which would drop the
+  # router's patches.
+  write_db $reports/$design.odb
+  write_def $reports/$design.def
+  write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $reports/$design.v
+
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $reports/$design.spef
+  read_spef $reports/$design.spef
+  eco_step extraction
+  return $antenna_violations
 }
-puts "eco: [llength $touched] nets touched, wires of $destroyed destroyed"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-eco_step global_route
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
-set antenna_violations [check_antennas -report_file $reports/antenna.rpt]
-if {$antenna_violations > 0} {
-  error "$antenna_violations antenna violations after detailed route"
+set antenna_violations [route_changed $start_cells $start_nets $reports]
+puts "eco: routed, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Ends that the routed wires take below zero get one more round on the
+# extracted layout, by sizing and buffering with the rest in place.
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+  set routed_cells [snapshot_cells]
+  set routed_nets [snapshot_nets]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$keep_cells
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$keep_cells
+  legalize_changed $start_cells
+  check_placement -verbose
+  eco_step routed_repair
+  set antenna_violations [route_changed $routed_cells $routed_nets $reports]
+  puts "eco: after the routed round, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 }
-eco_step detailed_route
-
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-eco_step fill
-
-# The database is written ahead of extraction, which would drop the
-# router's patches.
-write_db $reports/$design.odb
-write_def $reports/$design.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $reports/$design.v
-
-extract_parasitics -ext_model_file $rc_rules
-write_spef $reports/$design.spef
-read_spef $reports/$design.spef
-eco_step extraction
 
 # frozen figures and slack
 set changes [cell_changes $start_cells]

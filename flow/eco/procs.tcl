@@ -663,3 +663,90 @@ proc chain_insert {inst chain} {
   $enable connect [[$best findITerm SE] getNet]
   return [$best getName]
 }
+
+# New registers get leaf buffers of their own, each a sibling of the released
+# leaf nearest to its group, so that their clock arrives as the leaves' does
+# and no released leaf carries more load than before.
+proc connect_to_own_leaves {names root_name group_size} {
+  set block [ord::get_db_block]
+  set root [find_net $root_name]
+  set leaves [clock_leaves $root]
+  if {[llength $leaves] == 0} {
+    error "the gated clock $root_name has no leaf"
+  }
+  set pending {}
+  foreach name $names {
+    set inst [find_inst $name]
+    lassign [$inst getLocation] x y
+    lappend pending [list $name $x $y]
+  }
+  set pending [lsort -real -index 1 $pending]
+  set groups {}
+  while {[llength $pending] > 0} {
+    set seed [lindex $pending 0]
+    set ranked {}
+    foreach entry $pending {
+      lappend ranked [list [expr {abs([lindex $entry 1] - [lindex $seed 1]) + abs([lindex $entry 2] - [lindex $seed 2])}] $entry]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set group [lmap item [lrange $ranked 0 [expr {$group_size - 1}]] {lindex $item 1}]
+    lappend groups $group
+    set taken [lmap entry $group {lindex $entry 0}]
+    set pending [lmap entry $pending {expr {[lindex $entry 0] in $taken ? [continue] : $entry}}]
+  }
+  set index 0
+  set buffers {}
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set x [expr {round($sum_x / [llength $group])}]
+    set y [expr {round($sum_y / [llength $group])}]
+    set nearest ""
+    set best inf
+    foreach leaf $leaves {
+      set distance [distance_to_net $leaf $x $y]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    set driver [[$nearest getFirstOutput] getInst]
+    set master [$driver getMaster]
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    if {$input_net eq "" || $input_net eq "NULL"} {
+      error "leaf [$nearest getName] of $root_name has no driving buffer"
+    }
+    incr index
+    set buffer [odb::dbInst_create $block $master "eco_clock_leaf_$index"]
+    set net [odb::dbNet_create $block "eco_clock_leaf_net_$index"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach entry $group {
+      set clock_pin [[find_inst [lindex $entry 0]] findITerm CLK]
+      if {[$clock_pin getNet] ne "NULL"} {
+        $clock_pin disconnect
+      }
+      $clock_pin connect $net
+    }
+    puts "eco: leaf [$buffer getName] ([$master getName]) beside [$nearest getName], [llength $group] registers"
+    lappend buffers [$buffer getName]
+  }
+  return $buffers
+}
