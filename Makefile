@@ -10,6 +10,7 @@ include flow/top.mk
 -include model/murphi/model.mk
 include eco/eco.mk
 -include model/slot.mk
+-include flow/eco_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -74,8 +75,9 @@ ci-scan: bank-place
 SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
   bank-check-floorplan top-check-floorplan top-check-power-sources \
   eco-patch-check eco-check-frozen eco-check slot-wait
+SIGNOFF_SCRIPTS += eco-flat-timing eco-scan-shift eco-xcheck eco-vt-share eco-idle-power eco-window-peak eco-check-floorplan
 
-signoff: bank-abstract top-gds eco-gds
+signoff: bank-abstract top-gds eco-synth eco-gds
 	@mkdir -p build/signoff
 	@failed=""; \
 	for level in tce_bank tce_top tce_top_eco; do \
@@ -91,7 +93,8 @@ signoff: bank-abstract top-gds eco-gds
 .PHONY: signoff
 
 # hand-off views of both levels, each of them present and not empty, and
-# the integration notes' tables those of the same layout
+# the integration notes' tables those of the same layout. The ECO's views
+# are kept, and make eco-views writes their own checksum list.
 views: bank-views top-views doc-tables-check
 	@missing=0; \
 	for file in $(bank_handoff_files) $(top_handoff_files); do \
@@ -99,7 +102,7 @@ views: bank-views top-views doc-tables-check
 	done; \
 	test $$missing -eq 0
 	@for file in $$(find $(HANDOFF) -type f ! -name SHA256SUMS); do \
-	  case " $(bank_handoff_files) $(top_handoff_files) " in \
+	  case " $(bank_handoff_files) $(top_handoff_files) $(eco_handoff_files) " in \
 	    *" $$file "*) ;; \
 	    *) echo "views: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \

@@ -1,28 +1,28 @@
 {
   "top": "tce_top",
   "files": [
-    "build/eco/slot_allocation/rtl/tce_pkg.sv",
-    "build/eco/slot_allocation/rtl/tce_secded_pkg.sv",
-    "build/eco/slot_allocation/rtl/tce_bank_pkg.sv",
-    "build/eco/slot_allocation/rtl/tce_bank.sv",
-    "build/eco/slot_allocation/rtl/tce_bank_intake.sv",
-    "build/eco/slot_allocation/rtl/tce_bank_registers.sv",
-    "build/eco/slot_allocation/rtl/tce_clock_gate.sv",
-    "build/eco/slot_allocation/rtl/tce_counter_loop.sv",
-    "build/eco/slot_allocation/rtl/tce_fire_arbiter.sv",
-    "build/eco/slot_allocation/rtl/tce_fire_queue.sv",
-    "build/eco/slot_allocation/rtl/tce_list_manager.sv",
+    "rtl/tce_pkg.sv",
+    "rtl/tce_secded_pkg.sv",
+    "rtl/tce_bank_pkg.sv",
+    "rtl/tce_bank.sv",
+    "rtl/tce_bank_intake.sv",
+    "rtl/tce_bank_registers.sv",
+    "rtl/tce_clock_gate.sv",
+    "rtl/tce_counter_loop.sv",
+    "rtl/tce_fire_arbiter.sv",
+    "rtl/tce_fire_queue.sv",
+    "rtl/tce_list_manager.sv",
     "build/eco/slot_allocation/rtl/tce_port_ingress.sv",
-    "build/eco/slot_allocation/rtl/tce_reset_sync.sv",
-    "build/eco/slot_allocation/rtl/tce_response_return.sv",
-    "build/eco/slot_allocation/rtl/tce_ring_node.sv",
+    "rtl/tce_reset_sync.sv",
+    "rtl/tce_response_return.sv",
+    "rtl/tce_ring_node.sv",
     "build/eco/slot_allocation/rtl/tce_slot_arbiter.sv",
     "build/eco/slot_allocation/rtl/tce_spine.sv",
-    "build/eco/slot_allocation/rtl/tce_spine_registers.sv",
-    "build/eco/slot_allocation/rtl/tce_sram_counter.sv",
-    "build/eco/slot_allocation/rtl/tce_sram_trigger.sv",
-    "build/eco/slot_allocation/rtl/tce_sync.sv",
-    "build/eco/slot_allocation/rtl/tce_top.sv"
+    "rtl/tce_spine_registers.sv",
+    "rtl/tce_sram_counter.sv",
+    "rtl/tce_sram_trigger.sv",
+    "rtl/tce_sync.sv",
+    "rtl/tce_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -3,7 +3,8 @@ WINDOW_TESTS ?= workload random
 WINDOW_SEED ?= 1
 WINDOW_LIMIT_S ?= 600
 
-window_bench = $(CHECK_MEMORY_MODELS) $(sort $(wildcard tb/cells/*.sv)) tb/tce_tb_pkg.sv tb/tce_tb.sv
+window_bench = $(CHECK_MEMORY_MODELS) $(sort $(wildcard $(CHECK_BENCH_DIR)/cells/*.sv)) \
+  $(CHECK_BENCH_DIR)/tce_tb_pkg.sv $(CHECK_BENCH_DIR)/tce_tb.sv
 
 .PHONY: window-peak
 

@@ -4,7 +4,7 @@ XCHECK_TESTS ?= resets latency
 XCHECK_SEEDS ?= 1 2 3
 XCHECK_LIMIT_S ?= 600
 
-xcheck_rtl_models = $(CHECK_MEMORY_MODELS) $(sort $(wildcard tb/cells/*.sv))
+xcheck_rtl_models = $(CHECK_MEMORY_MODELS) $(sort $(wildcard $(CHECK_BENCH_DIR)/cells/*.sv))
 
 .PHONY: xcheck xcheck-unknown xcheck-random-start
 
@@ -30,7 +30,7 @@ xcheck-random-start:
 	    log=$(XCHECK_DIR)/$$test.random$$seed.log; \
 	    if timeout $(XCHECK_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_tb) \
 	         $(call sim_random_start,$$seed,tce_top) $(XCHECK_RTL) $(xcheck_rtl_models) \
-	         tb/tce_tb_pkg.sv tb/tce_tb.sv +test=$$test +seed=$$seed > $$log 2>&1 \
+	         $(CHECK_BENCH_DIR)/tce_tb_pkg.sv $(CHECK_BENCH_DIR)/tce_tb.sv +test=$$test +seed=$$seed > $$log 2>&1 \
 	       && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
 	      echo "xcheck: $$test from random start $$seed passes"; \
 	    else \
