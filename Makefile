@@ -11,6 +11,7 @@ include flow/top.mk
 include eco/eco.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
+-include tests/slot_proof/proof.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -24,7 +25,7 @@ help:
 
 # checks of every landing
 CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-model-test \
-  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan
+  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof
 
 ci:
 	@mkdir -p build/ci
@@ -46,6 +47,11 @@ ci-bench-bank:
 
 ci-bench-eco: eco-sources
 	$(SIGNOFF) run signoff/tce_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/eco_bench
+
+# The wait bound of the slot arbiter is not proved (make slot-proof fails):
+# the loop that prevents it is reproduced, and the check is seen to fail on a
+# limit below the age.
+ci-slot-proof: slot-proof-bad slot-proof-starve
 
 ci-model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -112,4 +118,4 @@ views: bank-views top-views doc-tables-check
 .PHONY: views
 
 .PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
-.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan
+.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof
