@@ -8,7 +8,10 @@ below has a failing case, and the fix has been taken into the plan or the
 interface specification. R13 to R16 are cases added after the review,
 and R17 to R21 findings on the first signed-off layouts, treated the same way.
 R22 to R30 are the review of the slot allocation of release 1.1, worked from
-the requirements, the plan and the interface specification alone. Bench runs are named by their +test argument.
+the requirements, the plan and the interface specification alone. R31 to R38
+are the review of its second form, worked the same way, with the findings of
+the bench and the formal check of the arbiter that came up while it was
+built. Bench runs are named by their +test argument.
 Model checks are the pipeline and messages models of the model-checking
 notes.
 
@@ -348,3 +351,74 @@ notes.
        20. The added count is given by the ECO's run record once its layout
        exists.
      - plan, Slot allocation
+   * - R31
+     - With hold masking only the final grant, a held bank takes part in every
+       cycle of its hold. Its port accepts it and the match is dropped, so the
+       heads behind that port wait as long as the hold lasts: 60 eligible
+       cycles in the random run, 54 in gaps, 49 in resets, 42 in turns.
+     - high
+     - The rounds read the hold of the cycle before from a register, so a held
+       bank takes part only in the first cycle of its hold. The register also
+       enters the arbiter's clock-gate enable.
+     - make slot-wait (largest 8 in 12 runs), model test
+       test_late_hold_costs_only_the_first_held_cycle
+   * - R32
+     - Bank 1's hold alternates 1, 0, 1, 0. In each cycle in which it has just
+       risen, bank 1 wins port 0 in the first round ahead of the aged head of
+       port 0 for bank 2, the match is dropped and port 0's pointer stays, so
+       that head waits 200 of 400 counted cycles without a grant.
+     - high
+     - Pointers move past every first-round match, a dropped one included.
+     - model test test_late_hold_moves_pointers_past_a_dropped_match
+   * - R33
+     - With every hold low, a head whose bank's pick is taken by another bank,
+       and whose port is taken in the first round, counts no loss, so it can
+       wait 17 eligible cycles and more before it ages (reopens R23).
+     - high
+     - A head counts a loss in every eligible cycle without a grant. The formal
+       check proves the loss count equal to the wait up to 7.
+     - make slot-proof (invariants), model test
+       test_late_hold_ages_a_head_whose_bank_serves_nobody
+   * - R34
+     - With holds free, no bound holds even with R32 and R33 mended: in a loop
+       of two cycles, an aged head's port accepts an aged head of a bank whose
+       hold then drops the match, and a third bank's dropped match moves the
+       pointer back in the cycle between. The head waits 67 eligible cycles
+       and more (reopens R23).
+     - high
+     - Not mended. The interface specification gives the loop and states no
+       bound, and release 1.1 is not cut. A rule that keeps the aged heads'
+       order at a port through dropped matches is the next candidate.
+     - make slot-proof (fails), make slot-proof-starve (reaches the loop)
+   * - R35
+     - The Ordering section held a placeholder where the bound belonged, the
+       plan's paragraph on waits was gone, and the status text still quoted a
+       wait of 16 found and 32 in the bench.
+     - medium
+     - The specification, the plan and the status text now give the loop, the
+       bench's largest wait and the limit of the assertion.
+     - make slot-wait
+   * - R36
+     - A bank needs two cycles in a row with its hold low to take an
+       operation. A hold of 1, 0, 1, 0 gives it none, where release 1.0 gave
+       one in each low cycle, and its heads count no wait (reopens R25).
+     - medium
+     - The plan's rule 6 and the specification say that nothing is granted in
+       the first cycle after hold falls. In the random run a hold lasts 24
+       cycles on the mean, so the cost is one cycle a hold (0.001 updates a
+       cycle).
+     - random run (1.685 updates a cycle), lists and errors runs
+   * - R37
+     - The late hold input now also feeds the arbiter's clock-gate enable,
+       about 456 ps after the clock.
+     - low
+     - Timed by sign-off on the ECO layout with the gate's enable check.
+     - sign-off slack and clocks, run E3
+   * - R38
+     - Reset: the specification did not name the new hold register. Urgency:
+       it is read in the right cycle, and the same term could come from a
+       register of the cycle before.
+     - low
+     - Behaviour in reset names the registered holds. Urgency is left as it is,
+       since no latest path runs through it.
+     - resets run, four-state reset run on the patched RTL (make eco-xcheck)

@@ -197,7 +197,9 @@ notes describe.
 6. A second pop and a head insert take an empty slot. The bank asks for one by
    raising hold. If hold is high in cycle t, the spine grants the bank nothing
    from cycle t until hold falls, so op_valid is low from cycle t + 1 and only
-   the operations granted before then still arrive. Window entries, fire-queue places and append-queue
+   the operations granted before then still arrive. From release 1.1 the
+   spine also grants nothing in the first cycle after hold falls, since its
+   allocation reads the hold of the cycle before. Window entries, fire-queue places and append-queue
    places are reserved for those.
 7. An entry returns to the free list only after its fire is in the fire
    queue.
@@ -380,46 +382,53 @@ two rounds, urgent first    1.686     1.671         1.625     21        1,866
 booking over the two-cycle  1.615     1.633         1.603     13        24
 slot
 two rounds, aged and        1.686     1.677         1.649     8         7
-urgent first (chosen)
+urgent first
+the same, hold of the       1.685     1.675         1.642     8         7
+cycle before, a loss in
+every waiting cycle
+(chosen)
 ==========================  ========  ============  ========  ========  =========
 
 A second round alone gains little, because a port whose queue for one bank
 is full holds its ready low and stops feeding the other banks. Serving such
 queues first (urgent) removes most of those stalls. On its own that class
 starves a head whose queue is not urgent, as the hot-bank traffic shows, so
-a head that has seen its bank serve other ports 7 times goes ahead of both
-other classes, at the bank and at its port. A booking rule, in which a bank
+a head that has waited 7 eligible cycles goes ahead of both other classes, at
+the bank and at its port. A booking rule, in which a bank
 that is taking an operation reserves a port left free for its next open cycle,
 was tried as the second candidate and gave no more than the second round.
 
-The chosen rule gives 1.686 on the random run, and the patched RTL gives the
-same figure with every accept cycle equal to the model's. The goal of release
-1.1 is therefore at least 1.68 updates a cycle on that run. Port order of
-fetch-and-adds, sets and appends is kept because eligibility is decided before
-the rounds and each port takes at most one grant a cycle. Hold acts as
-before, since a holding bank has no eligible head. The first round decides in
-the same cycle as release 1.0 (cycle 2 of the latency table), so the latency
-stays 10 cycles.
+The rule of the last row gives 1.685 on the random run, and the patched RTL
+gives the same figure with every accept cycle equal to the model's
+(`make model-slot`). The goal of release 1.1 is therefore at least 1.68
+updates a cycle on that run. Port order of fetch-and-adds, sets and appends
+is kept because eligibility is decided before the rounds and each port takes
+at most one grant a cycle. The first round decides in the same cycle as
+release 1.0 (cycle 2 of the latency table), so the latency stays 10 cycles.
 
-The largest wait seen is 8 eligible cycles without a grant in queue traffic
-and 11 in a random search of the arbiter alone over 200 seeds of 20,000
-cycles with free inputs (eligibility, urgency and hold drawn at random, one
-head kept eligible). A directed search with free inputs found 16. Every
-bench run is held to at most 32 by an assertion in the project's own runs.
-No bound has been proved, so the wait bound is an open point.
+The partitions' hold arrives at the spine about 456 ps after the clock, too
+late to pass through two rounds of picks and accepts. The rounds therefore
+read each bank's hold of the cycle before, from a register of the arbiter,
+and the hold of the present cycle only masks the final grant. A bank whose
+hold rises can take a port in the first cycle of the hold, and that port then
+gets nothing in that cycle. On the random run this costs 0.001 updates a
+cycle. The hold register changes the arbiter's clock-gate enable as well, so
+that it always holds the hold of the cycle before. Pointers move past every
+first-round match, a dropped one included, and a head counts a loss in every
+eligible cycle without a grant, since the two earlier forms of the rule let a
+head wait without end (the second attempt's run record in runs/). The wait is
+still unbounded while the holds are free: the interface specification,
+section Ordering, gives the loop that the formal check reaches.
 
-The arbiter adds 48 registers for the ages of the 16 queue heads. Its logic
-is two picks and two accepts deep where release 1.0 had one of each, on the
-path from the queue registers and the partitions' hold to the crossbar
-register, the queue counts and the ages. The urgent class also reads the
-bank field of each port register. Synthesis of the patched top meets the
-clock by 1 ps in its own estimate of the layout (15,952 cells against
-14,345), with the latest path from a port's order count through both rounds
-to a queue data register. The hold input keeps its budget of the partition
-port table, which was set for 8 levels of grant logic and now has about 14,
-so the hold path has little margin and is the first path to read on the ECO
-layout. The partitions are unchanged, so HAZARD_DEPTH stays 20 whatever the
-spine adds.
+The arbiter adds 52 registers: the ages of the 16 queue heads and the four
+registered holds. Its logic is two picks and two accepts deep where release
+1.0 had one of each, so the banks' second picks are formed beside the first
+accepts, from the ports that no bank picked first. Synthesis of the patched
+top aims at 93% of the period (SYNTH_AIM), because the patch and the
+incremental layout take margin. It gives 15,897 cells against 14,341 and
+meets the clock with 60.4 ps to spare in its estimate of the layout, the
+latest path from a head's age through both rounds to a port's order entry. The
+partitions are unchanged, so HAZARD_DEPTH stays 20 whatever the spine adds.
 
 Size
 ----
