@@ -387,8 +387,10 @@ notes.
        and more (reopens R23).
      - high
      - Not mended. The interface specification gives the loop and states no
-       bound, and release 1.1 is not cut. A rule that keeps the aged heads'
-       order at a port through dropped matches is the next candidate.
+       bound, and release 1.1 is not cut. No rule that masks a match with the
+       present hold is bounded while a hold may be low for a single cycle, so
+       a bound also needs the partition to keep its hold low for two cycles
+       once it falls (the second attempt's run record).
      - make slot-proof (fails), make slot-proof-starve (reaches the loop)
    * - R35
      - The Ordering section held a placeholder where the bound belonged, the

@@ -185,8 +185,10 @@ granted. In each of those cycles its port accepts an aged head for another
 bank whose hold then drops the match, and the head's bank is granted to
 another port in the second round. In the cycle between, a dropped match of a
 third bank moves the port's pointer back ahead of that other bank. Repeated,
-the loop gives a wait of 67 eligible cycles and more. Whether a bound holds
-while every hold stays low is not decided. The largest wait in the bench runs
+the loop gives a wait of 67 eligible cycles and more. No rule that masks a
+match with the present hold bounds the wait while a hold may fall for a
+single cycle. Whether a bound holds while every hold stays low is not
+decided. The largest wait in the bench runs
 is 8 eligible cycles, and every run is held to at most 32 by an assertion in
 the project's own runs.
 

@@ -27,6 +27,8 @@ P1      both      idle power, FAIL         n/a        n/a     n/a      n/a      
 P2      both      idle power, PASS         n/a        n/a     n/a      n/a       n/a    n/a       n/a     power_01_spine_gating.rst
 E1      spine     model and RTL bench      n/a        n/a     n/a      n/a       n/a    n/a       n/a     eco_01_slot_allocation.rst
 E2      ECO top   sign-off, FAIL           -39.7      -5,880  +18.2    0         0      78,879    24,973  eco_02_layout.rst
+E3      ECO top   sign-off, PASS           +16.3      0       +21.0    0         0      78,879    21,550  eco_03_second_attempt.rst
+R2      all       make signoff, PASS       +16.3      0       +18.2    0         0      78,879    n/a     this table
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -62,3 +64,12 @@ model, with the patched RTL's bench runs. E2 is the sign-off run of the ECO
 configuration tce_top_eco on the ECO layout of the routed release 1.0 top,
 at commit b08c52b; its TNS is that of sign-off (682 endpoints), its area the
 die and its cells those of the top alone.
+
+E3 is the sign-off run, with --record, of the second ECO attempt's layout
+at commit f3ce059's flow, whose figures runs/signoff.csv records for
+tce_top_eco (commit f307f99). R2 is make signoff in a fresh clone of
+f307f99 from an empty build folder: SIGNOFF PASS for tce_bank, tce_top
+and tce_top_eco, every own check passed on the release 1.0 and the ECO
+layouts, and each configuration's figures equal to those recorded, in 101
+minutes on 15 cores. Its slack column gives the worst of the three
+configurations.

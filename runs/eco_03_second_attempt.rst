@@ -190,12 +190,29 @@ netlist (``_15122_``, ``rebuffer1541``), which no pattern covers without
 also covering unchanged cells, so none was used.
 
 Release 1.1 is not cut from this layout, because the rule has no wait bound
-while the holds are free. A further attempt would change the rule, not the
-flow: for example a pointer for the aged class of each port that moves only
-on aged accepts, so that a dropped match cannot put a port's aged heads back
-in the same order, or aged heads served oldest first, and would then be
-proved with the harness of tests/slot_proof before any layout. The patch,
-layout and sign-off steps of this record would apply to it unchanged.
+while the holds are free. A change of the rule alone cannot give one. With
+the match formed without the present hold and the grant masked by it, a hold
+strategy over three cycles defeats every rule: raise the hold of the bank
+that the port was matched to, then every hold, then none. In the first cycle
+two heads of one port are eligible, the port takes one and the match is
+dropped, so the other counts a wait, and nothing is ever granted. An
+exploratory proof with the match as a free input passes this by induction,
+and the same inputs hold the present rule, a pointer of its own for the aged
+class, aged heads served oldest first, and a skip of a dropped aged bank
+without a grant for 300 cycles (waits of 93). These runs were not kept in the
+project.
+
+A further attempt therefore needs a property of the partitions' hold as well
+as a rule: if a hold is never low for a single cycle, aged heads served
+oldest first have a finite bound by argument (the oldest aged head of a port
+and bank is granted in any cycle in which it counts a wait, proved in that
+exploration), though a proof of N needs a ranking invariant still to be
+found, and the present rule still loops at a gap of two and three cycles.
+The partition's hold is a register set while the list manager works or the
+fire queue holds 11 entries or more, and the fire-queue term can fall for a
+single cycle, so the partition would have to keep its hold low for at least
+two cycles once it falls. That is a change of the released partition. The
+patch, layout and sign-off steps of this record would apply unchanged.
 
 Open besides: the random rate below the queue model's 1.71, and the size of
 the layout repair, which this record gives without a breakdown by cause.

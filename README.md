@@ -17,7 +17,8 @@ in R0 west of the spine and two mirrored east of it, with 24 SRAMs and
 Figures are from the release run R1 of `make signoff` on commit 9360008
 (runs/release_1_0.rst), built in a fresh clone from an empty build folder:
 SIGNOFF PASS at both levels, every own check passed, and the figures equal
-to those of the sign-off runs B7 and T6 recorded in runs/signoff.csv.
+to those of the sign-off runs B7 and T6 recorded in runs/signoff.csv. Run R2
+of `make signoff` on commit f307f99 repeated every one of them.
 
 | target | limit | tce_bank | tce_top | source |
 |---|---|---|---|---|
@@ -50,27 +51,40 @@ notes (doc/integration.rst).
 ## Status
 
 Release 1.1, the ECO of the spine's slot allocation on the routed release
-1.0 top, is not signed off and has not been cut. Its RTL and bench patches
-(eco/slot_allocation/) give 1.686 random updates a cycle against the goal of
-1.68, every other bench run and the latency of 10 cycles unchanged, and pass
-the sign-off bench, coverage and mutants (93.3% and 90%). The ECO layout
-(`make eco-layout`, commit b08c52b) passes equivalence with the patched RTL,
-routing, DRC, LVS, frozen placement, power and drop, but sign-off run E2
-fails setup by 39.7 ps (the hold input through the two allocation rounds),
-the clock-pin slew of 29 new registers (81 ps against 60), and levels and
-record (runs/eco_02_layout.rst). signoff/pending lists these, and the own
-checks that were not run on the ECO layout. The wait bound of the new rule
-is not proved: the bench probe holds every queue head to 32 eligible cycles
-(largest seen 8) and a directed search found 16.
+1.0 top, is built, passes sign-off and every own check, and has not been
+cut, because its allocation rule has no proved wait bound. The formal check
+of the arbiter (`make slot-proof`) reaches a loop of two cycles in which an
+aged queue head is never granted while the partitions' holds change in every
+cycle, and is undecided with every hold low (interface specification,
+section Ordering; review finding R34). signoff/pending lists this. The
+ECO's figures, from run R2 of `make signoff` in a fresh clone of commit
+f307f99, which gave SIGNOFF PASS at all three configurations and
+repeated the recorded figures of sign-off run E3:
 
-| ECO figure | goal | result | source |
+| figure | release 1.0 | ECO (release 1.1 candidate) | source |
 |---|---|---|---|
-| random updates a cycle | >= 1.68 | 1.686 | sign-off bench, run E2 |
-| setup slack, SS | >= 0 | -39.7 ps | sign-off slack, run E2 |
-| hold slack | >= 0 | +18.2 ps | sign-off slack, run E2 |
-| cells added, removed, resized, moved | | 13,265, 6,192, 3,015, 367 | sign-off frozen, run E2 |
-| top placed cells | | 24,973 (17,900 at 1.0) | sign-off placement, run E2 |
-| largest queue-head wait, eligible cycles | <= 32 | 8 | make slot-wait |
+| random updates a cycle | 1.570 | 1.685 (goal >= 1.68) | sign-off bench |
+| setup slack, SS | +96.9 ps | +16.3 ps | sign-off slack |
+| hold slack, FF | +19.4 ps | +21.0 ps | sign-off slack |
+| flat timing, four placements | setup +47.7 ps, hold +18.5 ps | setup +7.8 ps, hold +18.5 ps | make top-flat-timing, make eco-flat-timing |
+| fetch-and-add latency | 10 in all 16 pairs | 10 in all 16 pairs | bench, +test=latency |
+| sustained workload | 1,700.68 per us | 1,700.68 per us | bench, +test=workload |
+| cells added, removed, resized, moved | | 4,174, 524, 5,826, 434 | sign-off frozen |
+| netlist patch against synthesis growth | | 2,028 added, 524 removed; growth 1,556 | make eco-patch |
+| top placed cells | 17,900 | 21,550 | sign-off placement |
+| all levels as placed | 102,856 | 106,506 | placement, both levels |
+| largest queue-head wait, bench | | 8 eligible cycles (limit 32) | make slot-wait |
+| wait bound | | none while holds are free; open with holds low | make slot-proof |
+
+The ECO is a script on the routed release database (runs/eco_03_second_attempt.rst).
+The hold input no longer passes the two allocation rounds, synthesis aims 7%
+below the period, and the netlist patch drives the released grant nets, and
+the ingress terms formed from them, from the new logic after SAT proves each
+match, so that the queues, order counts and crossbar stay as released. New
+registers get leaf buffers of their own (7.9 ps later than the arbiter's
+released registers on the mean at SS). Its hand-off views are written by
+`make eco-views` into build/handoff/tce_top_eco beside those of release 1.0,
+which stays the hand-off.
 
 Release 1.0 is commit 9360008 (tag v1.0), signed off by run R1. Both
 levels give SIGNOFF PASS (tce_bank 27 checks passed,
@@ -91,13 +105,15 @@ Open points and weaknesses:
 - The north and south bands run the full die width for no reason beyond the
   rectangular die, and 5,175 um² of them (6.6% of the die) hold no cell
   (plan, section Floorplan). The outline is frozen.
-- Scan chain 8 holds the spine's 3,842 flops (3,890 with the ECO) against
+- Scan chain 8 holds the spine's 3,842 flops (3,894 with the ECO) against
   2,087 in each partition chain, so a shift takes 1.84 times the partition
   chains' length; nine balanced chains would hold about 2,282 each (plan,
   section Test). Rebalancing without new scan ports is a later job.
-- The ECO's netlist patch copies whole cones, 11,140 cells for 2,664 changed
-  register inputs, and the ECO top places 24,973 cells against 17,900, so
-  all levels would hold about 109,900 against the planned 103,000.
+- The slot allocation of the ECO has no wait bound while the partitions'
+  holds are free (see Status). The ECO's layout repair adds 2,141 cells to
+  the patch's 2,028, and the ECO top places 21,550 cells against 17,900, so
+  all levels would hold 106,506 against the planned 103,000. A bank whose
+  hold alternates every cycle takes no operation under the ECO's rule.
 - The hazard window has 20 entries, the depth that brings the placed count
   nearest the planned size, but no run of the testbench holds more than 3
   of them valid (`make window-peak`): an entry lives about five cycles and a
@@ -137,9 +153,12 @@ Open points and weaknesses:
 ## Use
 
 The ECO is built by `make eco-sources` (the patched copies under
-build/eco/), `make eco-synth`, `make eco-patch`, `make eco-layout`,
-`make eco-gds` and `make eco-views`; `make model-slot` repeats the traced
-random runs in the cycle model, and `make slot-wait` runs the wait probe.
+build/eco/), `make eco-synth`, `make eco-reference`, `make eco-patch`,
+`make eco-layout`, `make eco-gds` and `make eco-views`, and checked by
+`make eco-check` and the eco-* own checks that `make signoff` runs;
+`make model-slot` repeats the traced random runs in the cycle model,
+`make slot-wait` runs the wait probe, and `make slot-proof` the formal check
+of the arbiter's wait (it fails, see Status).
 
 The checks of every landing, as CI runs them:
 
@@ -162,8 +181,9 @@ stages of flow/bank.mk and flow/top.mk.
 The project needs the sign-off command `signoff`, which alone decides what is
 signed off, and the synthesis, place-and-route, simulation and equivalence
 tools named in tools/README.rst, with OpenROAD, KLayout, Verilator and the
-ASAP7 platform of OpenROAD-flow-scripts. `make model` also needs the Debian
-package rumur. build/ may be a link to a cache folder; every result is
+ASAP7 platform of OpenROAD-flow-scripts. The ECO's netlist patch needs the
+Python package python-sat, and `make slot-proof` needs SBY with Yices.
+`make model` also needs the Debian package rumur. build/ may be a link to a cache folder; every result is
 rebuilt from committed files.
 
 ## Contents
