@@ -91,7 +91,7 @@ levels give SIGNOFF PASS (tce_bank 27 checks passed,
 tce_top 29), and every own check passes: flat timing over both levels with
 all four placements and their port paths, the four-state reset run, scan
 shift through all ten chains with no SRAM access, SLVT share, idle power,
-the window peak and the floorplan rules. signoff/pending lists nothing.
+the window peak and the floorplan rules. signoff/pending lists nothing for release 1.0.
 
 RTL freeze is declared at commit 9f96d24. The frozen outlines are the
 partition's 112.752 x 143.910 um and the die's 249.696 x 315.900 um, with
