@@ -25,7 +25,7 @@ help:
 
 # checks of every landing
 CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-model-test \
-  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof
+  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing
 
 ci:
 	@mkdir -p build/ci
@@ -48,10 +48,13 @@ ci-bench-bank:
 ci-bench-eco: eco-sources
 	$(SIGNOFF) run signoff/tce_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/eco_bench
 
-# The wait bound of the slot arbiter is not proved (make slot-proof fails):
-# the loop that prevents it is reproduced, and the check is seen to fail on a
-# limit below the age.
-ci-slot-proof: slot-proof-bad slot-proof-starve
+# the wait bound of the patched slot arbiter, and the same check failing on a
+# limit below the age
+ci-slot-proof: slot-proof slot-proof-bad
+
+# the patched top's synthesis netlist in the layout's timing before any
+# layout, and the same check failing on a margin that no path keeps
+ci-eco-synth-timing: eco-synth-timing eco-synth-timing-bad
 
 ci-model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -80,7 +83,7 @@ ci-scan: bank-place
 # every level from RTL to GDS, the sign-off command on each, then the own checks
 SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
   bank-check-floorplan top-check-floorplan top-check-power-sources \
-  eco-patch-check eco-check-frozen eco-check slot-wait
+  eco-patch-check eco-check-frozen eco-check slot-wait slot-proof eco-synth-timing
 SIGNOFF_SCRIPTS += eco-flat-timing eco-scan-shift eco-xcheck eco-vt-share eco-idle-power eco-window-peak eco-check-floorplan
 
 signoff: bank-abstract top-gds eco-synth eco-gds
@@ -118,4 +121,4 @@ views: bank-views top-views doc-tables-check
 .PHONY: views
 
 .PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
-.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof
+.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing

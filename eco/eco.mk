@@ -21,10 +21,13 @@ $(ECO_DIR)/applied: $(ECO_DIR)/sources.sha256
 eco-sources: $(ECO_DIR)/applied
 .PHONY: eco-sources
 
-# the patched top, synthesized as the released one was but aimed 7% below
-# the period, since the patch and the incremental layout take margin
+# The patched top, synthesized as the released one was but aimed 10% below
+# the period, since the patch and the incremental layout take margin: the
+# second attempt's layout kept +7.8 ps of the +60.4 ps that synthesis left
+# at 7%, and the partitions' hold outputs, which synthesis sees as free
+# inputs, now pass both allocation rounds.
 ECO_TOP_BUILD ?= build/tce_top_eco
-ECO_SYNTH_AIM ?= 0.93
+ECO_SYNTH_AIM ?= 0.90
 
 $(ECO_TOP_BUILD)/synth/sources.sha256: tools/tools.mk tools/synth.tcl flow/constraints/tce_top.sdc $(ECO_DIR)/applied FORCE
 	@mkdir -p $(@D)

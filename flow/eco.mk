@@ -113,3 +113,27 @@ eco-picture: $(TOP_ECO_BUILD)/finish/tce_top.def flow/eco/cell_map.py
 	$(PYTHON) flow/eco/cell_map.py --start $(eco_start)/tce_top.def --eco $(TOP_ECO_BUILD)/finish/tce_top.def \
 	  -o $(TOP_IMAGES)/tce_top_eco_cells.png
 .PHONY: eco-picture
+
+# Before any layout, the patched top's synthesis netlist in the layout's
+# timing with ideal wires and clocks and the partitions' slow views: every
+# setup path keeps 40 ps, those from the partitions' late hold outputs
+# through both allocation rounds among them. A margin of 400 ps must fail.
+ECO_SYNTH_MARGIN ?= 40
+eco_synth_timing = ECO_SYNTH_NETLIST=$(TOP_ECO_BUILD)/synth/tce_top.v ECO_SYNTH_TIMING_DIR=$(TOP_ECO_BUILD)/synth_timing$(2) \
+  ECO_SYNTH_MARGIN=$(1) SIGNOFF_MODE=func $(PNR) -exit flow/eco/synth_timing.tcl > $(TOP_ECO_BUILD)/synth_timing$(2).log 2>&1
+
+.PHONY: eco-synth-timing eco-synth-timing-bad
+eco-synth-timing: $(TOP_ECO_BUILD)/synth/tce_top.v $(BANK_LIB_SS) flow/eco/synth_timing.tcl
+	@mkdir -p $(TOP_ECO_BUILD)
+	@$(call eco_synth_timing,$(ECO_SYNTH_MARGIN)) || { tail -n 20 $(TOP_ECO_BUILD)/synth_timing.log; exit 1; }
+	$(PNR_LOG_CHECK) $(TOP_ECO_BUILD)/synth_timing.log
+	@grep "^synthesis timing:" $(TOP_ECO_BUILD)/synth_timing.log
+
+eco-synth-timing-bad: $(TOP_ECO_BUILD)/synth/tce_top.v $(BANK_LIB_SS) flow/eco/synth_timing.tcl
+	@mkdir -p $(TOP_ECO_BUILD)
+	@if $(call eco_synth_timing,400,_bad); then \
+	  echo "synthesis timing: a margin of 400 ps passes, so the check is void"; exit 1; \
+	fi
+	@grep -q "below the margin of 400 ps" $(TOP_ECO_BUILD)/synth_timing_bad.log \
+	  || { tail -n 20 $(TOP_ECO_BUILD)/synth_timing_bad.log; echo "synthesis timing: the check fails, but not on its margin"; exit 1; }
+	@echo "synthesis timing: a margin of 400 ps fails as expected"

@@ -1,5 +1,5 @@
 # the cycle model of slot allocation against traced random runs of the
-# released RTL (one round) and of the patched RTL (late hold)
+# released RTL (one round) and of the patched RTL (hold in the rounds, ports in order of their last grant)
 SLOT_MODEL_DIR ?= build/model
 slot_model_bench = tb/cells/*.sv $(CHECK_MEMORY_MODELS) tb/tce_tb_pkg.sv tb/tce_tb.sv model/slot_hold_probe.sv
 
@@ -12,5 +12,5 @@ $(SLOT_MODEL_DIR)/random_%.log: FORCE
 model-slot: $(SLOT_MODEL_DIR)/random_release.log eco-sources
 	$(MAKE) --no-print-directory $(SLOT_MODEL_DIR)/random_eco.log
 	$(PYTHON) model/slot_model.py $(SLOT_MODEL_DIR)/random_release.log --match-rule single
-	$(PYTHON) model/slot_model.py $(SLOT_MODEL_DIR)/random_eco.log --match-rule late_hold --rule late_hold --seeds 2
+	$(PYTHON) model/slot_model.py $(SLOT_MODEL_DIR)/random_eco.log --match-rule ordered --rule ordered --seeds 2
 .PHONY: model-slot

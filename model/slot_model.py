@@ -17,10 +17,12 @@ PORTS = 4
 BANKS = 4
 AGE_LIMIT = 7
 
-RULES = ("single", "two_round", "two_round_blocking", "reserve", "aged", "late_hold")
-TWO_ROUNDS = ("two_round", "two_round_blocking", "aged", "late_hold")
-URGENT_FIRST = ("two_round_blocking", "aged", "late_hold")
-AGED_FIRST = ("aged", "late_hold")
+RULES = ("single", "two_round", "two_round_blocking", "reserve", "aged", "late_hold", "ordered")
+TWO_ROUNDS = ("two_round", "two_round_blocking", "aged", "late_hold", "ordered")
+URGENT_FIRST = ("two_round_blocking", "aged", "late_hold", "ordered")
+AGED_FIRST = ("aged", "late_hold", "ordered")
+# a loss in every eligible cycle without a grant
+EVERY_LOSS = ("late_hold", "ordered")
 
 
 def round_robin(request, pointer):
@@ -38,6 +40,14 @@ def first_class(classes, pointer):
     return None
 
 
+def first_in_order(classes, order):
+    """The bank of the first class that stands first in a port's order."""
+    for request in classes:
+        if any(request):
+            return next(b for b in order if request[b])
+    return None
+
+
 class Arbiter:
     """Slot arbiter of one rule. allocate() gives {bank: port} for a cycle."""
 
@@ -47,6 +57,8 @@ class Arbiter:
         self.rule = rule
         self.bank_pointer = [0] * BANKS
         self.port_pointer = [0] * PORTS
+        # ordered: each port's banks, the least recently accepted first
+        self.port_order = [list(range(BANKS)) for _ in range(PORTS)]
         self.op_valid = [False] * BANKS
         self.hold_last = [False] * BANKS
         self.losses = [[0] * BANKS for _ in range(PORTS)]
@@ -78,7 +90,10 @@ class Arbiter:
         matches = {}
         for p in range(PORTS):
             offer = [pick.get(b) == p for b in range(BANKS)]
-            winner = first_class(self.port_classes(offer, aged, p), self.port_pointer[p])
+            if self.rule == "ordered":
+                winner = first_in_order(self.port_classes(offer, aged, p), self.port_order[p])
+            else:
+                winner = first_class(self.port_classes(offer, aged, p), self.port_pointer[p])
             if winner is None:
                 continue
             matches[winner] = p
@@ -117,10 +132,15 @@ class Arbiter:
         # Pointers move on first-round grants. Under late_hold they move on a
         # match that hold drops too, so that a bank whose hold rises in
         # alternate cycles cannot keep winning one port.
+        # Under ordered a bank that a port takes in the first round goes
+        # behind the port's other banks.
         for b, p in first.items():
             if not hold[b] or self.rule == "late_hold":
                 self.bank_pointer[b] = (p + 1) % PORTS
                 self.port_pointer[p] = (b + 1) % BANKS
+                if self.rule == "ordered":
+                    self.port_order[p].remove(b)
+                    self.port_order[p].append(b)
         matches = {b: p for b, p in matches.items() if not hold[b]}
 
         # a bank closed now opens next cycle; it books a port left free now
@@ -145,7 +165,7 @@ class Arbiter:
             for p in range(PORTS):
                 if matches.get(b) == p:
                     self.losses[p][b] = 0
-                elif self.rule == "late_hold":
+                elif self.rule in EVERY_LOSS:
                     # every eligible cycle without a grant counts
                     if eligible[b][p] and not hold[b]:
                         self.losses[p][b] = min(self.losses[p][b] + 1, AGE_LIMIT)

@@ -111,3 +111,51 @@ def test_chosen_rule_beats_one_round_on_uniform_traffic():
         aged = run(Spine("aged", uniform(seed)))
         assert len(aged.accepts) == len(single.accepts) == 4000
         assert aged.accepts[-1] < single.accepts[-1]
+
+
+def test_ordered_held_bank_takes_no_port():
+    # the present hold keeps bank 0 out of the rounds, so bank 1 takes port 0
+    eligible = [[True, False, False, False], [True, False, False, False], [False] * 4, [False] * 4]
+    held = (True, False, False, False)
+    assert Arbiter("ordered").allocate(eligible, no_urgency(), held) == {1: 0}
+
+
+def test_ordered_grants_in_the_cycle_in_which_hold_falls():
+    eligible = [[True, False, False, False], [False] * 4, [False] * 4, [False] * 4]
+    arbiter = Arbiter("ordered")
+    assert arbiter.allocate(eligible, no_urgency(), (True, False, False, False)) == {}
+    assert arbiter.allocate(eligible, no_urgency(), NOT_HELD) == {0: 0}
+    late = Arbiter("late_hold")
+    assert late.allocate(eligible, no_urgency(), (True, False, False, False)) == {}
+    assert late.allocate(eligible, no_urgency(), NOT_HELD) == {}
+
+
+def test_ordered_port_takes_the_bank_it_took_least_recently():
+    # banks 0, 1 and 2 offer port 0 in turn; each bank that port 0 takes goes behind the others
+    arbiter = Arbiter("ordered")
+    eligible = [[True, False, False, False] for _ in range(3)] + [[False] * 4]
+    taken = []
+    for _ in range(6):
+        matches = arbiter.allocate(eligible, no_urgency(), NOT_HELD)
+        taken += [bank for bank, port in matches.items() if port == 0]
+        arbiter.op_valid = [False] * 4
+    assert taken == [0, 1, 2, 0, 1, 2]
+    assert arbiter.port_order[0] == [3, 0, 1, 2]
+
+
+def test_ordered_grants_to_other_banks_never_move_a_waiting_bank_back():
+    # port 0 last took bank 3, so bank 3 stands behind bank 1, whatever port 0 takes meanwhile
+    arbiter = Arbiter("ordered")
+    arbiter.port_order[0] = [1, 2, 0, 3]
+    only_port_zero = [True, False, False, False]
+    nothing = [False] * 4
+    arbiter.allocate([nothing, nothing, only_port_zero, nothing], no_urgency(), NOT_HELD)
+    arbiter.allocate([only_port_zero, nothing, nothing, nothing], no_urgency(), NOT_HELD)
+    assert arbiter.port_order[0] == [1, 3, 2, 0]
+    assert arbiter.allocate([nothing, only_port_zero, nothing, only_port_zero], no_urgency(),
+                            NOT_HELD) == {1: 0}
+
+
+def test_ordered_hot_bank_wait_stays_within_the_proved_bound():
+    for seed in range(4):
+        assert run(Spine("ordered", hot_bank(seed))).longest_wait <= 22

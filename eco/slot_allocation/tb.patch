@@ -7,7 +7,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
  
 +  // allocation model
 +  localparam int AGE_LIMIT         = 7;
-+  localparam int WAIT_LIMIT        = 32;
++  localparam int WAIT_LIMIT        = 22;
 +  localparam int GRANT_TO_RESPONSE = FADD_LATENCY - 2;
 +
 +  bit          allocation_modeled;
@@ -17,7 +17,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +  int          allocation_accepted [PORTS];
 +  int          allocation_ordered [PORTS][$];
 +  int          bank_pointer [BANKS];
-+  int          port_pointer [PORTS];
++  longint      port_taken [PORTS][BANKS];
 +  int          head_losses [PORTS][BANKS];
 +  int          head_wait [PORTS][BANKS];
 +  bit          bank_taking [BANKS];
@@ -75,7 +75,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
        for (int f = 0; f < FIRE_PORTS; f++) begin
          sample_fire(f);
          sample_credit(f);
-@@ -902,6 +948,286 @@
+@@ -902,6 +948,322 @@
      end
    endtask
  
@@ -113,6 +113,38 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    return -1;
 +  endfunction
 +
++  // A port takes the bank that it took least recently in a first round. A
++  // bank not taken since the model started stands ahead of every bank taken
++  // since, and -2 is returned when two such banks have to be ordered.
++  function automatic int least_recent(input bit members [4], input longint taken [4]);
++    int choice;
++    choice = -1;
++    for (int k = 0; k < 4; k++) begin
++      if (!members[k]) begin
++        continue;
++      end
++      if (choice < 0) begin
++        choice = k;
++      end else if (taken[k] < 0 && taken[choice] < 0) begin
++        return -2;
++      end else if (taken[k] < taken[choice]) begin
++        choice = k;
++      end
++    end
++    return choice;
++  endfunction
++
++  function automatic int port_choice(input bit members [4], input bit first [4], input longint taken [4]);
++    bit chosen [4];
++    bit any;
++    any = 1'b0;
++    for (int k = 0; k < 4; k++) begin
++      chosen[k] = members[k] && first[k];
++      any       = any || chosen[k];
++    end
++    return any ? least_recent(chosen, taken) : least_recent(members, taken);
++  endfunction
++
 +  function automatic int class_choice(input bit members [4], input bit first [4], input bit second [4],
 +                                      input int pointer);
 +    bit chosen [4];
@@ -140,7 +172,9 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +      allocation_register[p] = -1;
 +      allocation_accepted[p] = -1;
 +      allocation_ordered[p].delete();
-+      port_pointer[p] = -1;
++      for (int b = 0; b < BANKS; b++) begin
++        port_taken[p][b] = -1;
++      end
 +      last_ordered[p] = -1;
 +      for (int b = 0; b < BANKS; b++) begin
 +        allocation_queue[p][b].delete();
@@ -186,7 +220,6 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    bit members [4];
 +    bit first [4];
 +    bit second [4];
-+    bit none [4];
 +    int head;
 +    int id;
 +    int choice;
@@ -195,7 +228,6 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +      bank_matched[b] = 1'b0;
 +      bank_served[b]  = 1'b0;
 +      first_port[b]   = -1;
-+      none[b]         = 1'b0;
 +    end
 +    for (int p = 0; p < PORTS; p++) begin
 +      port_matched[p] = 1'b0;
@@ -231,7 +263,11 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +          members[b] = pick[b] == p;
 +          first[b]   = aged[p][b];
 +        end
-+        choice = class_choice(members, first, none, port_pointer[p]);
++        choice = port_choice(members, first, port_taken[p]);
++        if (choice == -2) begin
++          allocation_lost = 1'b1;
++          break;
++        end
 +        if (choice >= 0) begin
 +          granted[p][choice]   = 1'b1;
 +          port_matched[p]      = 1'b1;
@@ -249,14 +285,14 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    end
 +    if (allocation_lost) begin
 +      allocation_modeled = 1'b0;
-+      fail("allocation model met a round-robin choice before its pointer was set");
++      fail("allocation model met a choice before its pointer or port order was known");
 +      return;
 +    end
 +
 +    for (int b = 0; b < BANKS; b++) begin
 +      if (first_port[b] >= 0) begin
 +        bank_pointer[b]             = (first_port[b] + 1) % PORTS;
-+        port_pointer[first_port[b]] = (b + 1) % BANKS;
++        port_taken[first_port[b]][b] = cycle;
 +      end
 +      for (int p = 0; p < PORTS; p++) begin
 +        bank_served[b] = bank_served[b] || granted[p][b];
@@ -277,7 +313,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +          if (head_wait[p][b] > allocation_peak_wait) begin
 +            allocation_peak_wait = head_wait[p][b];
 +          end
-+          if (bank_served[b] && !aged[p][b]) begin
++          if (!aged[p][b]) begin
 +            head_losses[p][b]++;
 +          end
 +        end
@@ -362,7 +398,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    // random traffic
  
    function automatic int private_counter(input int port, input int bank, input int slot);
-@@ -2751,6 +3077,196 @@
+@@ -2751,6 +3113,196 @@
      finish_traffic();
    endtask
  
@@ -559,7 +595,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    // main
  
    initial begin
-@@ -2783,6 +3299,8 @@
+@@ -2783,6 +3335,8 @@
      ring_aborted       = 1'b0;
      fairness_bank      = -1;
      keep_model         = 1'b0;
@@ -568,7 +604,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
      tce_sram_fault_pkg::fault_bank    = 0;
      tce_sram_fault_pkg::fault_macro   = 0;
      tce_sram_fault_pkg::fault_addr    = 0;
-@@ -2851,6 +3369,7 @@
+@@ -2851,6 +3405,7 @@
        "ring":     test_ring();
        "turns":    test_turns();
        "saturate": test_saturate();

@@ -38,7 +38,8 @@ endef
 
 # Largest number of cycles in which a queue head was eligible and not granted,
 # from a probe bound into the slot arbiter of the patched RTL, in every run of
-# the patched bench. The probe raises an error above its limit of 32.
+# the patched bench. The probe raises an error above its limit of 22, the
+# bound that make slot-proof proves.
 slot-wait: eco-sources
 	$(call slot_wait_runs,$(SLOT_DIR),$(slot_design_runs),$(SLOT_PROBE))
 

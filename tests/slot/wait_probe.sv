@@ -6,7 +6,7 @@ package tce_slot_wait_pkg;
 endpackage
 
 module tce_slot_wait_probe #(
-  parameter int LIMIT = 32
+  parameter int LIMIT = 22
 ) (
   input logic                  clk,
   input logic                  rst,
@@ -22,7 +22,6 @@ module tce_slot_wait_probe #(
   int  wait_count [4][4];
   bit  eligible;
   bit  reported [4][4];
-  bit  [3:0] hold_last;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -30,7 +29,6 @@ module tce_slot_wait_probe #(
         wait_count[p][b] = 0;
         reported[p][b]   = 1'b0;
       end
-      hold_last = 4'b0000;
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (bank_hold[b] && |{queue_valid[0][b], queue_valid[1][b], queue_valid[2][b], queue_valid[3][b]}) begin
@@ -39,8 +37,8 @@ module tce_slot_wait_probe #(
       end
       for (int p = 0; p < 4; p++) begin
         for (int b = 0; b < 4; b++) begin
-          // the wait counts the cycles with the bank's hold low in this cycle and the one before
-          eligible = queue_valid[p][b] && !bank_hold[b] && !hold_last[b] && !bank_op_valid[b]
+          // the wait counts the cycles with the bank free and its hold low
+          eligible = queue_valid[p][b] && !bank_hold[b] && !bank_op_valid[b]
                      && (!queue_response[p][b] || (order_valid[p] && order_bank[p] == 2'(b)));
           if (grant[p][b]) begin
             wait_count[p][b] = 0;
@@ -58,7 +56,6 @@ module tce_slot_wait_probe #(
           end
         end
       end
-      hold_last = bank_hold;
     end
   end
 

@@ -1,7 +1,6 @@
 SLOT_PROOF_DIR ?= build/slot_proof
 SLOT_PROOF_SBY ?= tests/slot_proof/slot_proof.sby
 SBY ?= sby
-YOSYS ?= yosys
 PYTHON ?= python3
 
 slot_proof_log = $(SLOT_PROOF_DIR)/$(1).log
@@ -16,18 +15,19 @@ define slot_proof_run
 	@grep -h "summary:   \|DONE" $(call slot_proof_log,$(1)) | sed 's/^SBY [0-9:]* \[[^]]*\] //'
 endef
 
-.PHONY: slot-proof slot-proof-bad slot-proof-starve
+.PHONY: slot-proof slot-proof-bad
 
-# The invariants alone, then the wait bound of the patched slot arbiter for
-# every queue head under the ingress behaviour. Nothing short of a proof of
-# both passes.
+# The invariants alone, then the wait bound of 22 eligible cycles of the
+# patched slot arbiter for every queue head under the ingress behaviour, both
+# by k-induction. Nothing short of a proof of both passes.
 slot-proof: eco-sources
 	$(call slot_proof_run,invariants)
 	@test "$$(cat $(SLOT_PROOF_DIR)/invariants.status)" = 0 && grep -q "DONE (PASS, rc=0)" $(call slot_proof_log,invariants) \
 	  || { echo "slot proof: the invariants are not proved, see $(call slot_proof_log,invariants)"; exit 1; }
 	$(call slot_proof_run,wait)
 	@test "$$(cat $(SLOT_PROOF_DIR)/wait.status)" = 0 && grep -q "DONE (PASS, rc=0)" $(call slot_proof_log,wait) \
-	  || { echo "slot proof: the wait bound is not proved, see $(call slot_proof_log,wait) and make slot-proof-starve"; exit 1; }
+	  || { echo "slot proof: the wait bound is not proved, see $(call slot_proof_log,wait)"; exit 1; }
+	@echo "slot proof: every queue head is granted within 22 eligible cycles"
 
 # a limit of 6, under the age of 7 losses, must end in a counterexample
 slot-proof-bad: eco-sources
@@ -40,19 +40,3 @@ slot-proof-bad: eco-sources
 	  && test -s $(SLOT_PROOF_DIR)/run_wait_bad/engine_0/trace.vcd \
 	  || { echo "slot proof: a limit of 6 ends without a counterexample to the bound"; exit 1; }
 	@echo "slot proof: a limit of 6 fails as expected"
-
-# A loop of states in which the watched head is eligible and never granted.
-# The loop found is repeated and simulated against the limit of the wait task
-# with every assumption checked as an assertion, and the limit must fail.
-# While this target passes, no wait bound can be proved.
-slot-proof-starve: eco-sources
-	$(call slot_proof_run,starve)
-	@grep -q "reached cover statement tce_slot_proof.*starved" $(call slot_proof_log,starve) \
-	  || { echo "slot proof: no loop without a grant within the search depth"; exit 1; }
-	@$(PYTHON) tests/slot_proof/loop_replay.py $(SLOT_PROOF_DIR)/run_starve/engine_0/trace0.yw $(SLOT_PROOF_DIR)/loop.yw
-	@$(YOSYS) -q -p "read_slang $(ECO_DIR)/rtl/tce_slot_arbiter.sv tests/slot_proof/tce_slot_proof.sv --top tce_slot_proof -G LIMIT=32; \
-	  prep -top tce_slot_proof; chformal -assume -assume2assert; async2sync; \
-	  sim -r $(SLOT_PROOF_DIR)/loop.yw -assert -vcd $(SLOT_PROOF_DIR)/loop.vcd" > $(SLOT_PROOF_DIR)/loop.log 2>&1; \
-	grep -q "Assertion tce_slot_proof.g_bound.wait_bound .* failed" $(SLOT_PROOF_DIR)/loop.log \
-	  || { echo "slot proof: the repeated loop does not break the limit of 32, see $(SLOT_PROOF_DIR)/loop.log"; exit 1; }
-	@echo "slot proof: the repeated loop breaks the limit of 32 with every assumption met"

@@ -1,6 +1,5 @@
 module tce_slot_proof #(
-  parameter int LIMIT = 32,
-  parameter bit LASSO = 1'b0
+  parameter int LIMIT = 22
 ) (
   input logic                  clk,
   input logic                  rst,
@@ -14,8 +13,7 @@ module tce_slot_proof #(
   input logic [3:0]            fire_pending,
   input logic [3:0]            bank_hold,
   input logic [1:0]            watch_port,
-  input logic [1:0]            watch_bank,
-  input logic                  mark
+  input logic [1:0]            watch_bank
 );
 
   logic [3:0][3:0]  grant;
@@ -101,16 +99,11 @@ module tce_slot_proof #(
     end
   end
 
-  // eligible, with the bank's hold low in this cycle and the one before
-  logic [3:0] hold_last;
+  // eligible, with the bank's hold low and the bank free in this cycle
   logic       eligible;
   logic       granted;
 
-  always_ff @(posedge clk) begin
-    hold_last <= rst ? 4'b0000 : bank_hold;
-  end
-
-  assign eligible = queue_valid[port][bank] && !bank_op_valid[bank] && !bank_hold[bank] && !hold_last[bank]
+  assign eligible = queue_valid[port][bank] && !bank_op_valid[bank] && !bank_hold[bank]
                     && (!queue_response[port][bank] || (order_valid[port] && order_bank[port] == bank));
   assign granted  = grant[port][bank];
 
@@ -126,28 +119,81 @@ module tce_slot_proof #(
     end
   end
 
-  if (!LASSO) begin : g_bound
+  begin : g_bound
     always_comb begin
       if (!first) begin
         wait_bound: assert (waited <= LIMIT);
       end
     end
 
+    // Ranking of an aged head (port p, bank b): the steps of b's pointer to
+    // p, and for each port from the pointer up to p, the banks that stand
+    // ahead of b in that port's order. A bank picks an aged port no later
+    // than p, and in each eligible cycle without a grant either the pointer
+    // passes the picked port or the picked port takes a bank that stood ahead
+    // of b, which then goes behind it. Nothing else moves the pointer or puts
+    // a bank ahead of b, so the ranking falls in every eligible cycle without
+    // a grant and never rises, and the wait of an aged head stays within the
+    // age of 7 and the largest ranking, 3 + 4 * 3 = 15.
+    function automatic logic lru_ahead(input logic [5:0] order, input int x, input int y);
+      logic bit_xy;
+      if (x < y) begin
+        bit_xy = order[x == 0 ? y - 1 : (x == 1 ? y + 1 : 5)];
+      end else begin
+        bit_xy = !order[y == 0 ? x - 1 : (y == 1 ? x + 1 : 5)];
+      end
+      return bit_xy;
+    endfunction
+
+    logic [1:0] steps;
+    logic [4:0] ranking;
+
+    always_comb begin
+      logic [1:0] position;
+      steps   = 2'(port - dut.bank_pointer[bank]);
+      ranking = 5'(steps);
+      for (int r = 0; r < 4; r++) begin
+        position = 2'(2'(r) - dut.bank_pointer[bank]);
+        if (position <= steps) begin
+          for (int x = 0; x < 4; x++) begin
+            if (x != int'(bank) && lru_ahead(dut.port_order[r], x, int'(bank))) begin
+              ranking = ranking + 5'd1;
+            end
+          end
+        end
+      end
+    end
+
     // strengthening invariants
     always_comb begin
       if (!first) begin
-        hold_copy: assert (hold_last == dut.hold_last);
         watched_losses: assert (dut.losses[port][bank] == (waited >= 7 ? 3'd7 : 3'(waited)));
+        watched_ranking: assert (dut.losses[port][bank] != 3'd7 || 32'(waited) + 32'(ranking) <= LIMIT);
+        // a head with losses has been eligible, so its port's first entry
+        // names its bank until it is granted
+        watched_order: assert (dut.losses[port][bank] == 3'd0 || !head_response[port][bank]
+                               || (order_held[port] && order_held_bank[port] == bank));
+      end
+    end
+
+    // each port's order of banks has no cycle, so a port with offers
+    // always finds the one that stands first
+    for (genvar r = 0; r < 4; r++) begin : g_order
+      for (genvar x = 0; x < 4; x++) begin : g_x
+        for (genvar y = x + 1; y < 4; y++) begin : g_y
+          for (genvar z = y + 1; z < 4; z++) begin : g_z
+            always_comb begin
+              if (!first) begin
+                order_acyclic: assert (lru_ahead(dut.port_order[r], x, y) != lru_ahead(dut.port_order[r], y, z)
+                                       || lru_ahead(dut.port_order[r], x, z) == lru_ahead(dut.port_order[r], x, y));
+              end
+            end
+          end
+        end
       end
     end
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      always_comb begin
-        if (!first) begin
-          open_before_op: assert (!bank_op_valid[b] || !hold_last[b]);
-        end
-      end
-
       // a head with losses has been there since the cycle before
       for (genvar p = 0; p < 4; p++) begin : g_port
         always_comb begin
@@ -155,40 +201,6 @@ module tce_slot_proof #(
             losses_kept: assert (dut.losses[p][b] == 3'd0 || head_held[p][b]);
           end
         end
-      end
-    end
-  end else begin : g_lasso
-    // A return to the state of the marked cycle, with the head eligible and
-    // never granted in between, repeats without end, because the arbiter and
-    // every assumption depend on that state and the inputs only.
-    logic [135:0] state;
-    logic [135:0] marked_state;
-    logic         marked;
-    logic         seen_eligible;
-    logic         seen_grant;
-
-    assign state = {dut.bank_pointer, dut.port_pointer, dut.losses, bank_op_valid, hold_last,
-                    head_held, head_response, blocking_held, order_held, order_held_bank, port, bank};
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        marked        <= 1'b0;
-        seen_eligible <= 1'b0;
-        seen_grant    <= 1'b0;
-      end else if (!marked && mark) begin
-        marked        <= 1'b1;
-        marked_state  <= state;
-        seen_eligible <= eligible;
-        seen_grant    <= granted;
-      end else if (marked) begin
-        seen_eligible <= seen_eligible || eligible;
-        seen_grant    <= seen_grant || granted;
-      end
-    end
-
-    always_comb begin
-      if (!first) begin
-        starved: cover (marked && state == marked_state && seen_eligible && !seen_grant);
       end
     end
   end
