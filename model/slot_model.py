@@ -40,12 +40,12 @@ def first_class(classes, pointer):
     return None
 
 
-def first_in_order(classes, order):
-    """The bank of the first class that stands first in a port's order."""
-    for request in classes:
-        if any(request):
-            return next(b for b in order if request[b])
-    return None
+def aged_in_order(classes, order, pointer):
+    """Aged offers by the port's order of last grants, the rest round-robin."""
+    aged, offer = classes
+    if any(aged):
+        return next(b for b in order if aged[b])
+    return round_robin(offer, pointer)
 
 
 class Arbiter:
@@ -57,7 +57,8 @@ class Arbiter:
         self.rule = rule
         self.bank_pointer = [0] * BANKS
         self.port_pointer = [0] * PORTS
-        # ordered: each port's banks, the least recently accepted first
+        # ordered: each port's banks, the least recently accepted first, for
+        # its aged offers
         self.port_order = [list(range(BANKS)) for _ in range(PORTS)]
         self.op_valid = [False] * BANKS
         self.hold_last = [False] * BANKS
@@ -91,7 +92,8 @@ class Arbiter:
         for p in range(PORTS):
             offer = [pick.get(b) == p for b in range(BANKS)]
             if self.rule == "ordered":
-                winner = first_in_order(self.port_classes(offer, aged, p), self.port_order[p])
+                winner = aged_in_order(self.port_classes(offer, aged, p), self.port_order[p],
+                                       self.port_pointer[p])
             else:
                 winner = first_class(self.port_classes(offer, aged, p), self.port_pointer[p])
             if winner is None:

@@ -130,30 +130,44 @@ def test_ordered_grants_in_the_cycle_in_which_hold_falls():
     assert late.allocate(eligible, no_urgency(), NOT_HELD) == {}
 
 
-def test_ordered_port_takes_the_bank_it_took_least_recently():
-    # banks 0, 1 and 2 offer port 0 in turn; each bank that port 0 takes goes behind the others
+def test_ordered_port_takes_the_aged_bank_it_took_least_recently():
+    # port 0 last took bank 3, then 0; aged heads of banks 0 and 3 meet there
     arbiter = Arbiter("ordered")
-    eligible = [[True, False, False, False] for _ in range(3)] + [[False] * 4]
-    taken = []
-    for _ in range(6):
-        matches = arbiter.allocate(eligible, no_urgency(), NOT_HELD)
-        taken += [bank for bank, port in matches.items() if port == 0]
-        arbiter.op_valid = [False] * 4
-    assert taken == [0, 1, 2, 0, 1, 2]
-    assert arbiter.port_order[0] == [3, 0, 1, 2]
+    arbiter.port_order[0] = [1, 2, 3, 0]
+    arbiter.port_pointer[0] = 0
+    arbiter.losses[0] = [7, 0, 0, 7]
+    only_port_zero = [True, False, False, False]
+    nothing = [False] * 4
+    eligible = [only_port_zero, nothing, nothing, only_port_zero]
+    assert arbiter.allocate(eligible, no_urgency(), NOT_HELD) == {3: 0}
+    assert arbiter.port_order[0] == [1, 2, 0, 3]
+    assert arbiter.port_pointer[0] == 0
 
 
-def test_ordered_grants_to_other_banks_never_move_a_waiting_bank_back():
-    # port 0 last took bank 3, so bank 3 stands behind bank 1, whatever port 0 takes meanwhile
+def test_ordered_port_takes_other_heads_round_robin():
     arbiter = Arbiter("ordered")
-    arbiter.port_order[0] = [1, 2, 0, 3]
+    arbiter.port_order[0] = [1, 2, 3, 0]
+    only_port_zero = [True, False, False, False]
+    nothing = [False] * 4
+    eligible = [only_port_zero, nothing, nothing, only_port_zero]
+    assert arbiter.allocate(eligible, no_urgency(), NOT_HELD) == {0: 0}
+    assert arbiter.port_pointer[0] == 1
+    assert arbiter.port_order[0] == [1, 2, 3, 0]
+
+
+def test_ordered_grants_to_other_banks_never_move_an_aged_bank_back():
+    # port 0 takes banks 2 and 0 while the aged head of bank 3 waits for its bank
+    arbiter = Arbiter("ordered")
+    arbiter.port_order[0] = [1, 3, 2, 0]
     only_port_zero = [True, False, False, False]
     nothing = [False] * 4
     arbiter.allocate([nothing, nothing, only_port_zero, nothing], no_urgency(), NOT_HELD)
     arbiter.allocate([only_port_zero, nothing, nothing, nothing], no_urgency(), NOT_HELD)
     assert arbiter.port_order[0] == [1, 3, 2, 0]
-    assert arbiter.allocate([nothing, only_port_zero, nothing, only_port_zero], no_urgency(),
-                            NOT_HELD) == {1: 0}
+    arbiter.losses[0] = [7, 7, 7, 7]
+    arbiter.op_valid = [False] * 4
+    assert arbiter.allocate([only_port_zero, nothing, only_port_zero, only_port_zero], no_urgency(),
+                            NOT_HELD) == {3: 0}
 
 
 def test_ordered_hot_bank_wait_stays_within_the_proved_bound():

@@ -73,4 +73,4 @@ reason = "read data and status are held while the acknowledge is high, and the r
 
 [[goal]]
 figure = "bench_random_updates_per_cycle"   # random run, uniform increments on saturated ports
-min = 1.66   # the third form of the slot allocation gives 1.668 on this run (plan, Slot allocation)
+min = 1.68

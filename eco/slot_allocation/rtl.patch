@@ -30,7 +30,7 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
    input  logic [3:0]               fire_pending,
    input  logic [3:0]               bank_hold,
    output logic [3:0][3:0]          grant,
-@@ -16,33 +17,33 @@
+@@ -16,33 +17,35 @@
    output logic                     active
  );
  
@@ -76,6 +76,7 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +  logic [3:0]            first_bank_granted;
 +  logic [3:0]            first_port_taken;
 +  logic [3:0][1:0]       first_bank_winner;
++  logic [3:0][1:0]       first_port_winner;
 +  logic [3:0][3:0]       remaining;
 +  logic [3:0][3:0]       second_pick;
 +  logic [3:0][3:0]       second_offer;
@@ -83,6 +84,7 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +  logic [3:0][3:0]       bank_grant;
 +  logic [3:0]            bank_granted;
 +  logic [3:0][1:0]       bank_pointer;
++  logic [3:0][1:0]       port_pointer;
 +  logic [3:0][5:0]       port_order;
 +  logic [3:0][71:0]      crossbar;
 +  logic [3:0][3:0]       pending;
@@ -90,7 +92,7 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
  
    function automatic logic [1:0] encode(input logic [3:0] one_hot);
      logic [1:0] index;
-@@ -55,29 +56,111 @@
+@@ -55,29 +58,116 @@
      return index;
    endfunction
  
@@ -98,8 +100,8 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 -  assign bank_open = ~bank_hold & ~bank_op_valid;
 +  // The request that goes ahead of every other request: ahead[x][y] is set
 +  // while x goes ahead of y. The orders are formed from registers and the
-+  // ports' queue terms, so that the requests, which the present hold masks,
-+  // pass a single level of choice in each round.
++  // ports' queue terms alone, so that the present hold, which masks the
++  // requests, enters each choice only at its last levels.
 +  function automatic logic [3:0] first_of(input logic [3:0] request, input logic [3:0][3:0] ahead);
 +    logic [3:0] choice;
 +    for (int x = 0; x < 4; x++) begin
@@ -112,17 +114,16 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +    end
 +    return choice;
 +  endfunction
-+
+ 
+-  // increments may pass, other ops keep port order across banks
 +  // index of the bit that orders banks x < y at a port
 +  function automatic int pair(input int x, input int y);
 +    return x == 0 ? y - 1 : (x == 1 ? y + 1 : 5);
 +  endfunction
- 
--  // increments may pass, other ops keep port order across banks
++
 +  // Nothing is granted to a bank in a cycle in which its hold is high, and a
-+  // bank takes one op every two cycles. The hold arrives late, so the rounds
-+  // are formed from the other terms and the hold masks each bank's picks and
-+  // offers.
++  // bank takes one op every two cycles. The hold arrives late, so the picks
++  // are formed without it and it masks the bank's offers in both rounds.
    for (genvar p = 0; p < 4; p++) begin : g_eligible
      for (genvar b = 0; b < 4; b++) begin : g_bank
 -      assign eligible[b][p] = queue_valid[p][b] && bank_open[b]
@@ -137,7 +138,8 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +
 +  // A bank takes aged heads first, then queues that hold their port's ready
 +  // low, then the rest, each class from its pointer on. A port takes aged
-+  // heads first, then the bank that it accepted least recently.
++  // heads first, among them the bank that it accepted least recently, and
++  // the rest from its pointer on.
 +  for (genvar b = 0; b < 4; b++) begin : g_bank_order
 +    for (genvar p = 0; p < 4; p++) begin : g_port
 +      for (genvar q = 0; q < 4; q++) begin : g_other
@@ -154,27 +156,40 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +  for (genvar p = 0; p < 4; p++) begin : g_port_order
 +    for (genvar x = 0; x < 4; x++) begin : g_bank
 +      for (genvar y = 0; y < 4; y++) begin : g_other
++        logic rotation;
++        assign rotation = 2'(x - port_pointer[p]) < 2'(y - port_pointer[p]);
 +        if (x < y) begin : g_below
-+          assign port_before[p][x][y] = aged[p][x] != aged[p][y] ? aged[p][x] : port_order[p][pair(x, y)];
++          assign port_before[p][x][y] = aged[p][x] != aged[p][y] ? aged[p][x]
++                                        : (aged[p][x] ? port_order[p][pair(x, y)] : rotation);
 +        end else if (x > y) begin : g_above
-+          assign port_before[p][x][y] = aged[p][x] != aged[p][y] ? aged[p][x] : !port_order[p][pair(y, x)];
++          assign port_before[p][x][y] = aged[p][x] != aged[p][y] ? aged[p][x]
++                                        : (aged[p][x] ? !port_order[p][pair(y, x)] : rotation);
 +        end else begin : g_same
 +          assign port_before[p][x][y] = 1'b0;
 +        end
 +      end
-+    end
-+  end
-+
+     end
+   end
+ 
+-  // each bank picks a port, each port accepts one bank
+-  for (genvar b = 0; b < 4; b++) begin : g_pick
+-    assign pick[b] = round_robin(eligible[b], bank_pointer[b]);
 +  // first round, each bank picks a port and each port accepts one bank
 +  for (genvar b = 0; b < 4; b++) begin : g_first_pick
 +    assign first_pick[b] = first_of(waiting[b], bank_before[b]);
-+  end
-+
+   end
+ 
+-  for (genvar p = 0; p < 4; p++) begin : g_accept
 +  for (genvar p = 0; p < 4; p++) begin : g_first_accept
-+    for (genvar b = 0; b < 4; b++) begin : g_offer
+     for (genvar b = 0; b < 4; b++) begin : g_offer
+-      assign offer[p][b] = pick[b][p];
 +      assign first_offer[p][b] = first_pick[b][p] && !bank_hold[b];
-+    end
-+    assign first_grant[p]      = first_of(first_offer[p], port_before[p]);
+     end
+-    assign grant[p]        = round_robin(offer[p], port_pointer[p]);
+-    assign port_granted[p] = |grant[p];
+-    assign port_winner[p]  = encode(grant[p]);
++    assign first_grant[p]       = first_of(first_offer[p], port_before[p]);
++    assign first_port_winner[p] = encode(first_grant[p]);
 +    // a port with an offer accepts one, so the offers tell which ports are taken
 +    assign first_port_taken[p] = |first_offer[p];
 +  end
@@ -182,14 +197,11 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +  for (genvar b = 0; b < 4; b++) begin : g_first_bank
 +    for (genvar p = 0; p < 4; p++) begin : g_port
 +      assign first_bank_grant[b][p] = first_grant[p][b];
-     end
++    end
 +    assign first_bank_granted[b] = |first_bank_grant[b];
 +    assign first_bank_winner[b]  = encode(first_bank_grant[b]);
-   end
- 
--  // each bank picks a port, each port accepts one bank
--  for (genvar b = 0; b < 4; b++) begin : g_pick
--    assign pick[b] = round_robin(eligible[b], bank_pointer[b]);
++  end
++
 +  // second round among the ports left untaken, picked by every bank in
 +  // parallel with the first accept; a bank matched in the first round
 +  // withdraws its second pick
@@ -198,23 +210,18 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +      assign remaining[b][p] = waiting[b][p] && !first_port_taken[p];
 +    end
 +    assign second_pick[b] = first_of(remaining[b], bank_before[b]);
-   end
- 
--  for (genvar p = 0; p < 4; p++) begin : g_accept
++  end
++
 +  for (genvar p = 0; p < 4; p++) begin : g_second_accept
-     for (genvar b = 0; b < 4; b++) begin : g_offer
--      assign offer[p][b] = pick[b][p];
++    for (genvar b = 0; b < 4; b++) begin : g_offer
 +      assign second_offer[p][b] = second_pick[b][p] && !first_bank_granted[b] && !bank_hold[b];
-     end
--    assign grant[p]        = round_robin(offer[p], port_pointer[p]);
--    assign port_granted[p] = |grant[p];
--    assign port_winner[p]  = encode(grant[p]);
++    end
 +    assign second_grant[p] = first_of(second_offer[p], port_before[p]);
 +    assign grant[p]        = first_grant[p] | second_grant[p];
    end
  
    for (genvar b = 0; b < 4; b++) begin : g_bank_grant
-@@ -85,23 +168,47 @@
+@@ -85,23 +175,51 @@
        assign bank_grant[b][p] = grant[p][b];
      end
      assign bank_granted[b] = |bank_grant[b];
@@ -222,13 +229,13 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
    end
  
 -  // pointers move past the winner
-+  // A bank's pointer moves past its first-round grant. A bank that a port
-+  // takes in the first round goes behind the port's other banks, so that
-+  // the port's grants to other banks never move a waiting bank back.
++  // Pointers move past first-round grants. A bank that a port takes in the
++  // first round also goes behind the port's other banks, so that grants to
++  // other banks never move an aged head's bank back at its port.
    always_ff @(posedge clk) begin
      if (rst) begin
        bank_pointer <= '0;
--      port_pointer <= '0;
+       port_pointer <= '0;
 +      port_order   <= {4{6'b111111}};
      end else begin
        for (int b = 0; b < 4; b++) begin
@@ -239,6 +246,9 @@ diff -ru a/rtl/tce_slot_arbiter.sv b/rtl/tce_slot_arbiter.sv
 +        end
 +      end
 +      for (int p = 0; p < 4; p++) begin
++        if (|first_grant[p]) begin
++          port_pointer[p] <= first_port_winner[p] + 2'd1;
++        end
 +        for (int x = 0; x < 4; x++) begin
 +          for (int y = x + 1; y < 4; y++) begin
 +            if (first_grant[p][x]) begin

@@ -1,7 +1,7 @@
 diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -204,6 +204,35 @@
+@@ -204,6 +204,36 @@
    bit          keep_model;
    bit          shifting;
  
@@ -17,6 +17,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +  int          allocation_accepted [PORTS];
 +  int          allocation_ordered [PORTS][$];
 +  int          bank_pointer [BANKS];
++  int          port_pointer [PORTS];
 +  longint      port_taken [PORTS][BANKS];
 +  int          head_losses [PORTS][BANKS];
 +  int          head_wait [PORTS][BANKS];
@@ -37,7 +38,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    logic [7:0]  ring_received [$];
    int          ring_low_edges;
    bit          ring_aborted;
-@@ -356,6 +385,9 @@
+@@ -356,6 +386,9 @@
      end else begin
        port_pending[port].push_back(id);
      end
@@ -47,7 +48,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    endtask
  
    task automatic sample_request(input int port);
-@@ -411,6 +443,17 @@
+@@ -411,6 +444,17 @@
      if (operations[id].opcode == OP_FETCH_ADD && latency > fadd_latency[port][bank]) begin
        fadd_latency[port][bank] = int'(latency);
      end
@@ -65,7 +66,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
      if (operations[id].check == CHECK_EXACT) begin
        if (error !== operations[id].expected_error) begin
          fail($sformatf("rsp%0d opcode %0d counter %0d error %0d, expected %0d", port, operations[id].opcode,
-@@ -554,6 +597,9 @@
+@@ -554,6 +598,9 @@
          sample_request(p);
          sample_response(p);
        end
@@ -75,7 +76,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
        for (int f = 0; f < FIRE_PORTS; f++) begin
          sample_fire(f);
          sample_credit(f);
-@@ -902,6 +948,322 @@
+@@ -902,6 +949,326 @@
      end
    endtask
  
@@ -113,9 +114,10 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    return -1;
 +  endfunction
 +
-+  // A port takes the bank that it took least recently in a first round. A
-+  // bank not taken since the model started stands ahead of every bank taken
-+  // since, and -2 is returned when two such banks have to be ordered.
++  // Among aged offers a port takes the bank that it took least recently in a
++  // first round. A bank not taken since the model started stands ahead of
++  // every bank taken since, and -2 is returned when two such banks have to
++  // be ordered.
 +  function automatic int least_recent(input bit members [4], input longint taken [4]);
 +    int choice;
 +    choice = -1;
@@ -134,7 +136,8 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    return choice;
 +  endfunction
 +
-+  function automatic int port_choice(input bit members [4], input bit first [4], input longint taken [4]);
++  function automatic int port_choice(input bit members [4], input bit first [4], input longint taken [4],
++                                     input int pointer);
 +    bit chosen [4];
 +    bit any;
 +    any = 1'b0;
@@ -142,7 +145,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +      chosen[k] = members[k] && first[k];
 +      any       = any || chosen[k];
 +    end
-+    return any ? least_recent(chosen, taken) : least_recent(members, taken);
++    return any ? least_recent(chosen, taken) : rotate(members, pointer);
 +  endfunction
 +
 +  function automatic int class_choice(input bit members [4], input bit first [4], input bit second [4],
@@ -172,6 +175,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +      allocation_register[p] = -1;
 +      allocation_accepted[p] = -1;
 +      allocation_ordered[p].delete();
++      port_pointer[p] = -1;
 +      for (int b = 0; b < BANKS; b++) begin
 +        port_taken[p][b] = -1;
 +      end
@@ -263,7 +267,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +          members[b] = pick[b] == p;
 +          first[b]   = aged[p][b];
 +        end
-+        choice = port_choice(members, first, port_taken[p]);
++        choice = port_choice(members, first, port_taken[p], port_pointer[p]);
 +        if (choice == -2) begin
 +          allocation_lost = 1'b1;
 +          break;
@@ -292,6 +296,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    for (int b = 0; b < BANKS; b++) begin
 +      if (first_port[b] >= 0) begin
 +        bank_pointer[b]             = (first_port[b] + 1) % PORTS;
++        port_pointer[first_port[b]] = (b + 1) % BANKS;
 +        port_taken[first_port[b]][b] = cycle;
 +      end
 +      for (int p = 0; p < PORTS; p++) begin
@@ -398,7 +403,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    // random traffic
  
    function automatic int private_counter(input int port, input int bank, input int slot);
-@@ -2751,6 +3113,196 @@
+@@ -2751,6 +3118,196 @@
      finish_traffic();
    endtask
  
@@ -595,7 +600,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    // main
  
    initial begin
-@@ -2783,6 +3335,8 @@
+@@ -2783,6 +3340,8 @@
      ring_aborted       = 1'b0;
      fairness_bank      = -1;
      keep_model         = 1'b0;
@@ -604,7 +609,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
      tce_sram_fault_pkg::fault_bank    = 0;
      tce_sram_fault_pkg::fault_macro   = 0;
      tce_sram_fault_pkg::fault_addr    = 0;
-@@ -2851,6 +3405,7 @@
+@@ -2851,6 +3410,7 @@
        "ring":     test_ring();
        "turns":    test_turns();
        "saturate": test_saturate();

@@ -19,8 +19,13 @@ endef
 
 # The invariants alone, then the wait bound of 22 eligible cycles of the
 # patched slot arbiter for every queue head under the ingress behaviour, both
-# by k-induction. Nothing short of a proof of both passes.
+# by k-induction, and the behaviour that the bound assumes as assertions on
+# the four patched port ingresses with the arbiter. Nothing short of a proof
+# of all three passes.
 slot-proof: eco-sources
+	$(call slot_proof_run,ingress)
+	@test "$$(cat $(SLOT_PROOF_DIR)/ingress.status)" = 0 && grep -q "DONE (PASS, rc=0)" $(call slot_proof_log,ingress) \
+	  || { echo "slot proof: the ingress does not keep the assumed behaviour, see $(call slot_proof_log,ingress)"; exit 1; }
 	$(call slot_proof_run,invariants)
 	@test "$$(cat $(SLOT_PROOF_DIR)/invariants.status)" = 0 && grep -q "DONE (PASS, rc=0)" $(call slot_proof_log,invariants) \
 	  || { echo "slot proof: the invariants are not proved, see $(call slot_proof_log,invariants)"; exit 1; }
@@ -29,8 +34,14 @@ slot-proof: eco-sources
 	  || { echo "slot proof: the wait bound is not proved, see $(call slot_proof_log,wait)"; exit 1; }
 	@echo "slot proof: every queue head is granted within 22 eligible cycles"
 
-# a limit of 6, under the age of 7 losses, must end in a counterexample
+# A limit of 6, under the age of 7 losses, must end in a counterexample, and
+# so must a claim that the ingress breaks.
 slot-proof-bad: eco-sources
+	$(call slot_proof_run,ingress_bad)
+	@grep -q "DONE (FAIL, rc=2)" $(call slot_proof_log,ingress_bad) \
+	  && grep -q "failed assertion tce_slot_ingress_proof.*never_two" $(call slot_proof_log,ingress_bad) \
+	  || { echo "slot proof: the false claim on the ingress is not refuted"; exit 1; }
+	@echo "slot proof: a false claim on the ingress fails as expected"
 	$(call slot_proof_run,wait_bad)
 	@if test "$$(cat $(SLOT_PROOF_DIR)/wait_bad.status)" = 0; then \
 	  echo "slot proof: a limit of 6 is proved, so the wait check is void"; exit 1; \
