@@ -75,7 +75,7 @@ tce_top,timed_endpoints,17096
 tce_top,wire_length_um,229423
 tce_top_eco,bench_allocation_wait_cycles,7
 tce_top_eco,bench_contention_fadd_latency_cycles,32
-tce_top_eco,bench_contention_latency_margin_cycles,50
+tce_top_eco,bench_contention_latency_margin_cycles,30
 tce_top_eco,bench_fadd_latency_cycles,10
 tce_top_eco,bench_fadd_latency_port0_bank0,10
 tce_top_eco,bench_fadd_latency_port0_bank1,10
@@ -96,20 +96,20 @@ tce_top_eco,bench_fadd_latency_port3_bank3,10
 tce_top_eco,bench_idle_end_ns,7486.42
 tce_top_eco,bench_idle_start_ns,430.71
 tce_top_eco,bench_increments_per_us,1700.68
-tce_top_eco,bench_random_mixed_per_cycle,0.446
-tce_top_eco,bench_random_updates_per_cycle,1.685
-tce_top_eco,bench_workload_end_ns,15376.2
-tce_top_eco,bench_workload_start_ns,13118.3
-tce_top_eco,cell_area_um2,3212.67
+tce_top_eco,bench_random_mixed_per_cycle,0.455
+tce_top_eco,bench_random_updates_per_cycle,1.686
+tce_top_eco,bench_workload_end_ns,15083.4
+tce_top_eco,bench_workload_start_ns,12825.5
+tce_top_eco,cell_area_um2,3006.73
 tce_top_eco,core_area_um2,78879
 tce_top_eco,die_area_um2,78879
-tce_top_eco,excepted_endpoints,2586
+tce_top_eco,excepted_endpoints,2626
 tce_top_eco,exceptions,11
-tce_top_eco,hold_slack_ns,0.021036
+tce_top_eco,hold_slack_ns,0.017548
 tce_top_eco,max_delays_ns,19.176
 tce_top_eco,period_ns,1.176
-tce_top_eco,power_mw,129.606
-tce_top_eco,setup_slack_ns,0.016296
-tce_top_eco,synth_cells,15893
-tce_top_eco,timed_endpoints,17304
-tce_top_eco,wire_length_um,255312
+tce_top_eco,power_mw,129.508
+tce_top_eco,setup_slack_ns,0.058225
+tce_top_eco,synth_cells,15194
+tce_top_eco,timed_endpoints,17384
+tce_top_eco,wire_length_um,246041

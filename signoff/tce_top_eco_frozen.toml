@@ -2,15 +2,16 @@
 [frozen]
 start = "build/tce_top/finish/tce_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO drives each port and bank's grant from the new allocation logic and removes the 524 cells of the release 1.0 spine that no longer drive anything, and legalizing the new and resized cells moved 434 neighbours; no other cell of the routed release 1.0 top moves"
+reason = "the ECO drives each port and bank's grant from the new allocation logic and removes the 610 cells of the release 1.0 spine that no longer drive anything, and legalizing the new and resized cells moved 281 neighbours; no other cell of the routed release 1.0 top moves"
 except = [
-  # removed: the released allocation logic behind the grants and its buffers (524 cells)
-  "_15063_",
-  "_15122_",
+  # removed: the released allocation logic behind the grants and its buffers (610 cells)
   "_15176_",
   "_15179_",
   "_15180_",
+  "_15181_",
+  "_15185_",
   "_15187_",
+  "_15191_",
   "_15192_",
   "_15194_",
   "_15195_",
@@ -20,18 +21,27 @@ except = [
   "_15204_",
   "_15205_",
   "_15206_",
-  "_15218_",
+  "_15210_",
+  "_15213_",
+  "_15214_",
+  "_15215_",
   "_15219_",
   "_15223_",
   "_15224_",
+  "_15225_",
+  "_15227_",
+  "_15228_",
   "_15229_",
   "_15230_",
   "_15231_",
   "_15232_",
+  "_15234_",
   "_15235_",
   "_15237_",
   "_15238_",
+  "_15241_",
   "_15242_",
+  "_15243_",
   "_15244_",
   "_15246_",
   "_15247_",
@@ -41,6 +51,7 @@ except = [
   "_15254_",
   "_15256_",
   "_15257_",
+  "_15258_",
   "_15260_",
   "_15262_",
   "_15263_",
@@ -48,10 +59,13 @@ except = [
   "_15266_",
   "_15268_",
   "_15269_",
+  "_15270_",
   "_15271_",
   "_15272_",
   "_15273_",
   "_15274_",
+  "_15277_",
+  "_15278_",
   "_15279_",
   "_15280_",
   "_15281_",
@@ -59,6 +73,7 @@ except = [
   "_15284_",
   "_15285_",
   "_15286_",
+  "_15287_",
   "_15288_",
   "_15289_",
   "_15290_",
@@ -101,6 +116,8 @@ except = [
   "_15339_",
   "_15340_",
   "_15341_",
+  "_15343_",
+  "_15345_",
   "_15346_",
   "_15347_",
   "_15348_",
@@ -121,6 +138,7 @@ except = [
   "_15365_",
   "_15366_",
   "_15368_",
+  "_15369_",
   "_15370_",
   "_15371_",
   "_15372_",
@@ -131,6 +149,7 @@ except = [
   "_15377_",
   "_15378_",
   "_15379_",
+  "_15381_",
   "_15382_",
   "_15383_",
   "_15384_",
@@ -144,6 +163,7 @@ except = [
   "_15397_",
   "_15398_",
   "_15400_",
+  "_15402_",
   "_15403_",
   "_15404_",
   "_15405_",
@@ -158,6 +178,7 @@ except = [
   "_15653_",
   "_15654_",
   "_15655_",
+  "_15656_",
   "_15657_",
   "_15665_",
   "_15666_",
@@ -196,6 +217,7 @@ except = [
   "_16032_",
   "_16033_",
   "_16034_",
+  "_16754_",
   "_16755_",
   "_16756_",
   "_17010_",
@@ -217,64 +239,91 @@ except = [
   "_17949_",
   "_17950_",
   "_17951_",
-  "_17953_",
   "_17955_",
   "_17958_",
+  "_17959_",
   "_17961_",
   "_17964_",
+  "_17965_",
   "_17967_",
+  "_17968_",
   "_17970_",
   "_17971_",
   "_17972_",
+  "_17974_",
   "_17976_",
+  "_17977_",
   "_17979_",
   "_17982_",
   "_17985_",
   "_17986_",
+  "_17988_",
   "_17990_",
   "_17991_",
   "_17992_",
   "_17994_",
+  "_17995_",
   "_17997_",
+  "_17998_",
   "_18000_",
   "_18001_",
   "_18003_",
+  "_18005_",
   "_18007_",
   "_18010_",
+  "_18011_",
   "_18013_",
   "_18014_",
   "_18018_",
+  "_18019_",
   "_18021_",
+  "_18022_",
   "_18024_",
   "_18025_",
+  "_18027_",
   "_18029_",
   "_18030_",
+  "_18032_",
   "_18034_",
+  "_18035_",
   "_18037_",
+  "_18038_",
   "_18040_",
+  "_18041_",
   "_18043_",
+  "_18044_",
   "_18046_",
+  "_18047_",
   "_18049_",
+  "_18050_",
   "_18052_",
   "_18053_",
+  "_18055_",
   "_18057_",
   "_18060_",
+  "_18061_",
   "_18063_",
   "_18064_",
+  "_18066_",
   "_18068_",
+  "_18069_",
   "_18071_",
+  "_18072_",
   "_18074_",
   "_18077_",
   "_18078_",
+  "_18080_",
   "_18082_",
   "_18083_",
   "_18085_",
   "_18089_",
+  "_18090_",
   "_18092_",
   "_18093_",
   "_18095_",
   "_18099_",
   "_18100_",
+  "_18102_",
   "_18104_",
   "_18105_",
   "_18107_",
@@ -289,13 +338,17 @@ except = [
   "_18126_",
   "_18128_",
   "_18130_",
+  "_18133_",
+  "_18134_",
   "_18135_",
   "_18136_",
+  "_18870_",
   "_18871_",
   "_18872_",
   "_19040_",
   "_19041_",
   "_19042_",
+  "_19139_",
   "_19140_",
   "_19141_",
   "_19424_",
@@ -309,10 +362,12 @@ except = [
   "_19434_",
   "_19437_",
   "_19438_",
+  "_19439_",
   "_19441_",
   "_19442_",
   "_19445_",
   "_19446_",
+  "_19447_",
   "_19449_",
   "_19450_",
   "_19453_",
@@ -321,30 +376,40 @@ except = [
   "_19458_",
   "_19461_",
   "_19462_",
+  "_19463_",
   "_19465_",
   "_19466_",
+  "_19467_",
   "_19469_",
   "_19470_",
   "_19471_",
+  "_19473_",
   "_19475_",
   "_19476_",
+  "_19477_",
   "_19479_",
   "_19480_",
+  "_19481_",
   "_19483_",
+  "_19484_",
   "_19486_",
   "_19487_",
+  "_19488_",
   "_19490_",
   "_19491_",
   "_19493_",
   "_19494_",
+  "_19495_",
   "_19497_",
   "_19498_",
+  "_19499_",
   "_19501_",
   "_19502_",
   "_19504_",
   "_19505_",
   "_19507_",
   "_19508_",
+  "_19509_",
   "_19511_",
   "_19512_",
   "_19515_",
@@ -352,6 +417,7 @@ except = [
   "_19519_",
   "_19520_",
   "_19523_",
+  "_19524_",
   "_19526_",
   "_19527_",
   "_19529_",
@@ -361,61 +427,80 @@ except = [
   "_19534_",
   "_19535_",
   "_19536_",
+  "_19538_",
   "_19540_",
   "_19541_",
   "_19542_",
   "_19543_",
+  "_19545_",
   "_19547_",
   "_19548_",
+  "_19549_",
   "_19551_",
   "_19552_",
+  "_19553_",
   "_19555_",
   "_19556_",
+  "_19557_",
   "_19559_",
   "_19560_",
   "_19562_",
   "_19563_",
   "_19564_",
   "_19565_",
+  "_19567_",
   "_19569_",
   "_19570_",
+  "_19571_",
   "_19573_",
   "_19574_",
+  "_19575_",
   "_19577_",
   "_19578_",
+  "_19579_",
   "_19581_",
   "_19582_",
+  "_19583_",
   "_19585_",
   "_19586_",
+  "_19587_",
   "_19589_",
   "_19590_",
   "_19591_",
   "_19593_",
   "_19594_",
+  "_19595_",
   "_19597_",
   "_19598_",
+  "_19599_",
   "_19601_",
   "_19602_",
   "_19604_",
   "_19605_",
   "_19607_",
   "_19608_",
+  "_19609_",
   "_19611_",
   "_19613_",
   "_19614_",
   "_19616_",
   "_19617_",
   "_19618_",
+  "_19620_",
   "_19622_",
   "_19623_",
   "_19625_",
   "_19626_",
+  "_19627_",
   "_19629_",
   "_19630_",
+  "_19631_",
   "_19633_",
   "_19634_",
+  "_19635_",
   "_19637_",
   "_19638_",
+  "_19639_",
   "_19641_",
   "_19643_",
   "_19646_",
@@ -425,9 +510,9 @@ except = [
   "_19651_",
   "_19654_",
   "_19655_",
+  "_19656_",
   "_19658_",
   "_19661_",
-  "_19662_",
   "_19664_",
   "_19665_",
   "_19667_",
@@ -448,6 +533,7 @@ except = [
   "_21615_",
   "_21762_",
   "_21763_",
+  "_21892_",
   "_21893_",
   "_21894_",
   "_22005_",
@@ -529,223 +615,158 @@ except = [
   "rebuffer3084",
   "rebuffer3339",
   "rebuffer3340",
-  # moved: neighbours of new and resized cells, legalized on their rows (434 cells)
-  "_14865_",
-  "_14940_",
-  "_15029_",
+  # moved: neighbours of new and resized cells, legalized on their rows (281 cells)
+  "_14790_",
+  "_15016_",
   "_15031_",
-  "_15032_",
-  "_15039_",
-  "_15046_",
-  "_15056_",
-  "_15057_",
-  "_15059_",
+  "_15045_",
+  "_15048_",
+  "_15052_",
+  "_15054_",
   "_15060_",
   "_15061_",
-  "_15064_",
-  "_15066_",
   "_15067_",
-  "_15074_",
-  "_15082_",
-  "_15085_",
-  "_15086_",
-  "_15088_",
-  "_15090_",
-  "_15093_",
-  "_15097_",
+  "_15081_",
   "_15098_",
-  "_15099_",
-  "_15109_",
-  "_15116_",
-  "_15183_",
-  "_15190_",
-  "_15199_",
-  "_15201_",
-  "_15217_",
-  "_15220_",
-  "_15221_",
-  "_15226_",
-  "_15227_",
-  "_15236_",
-  "_15239_",
-  "_15240_",
-  "_15252_",
-  "_15259_",
-  "_15265_",
-  "_15275_",
-  "_15276_",
-  "_15278_",
+  "_15101_",
+  "_15189_",
+  "_15211_",
+  "_15249_",
+  "_15283_",
   "_15293_",
-  "_15344_",
-  "_15345_",
-  "_15369_",
-  "_15381_",
   "_15392_",
-  "_15399_",
-  "_15401_",
-  "_15402_",
-  "_15412_",
-  "_15413_",
-  "_15446_",
-  "_15510_",
-  "_15643_",
   "_15647_",
   "_15649_",
-  "_15658_",
-  "_15704_",
+  "_15702_",
+  "_15709_",
   "_15710_",
+  "_15715_",
+  "_15717_",
   "_15719_",
   "_15865_",
-  "_15872_",
+  "_15867_",
   "_15878_",
   "_15880_",
-  "_16028_",
+  "_16027_",
   "_16035_",
-  "_16036_",
   "_16038_",
   "_16039_",
   "_16186_",
+  "_16191_",
   "_16535_",
   "_16583_",
   "_17300_",
-  "_17713_",
+  "_17585_",
+  "_17711_",
   "_17718_",
+  "_17939_",
   "_18138_",
   "_18140_",
-  "_18141_",
-  "_18358_",
-  "_18359_",
-  "_18577_",
+  "_18362_",
   "_18812_",
-  "_18837_",
-  "_18846_",
+  "_18875_",
   "_18876_",
-  "_19139_",
+  "_19044_",
+  "_19047_",
   "_19143_",
-  "_19675_",
+  "_19219_",
+  "_19423_",
   "_19676_",
-  "_19677_",
   "_19678_",
-  "_20117_",
-  "_20120_",
-  "_20241_",
-  "_20253_",
+  "_19681_",
   "_20389_",
-  "_20462_",
-  "_20464_",
   "_20672_",
-  "_20752_",
-  "_20757_",
   "_20901_",
-  "_20902_",
-  "_20904_",
-  "_21202_",
+  "_20903_",
+  "_21203_",
   "_21363_",
   "_21613_",
-  "_21621_",
-  "_24344_",
-  "_24345_",
   "_24348_",
-  "_24584_",
+  "_24436_",
+  "_24781_",
   "hold4144",
-  "hold4468",
-  "hold4498",
+  "hold4151",
+  "hold4370",
+  "hold4453",
   "hold4501",
   "input83",
+  "load_slew3186",
   "load_slew3187",
   "rebuffer1541",
-  "rebuffer1545",
   "rebuffer1659",
+  "rebuffer1720",
   "rebuffer1783",
   "rebuffer1789",
   "rebuffer1856",
-  "rebuffer1890",
-  "rebuffer1913",
+  "rebuffer1912",
   "rebuffer1932",
   "rebuffer1940",
   "rebuffer1942",
-  "rebuffer1960",
+  "rebuffer1954",
   "rebuffer1968",
   "rebuffer1969",
   "rebuffer1990",
   "rebuffer1992",
   "rebuffer1996",
-  "rebuffer2002",
-  "rebuffer2012",
+  "rebuffer2028",
   "rebuffer2036",
   "rebuffer2038",
   "rebuffer2042",
   "rebuffer2064",
   "rebuffer2065",
   "rebuffer2070",
-  "rebuffer2083",
+  "rebuffer2084",
   "rebuffer2085",
   "rebuffer2090",
-  "rebuffer2098",
   "rebuffer2115",
   "rebuffer2127",
   "rebuffer2129",
   "rebuffer2153",
   "rebuffer2155",
+  "rebuffer2160",
   "rebuffer2168",
-  "rebuffer2178",
-  "rebuffer2190",
   "rebuffer2192",
   "rebuffer2197",
   "rebuffer2203",
   "rebuffer2204",
-  "rebuffer2209",
   "rebuffer2213",
   "rebuffer2235",
   "rebuffer2238",
-  "rebuffer2272",
   "rebuffer2282",
   "rebuffer2283",
+  "rebuffer2285",
   "rebuffer2286",
-  "rebuffer2309",
-  "rebuffer2312",
   "rebuffer2314",
   "rebuffer2315",
+  "rebuffer2326",
   "rebuffer2329",
-  "rebuffer2337",
-  "rebuffer2344",
+  "rebuffer2346",
   "rebuffer2352",
-  "rebuffer2354",
   "rebuffer2355",
   "rebuffer2363",
   "rebuffer2370",
   "rebuffer2377",
   "rebuffer2394",
-  "rebuffer2395",
   "rebuffer2412",
   "rebuffer2413",
-  "rebuffer2418",
   "rebuffer2421",
   "rebuffer2428",
   "rebuffer2430",
-  "rebuffer2431",
   "rebuffer2435",
   "rebuffer2437",
   "rebuffer2438",
   "rebuffer2439",
   "rebuffer2461",
-  "rebuffer2478",
-  "rebuffer2519",
-  "rebuffer2678",
-  "rebuffer2680",
+  "rebuffer2534",
   "rebuffer2701",
   "rebuffer2751",
   "rebuffer2784",
-  "rebuffer2943",
-  "rebuffer2962",
-  "rebuffer2998",
   "rebuffer3005",
   "rebuffer3008",
-  "rebuffer3013",
+  "rebuffer3018",
   "rebuffer3024",
-  "rebuffer3028",
+  "rebuffer3044",
   "rebuffer3050",
-  "rebuffer3051",
   "rebuffer3052",
   "rebuffer3054",
   "rebuffer3065",
@@ -759,7 +780,6 @@ except = [
   "rebuffer3131",
   "rebuffer3137",
   "rebuffer3138",
-  "rebuffer3141",
   "rebuffer3144",
   "rebuffer3146",
   "rebuffer3147",
@@ -768,57 +788,48 @@ except = [
   "rebuffer3177",
   "rebuffer3178",
   "rebuffer3260",
+  "rebuffer3334",
   "rebuffer3341",
   "rebuffer3344",
+  "rebuffer3346",
   "rebuffer3364",
   "rebuffer3369",
-  "rebuffer3370",
   "rebuffer3371",
   "rebuffer3372",
   "rebuffer3376",
-  "rebuffer3400",
+  "rebuffer3392",
   "rebuffer3402",
   "rebuffer3403",
   "rebuffer3405",
   "rebuffer3408",
-  "rebuffer3409",
   "rebuffer3412",
   "rebuffer3415",
   "rebuffer3451",
+  "rebuffer3488",
+  "rebuffer3536",
+  "rebuffer3552",
   "rebuffer3572",
+  "rebuffer3598",
+  "rebuffer3599",
+  "rebuffer3606",
   "rebuffer3609",
   "rebuffer3614",
-  "rebuffer3636",
+  "rebuffer3627",
+  "rebuffer3637",
+  "rebuffer3638",
   "rebuffer3649",
   "rebuffer3679",
   "rebuffer3680",
-  "rebuffer3687",
+  "rebuffer3691",
   "rebuffer3727",
   "rebuffer3728",
-  "u_spine.g_port[0].u_ingress.count[0]$_SDFF_PP0_",
   "u_spine.g_port[0].u_ingress.count[1]$_SDFF_PP0_",
-  "u_spine.g_port[0].u_ingress.count[3]$_SDFF_PP0_",
   "u_spine.g_port[0].u_ingress.count[5]$_SDFF_PP0_",
-  "u_spine.g_port[0].u_ingress.order_count[0]$_SDFF_PP0_",
-  "u_spine.g_port[0].u_ingress.order_count[2]$_SDFF_PP0_",
-  "u_spine.g_port[0].u_ingress.order_count[3]$_SDFF_PP0_",
+  "u_spine.g_port[0].u_ingress.count[6]$_SDFF_PP0_",
   "u_spine.g_port[0].u_ingress.port_data[46]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.port_data[60]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.port_data[61]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.port_data[62]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.port_valid$_SDFF_PP0_",
-  "u_spine.g_port[0].u_ingress.queue_data[203]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.queue_data[209]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.queue_data[267]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.queue_data[279]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.queue_data[68]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[105]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[110]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[112]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[116]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[127]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[129]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[132]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.second_entry[143]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.second_entry[154]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.second_entry[155]$_DFFE_PP_",
@@ -832,136 +843,58 @@ except = [
   "u_spine.g_port[0].u_ingress.second_entry[178]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.second_entry[201]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.second_entry[202]$_DFFE_PP_",
+  "u_spine.g_port[0].u_ingress.second_entry[205]$_DFFE_PP_",
   "u_spine.g_port[0].u_ingress.second_entry[206]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[233]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[236]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[246]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[256]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[257]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[276]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[45]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[47]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[82]$_DFFE_PP_",
-  "u_spine.g_port[0].u_ingress.second_entry[95]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.count[0]$_SDFF_PP0_",
   "u_spine.g_port[1].u_ingress.count[1]$_SDFF_PP0_",
-  "u_spine.g_port[1].u_ingress.count[2]$_SDFF_PP0_",
-  "u_spine.g_port[1].u_ingress.count[4]$_SDFF_PP0_",
-  "u_spine.g_port[1].u_ingress.count[5]$_SDFF_PP0_",
-  "u_spine.g_port[1].u_ingress.count[6]$_SDFF_PP0_",
+  "u_spine.g_port[1].u_ingress.count[3]$_SDFF_PP0_",
   "u_spine.g_port[1].u_ingress.order_count[0]$_SDFF_PP0_",
-  "u_spine.g_port[1].u_ingress.order_count[3]$_SDFF_PP0_",
-  "u_spine.g_port[1].u_ingress.order_entry[14]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.order_entry[1]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.order_entry[9]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.port_data[59]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.port_data[60]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.port_valid$_SDFF_PP0_",
-  "u_spine.g_port[1].u_ingress.queue_data[138]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.queue_data[208]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.queue_data[209]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.queue_data[238]$_DFFE_PP_",
+  "u_spine.g_port[1].u_ingress.queue_data[139]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.queue_data[24]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.queue_data[252]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.queue_data[278]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.queue_data[78]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.queue_data[91]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[163]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[172]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[175]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[178]$_DFFE_PP_",
+  "u_spine.g_port[1].u_ingress.second_entry[235]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.second_entry[243]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[253]$_DFFE_PP_",
   "u_spine.g_port[1].u_ingress.second_entry[272]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[63]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[64]$_DFFE_PP_",
-  "u_spine.g_port[1].u_ingress.second_entry[86]$_DFFE_PP_",
   "u_spine.g_port[2].u_ingress.count[0]$_SDFF_PP0_",
   "u_spine.g_port[2].u_ingress.count[1]$_SDFF_PP0_",
   "u_spine.g_port[2].u_ingress.count[2]$_SDFF_PP0_",
   "u_spine.g_port[2].u_ingress.count[3]$_SDFF_PP0_",
-  "u_spine.g_port[2].u_ingress.count[4]$_SDFF_PP0_",
-  "u_spine.g_port[2].u_ingress.count[6]$_SDFF_PP0_",
-  "u_spine.g_port[2].u_ingress.order_count[0]$_SDFF_PP0_",
-  "u_spine.g_port[2].u_ingress.order_count[1]$_SDFF_PP0_",
-  "u_spine.g_port[2].u_ingress.order_entry[0]$_DFFE_PP_",
+  "u_spine.g_port[2].u_ingress.count[7]$_SDFF_PP0_",
   "u_spine.g_port[2].u_ingress.order_entry[1]$_DFFE_PP_",
+  "u_spine.g_port[2].u_ingress.port_data[59]$_DFFE_PP_",
+  "u_spine.g_port[2].u_ingress.port_data[60]$_DFFE_PP_",
   "u_spine.g_port[2].u_ingress.port_valid$_SDFF_PP0_",
-  "u_spine.g_port[2].u_ingress.queue_data[106]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.queue_data[112]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.queue_data[117]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.queue_data[138]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.queue_data[278]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.queue_data[68]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[101]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[111]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[124]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[143]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[163]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[164]$_DFFE_PP_",
   "u_spine.g_port[2].u_ingress.second_entry[171]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[176]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[179]$_DFFE_PP_",
   "u_spine.g_port[2].u_ingress.second_entry[188]$_DFFE_PP_",
   "u_spine.g_port[2].u_ingress.second_entry[201]$_DFFE_PP_",
   "u_spine.g_port[2].u_ingress.second_entry[220]$_DFFE_PP_",
-  "u_spine.g_port[2].u_ingress.second_entry[99]$_DFFE_PP_",
+  "u_spine.g_port[3].u_ingress.count[2]$_SDFF_PP0_",
   "u_spine.g_port[3].u_ingress.count[3]$_SDFF_PP0_",
   "u_spine.g_port[3].u_ingress.count[4]$_SDFF_PP0_",
-  "u_spine.g_port[3].u_ingress.order_count[0]$_SDFF_PP0_",
-  "u_spine.g_port[3].u_ingress.order_count[3]$_SDFF_PP0_",
-  "u_spine.g_port[3].u_ingress.order_entry[0]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.order_entry[1]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.port_data[59]$_DFFE_PP_",
+  "u_spine.g_port[3].u_ingress.port_data[60]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.port_valid$_SDFF_PP0_",
-  "u_spine.g_port[3].u_ingress.queue_data[110]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[121]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[133]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[138]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[139]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[208]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[278]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[68]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[69]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.queue_data[8]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[104]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[126]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[127]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[128]$_DFFE_PP_",
+  "u_spine.g_port[3].u_ingress.second_entry[105]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[131]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[132]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[134]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[169]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[170]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[181]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[187]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[188]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[197]$_DFFE_PP_",
+  "u_spine.g_port[3].u_ingress.second_entry[192]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[202]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[203]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[204]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[219]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[241]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[243]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[247]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[260]$_DFFE_PP_",
   "u_spine.g_port[3].u_ingress.second_entry[33]$_DFFE_PP_",
-  "u_spine.g_port[3].u_ingress.second_entry[4]$_DFFE_PP_",
-  "u_spine.u_arbiter.bank_op_data[121]$_DFFE_PP_",
-  "u_spine.u_arbiter.bank_op_data[128]$_DFFE_PP_",
-  "u_spine.u_arbiter.bank_op_data[130]$_DFFE_PP_",
-  "u_spine.u_arbiter.bank_op_data[262]$_DFFE_PP_",
-  "u_spine.u_arbiter.bank_op_data[279]$_DFFE_PP_",
-  "u_spine.u_arbiter.bank_op_data[86]$_DFFE_PP_",
-  "u_spine.u_arbiter.bank_op_data[96]$_DFFE_PP_",
   "u_spine.u_arbiter.bank_op_valid[1]$_SDFF_PP0_",
-  "u_spine.u_arbiter.bank_op_valid[2]$_SDFF_PP0_",
   "u_spine.u_arbiter.bank_pointer[0]$_SDFFE_PP0P_",
-  "u_spine.u_arbiter.bank_pointer[4]$_SDFFE_PP0P_",
-  "u_spine.u_arbiter.bank_pointer[6]$_SDFFE_PP0P_",
-  "u_spine.u_arbiter.port_pointer[0]$_SDFFE_PP0P_",
-  "u_spine.u_arbiter.port_pointer[2]$_SDFFE_PP0P_",
-  "u_spine.u_arbiter.port_pointer[3]$_SDFFE_PP0P_",
-  "u_spine.u_arbiter.port_pointer[5]$_SDFFE_PP0P_",
+  "u_spine.u_arbiter.bank_pointer[3]$_SDFFE_PP0P_",
   "u_spine.u_ring_node.frame_data[10]$_SDFFE_PP0P_",
 ]
