@@ -11,7 +11,10 @@ R22 to R30 are the review of the slot allocation of release 1.1, worked from
 the requirements, the plan and the interface specification alone. R31 to R38
 are the review of its second form, worked the same way, with the findings of
 the bench and the formal check of the arbiter that came up while it was
-built. Bench runs are named by their +test argument.
+built. R39 to R47 are the review of its third form, worked the same way. The
+third form has no registered hold, so the fixes of R31, R32, R34, R36, R37
+and R38 that name it are superseded by R39, R41 and R44. Bench runs are
+named by their +test argument.
 Model checks are the pipeline and messages models of the model-checking
 notes.
 
@@ -424,3 +427,83 @@ notes.
      - Behaviour in reset names the registered holds. Urgency is left as it is,
        since no latest path runs through it.
      - resets run, four-state reset run on the patched RTL (make eco-xcheck)
+   * - R39
+     - Three banks want one port and their holds are free. Whatever the rounds
+       of the second form choose, the chosen bank's hold can rise in that
+       cycle and the match is dropped, while every other bank in the rounds
+       counts a loss for its head. The losses grow by one in every cycle, so
+       no rule that masks only the final grant with the present hold bounds
+       the wait.
+     - high
+     - The present hold is back in the rounds, which are formed as choices of
+       the first request in orders from registers and queue terms. Among aged
+       heads a port takes the bank that it accepted least recently.
+     - make slot-proof (bound of 22 eligible cycles proved), make
+       slot-proof-bad
+   * - R40
+     - The hold still passes both rounds: through the first accepts and the
+       banks matched in them to the second offers, and through the ports taken
+       in the first round to every bank's second pick. That is about 10 gate
+       levels against the 8 of the port budget, and the latest risk is the
+       hold through both rounds to a port's ready and order registers in the
+       north band.
+     - medium
+     - Synthesis aims at 90% of the period, the synthesis netlist is timed
+       with the partitions' views before any layout, and the budget row gives
+       the deeper logic.
+     - make eco-synth-timing (303.4 ps from the hold pins with ideal wires),
+       sign-off slack on the ECO layout (run E4), make eco-flat-timing
+   * - R41
+     - The plan's hold rule 6 still said that nothing is granted in the first
+       cycle after hold falls, which the third form no longer does.
+     - medium
+     - The sentence is removed. A bank is served in the cycle in which its
+       hold falls, as in release 1.0.
+     - model test test_ordered_grants_in_the_cycle_in_which_hold_falls. No
+       directed bench case checks that cycle.
+   * - R42
+     - With the order of last grants for every offer at a port, the random
+       run gave 1.668 updates a cycle and the goal was lowered to 1.66, though
+       the bound needs the order only among aged heads.
+     - medium
+     - A port keeps the order for aged heads and takes the rest round-robin.
+       The random run gives 1.686 and the goal is 1.68 again.
+     - make model-slot, random run, make slot-proof
+   * - R43
+     - The wait proof assumes how the port ingress changes the queues, and
+       nothing checked the ingress against those assumptions, so a change of
+       the ingress could void the bound unseen.
+     - low
+     - The assumptions are proved as assertions on the four patched ingresses
+       with the arbiter, reset free after the first cycle.
+     - make slot-proof (ingress task), make slot-proof-bad (a false claim on
+       the ingress fails)
+   * - R44
+     - Reset: the specification did not give the pointers and the ports' orders
+       after a core reset. The bench's model takes them as unknown, so the
+       first contended grants after a reset are not checked exactly.
+     - low
+     - Ordering gives the reset state: pointers at 0, each port's order banks
+       0 to 3.
+     - resets run, make eco-xcheck. The exact first grants after a reset are
+       not checked.
+   * - R45
+     - The port's choice "within a class" could be read as the bank's three
+       classes, while the RTL ranks a port's offers by age alone.
+     - low
+     - Ordering says that a port ranks its offers by age alone.
+     - model tests test_ordered_port_takes_the_aged_bank_it_took_least_recently
+       and test_ordered_port_takes_other_heads_round_robin
+   * - R46
+     - Urgency comes from the queue count and the same-cycle push. Read one
+       cycle late from a register, it would be the queue's room of the cycle
+       before, which is the same term, so R38 is not reopened.
+     - low
+     - None needed.
+     - make slot-proof (ingress task, assertion blocking_registered)
+   * - R47
+     - The plan still gave chain 8 as 3,890 flops with 48 new registers,
+       while the third form adds 72.
+     - low
+     - The plan gives 3,914 flops.
+     - chain record of the ECO layout, make eco-scan-shift

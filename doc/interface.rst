@@ -150,10 +150,10 @@ counters.
 The spine keeps a queue for each port and bank, and in each cycle it grants
 every bank that can take an operation at most one queue head and every port
 at most one grant. No operation is granted to a bank in a cycle in which its
-hold is high. A head is eligible in a cycle in which its bank takes no
-operation and the bank's hold was low in the cycle before, and, for a
-fetch-and-add, set or append, while it is the oldest such operation of its
-port. Allocation runs in two rounds in the same cycle:
+hold is high, and such a bank takes no part in that cycle's allocation. A head
+is eligible in a cycle in which its bank takes no operation and the bank's
+hold is low, and, for a fetch-and-add, set or append, while it is the oldest
+such operation of its port. Allocation runs in two rounds in the same cycle:
 
 1. Each bank with eligible heads picks one port, and each port accepts one of
    the banks that picked it.
@@ -162,35 +162,35 @@ port. Allocation runs in two rounds in the same cycle:
    when a port left unmatched by the first round holds an eligible head for
    it and accepts it. There is no third round.
 
-A match of a bank whose hold is high in that cycle is dropped, and the port
-gets no grant in that cycle. Since a bank takes part in the rounds only after
-a cycle with its hold low, this happens only in the first cycle of a hold.
-
 A bank picks among its eligible heads in three classes, taken in this order:
 aged heads, then heads of queues that hold their port's ready low (a queue
 with two entries, or with one and another arriving from the port register),
-then the rest. A port accepts an aged head first. Within a class the choice is
-round-robin, starting after the port (or bank) matched in the last first
-round. The pointers move on every first-round match, a dropped one included,
-and do not move in the second round. A head counts a loss in each cycle in
-which it is eligible, its bank's hold is low and it is not granted. It is aged
-from its seventh loss until it is granted, when its count returns to 0. The
-wait of a head is counted in the same cycles.
+then the rest. Within a class its choice is round-robin, starting after the
+port that it matched in its last first round. A port ranks its offers by age
+alone. Among aged heads it accepts the bank that it accepted least recently
+in a first round, and among the rest it chooses round-robin, starting after
+the bank that it matched in its last first round. The pointers and the ports'
+orders change on first-round matches only. After a core reset every pointer
+stands at port or bank 0, and each port's order is banks 0, 1, 2 and 3. A head
+counts a loss in each cycle in which it is eligible and not granted. It is
+aged from its seventh loss until it is granted, when its count returns to 0.
+The wait of a head is counted in the same cycles.
 
-No bound on the wait holds while the banks' holds may change in every cycle.
-The formal check of the arbiter (``make slot-proof``), with the holds free
-and the queues driven only as the port ingress drives them, reaches a loop of
-two cycles in which an aged head is eligible in every second cycle and never
-granted. In each of those cycles its port accepts an aged head for another
-bank whose hold then drops the match, and the head's bank is granted to
-another port in the second round. In the cycle between, a dropped match of a
-third bank moves the port's pointer back ahead of that other bank. Repeated,
-the loop gives a wait of 67 eligible cycles and more. No rule that masks a
-match with the present hold bounds the wait while a hold may fall for a
-single cycle. Whether a bound holds while every hold stays low is not
-decided. The largest wait in the bench runs
-is 8 eligible cycles, and every run is held to at most 32 by an assertion in
-the project's own runs.
+A head is granted before it has been eligible for 23 cycles without a grant,
+whatever the holds and the other ports do, as long as the queues change only
+as the port ingress changes them (a head leaves its queue only when granted,
+and a port's oldest fetch-and-add, set or append changes only when it is
+granted). The formal check of the arbiter (``make slot-proof``) proves this
+bound of 22 eligible cycles by induction, and proves on the four port
+ingresses that they change the queues only so. A head ages after 7 losses.
+An aged head's bank then picks an aged port no later than the head's port in
+its round-robin order, and in each eligible cycle without a grant either the
+bank's pointer passes the port that it picked, or that port accepts an aged
+head of a bank that stood ahead of the head's bank in its order, and that
+bank then goes behind it. Nothing else moves the pointer back or puts a bank
+ahead of the head's bank, so at most 3 + 4 x 3 = 15 more eligible cycles
+pass. The largest wait in the bench runs is 8 eligible cycles, and every run
+is held to 22 by an assertion in the project's own runs.
 
 The responses of one port come back in that port's request order, at most one
 a cycle. Fires of one counter with equal thresholds leave in append order, and
@@ -238,7 +238,7 @@ so no counter word, list or free-list entry changes, whatever the logic in
 front of them does. Normal operation needs a core reset after test mode.
 
 A core reset empties the port queues and clears the slot arbiter's pointers,
-head ages and registered holds. Operations that were accepted or granted before the reset get
+port orders and head ages. Operations that were accepted or granted before the reset get
 no response and leave no effect after the sweep. A core reset alone leaves the ring nodes and their scratch registers as they
 are. A ring access to core state during a core reset or sweep is answered
 with the status "core not ready". A ring reset alone leaves counters, lists

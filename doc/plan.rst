@@ -197,10 +197,8 @@ notes describe.
 6. A second pop and a head insert take an empty slot. The bank asks for one by
    raising hold. If hold is high in cycle t, the spine grants the bank nothing
    from cycle t until hold falls, so op_valid is low from cycle t + 1 and only
-   the operations granted before then still arrive. From release 1.1 the
-   spine also grants nothing in the first cycle after hold falls, since its
-   allocation reads the hold of the cycle before. Window entries, fire-queue places and append-queue
-   places are reserved for those.
+   the operations granted before then still arrive. Window entries,
+   fire-queue places and append-queue places are reserved for those.
 7. An entry returns to the free list only after its fire is in the fire
    queue.
 
@@ -386,6 +384,10 @@ urgent first
 the same, hold of the       1.685     1.675         1.642     8         7
 cycle before, a loss in
 every waiting cycle
+present hold, aged heads    1.686     1.675         1.642     8         7
+at a port in order of
+their last grant, a loss
+in every waiting cycle
 (chosen)
 ==========================  ========  ============  ========  ========  =========
 
@@ -398,37 +400,53 @@ the bank and at its port. A booking rule, in which a bank
 that is taking an operation reserves a port left free for its next open cycle,
 was tried as the second candidate and gave no more than the second round.
 
-The rule of the last row gives 1.685 on the random run, and the patched RTL
+The rule of the last row gives 1.686 on the random run, and the patched RTL
 gives the same figure with every accept cycle equal to the model's
-(`make model-slot`). The goal of release 1.1 is therefore at least 1.68
+(``make model-slot``). The goal of release 1.1 is therefore at least 1.68
 updates a cycle on that run. Port order of fetch-and-adds, sets and appends
 is kept because eligibility is decided before the rounds and each port takes
 at most one grant a cycle. The first round decides in the same cycle as
 release 1.0 (cycle 2 of the latency table), so the latency stays 10 cycles.
 
-The partitions' hold arrives at the spine about 456 ps after the clock, too
-late to pass through two rounds of picks and accepts. The rounds therefore
-read each bank's hold of the cycle before, from a register of the arbiter,
-and the hold of the present cycle only masks the final grant. A bank whose
-hold rises can take a port in the first cycle of the hold, and that port then
-gets nothing in that cycle. On the random run this costs 0.001 updates a
-cycle. The hold register changes the arbiter's clock-gate enable as well, so
-that it always holds the hold of the cycle before. Pointers move past every
-first-round match, a dropped one included, and a head counts a loss in every
-eligible cycle without a grant, since the two earlier forms of the rule let a
-head wait without end (the second attempt's run record in runs/). The wait is
-still unbounded while the holds are free: the interface specification,
-section Ordering, gives the loop that the formal check reaches.
+The partitions' hold arrives at the spine about 456 ps after the clock. The
+second form of the rule therefore read each bank's hold of the cycle before
+and let the present hold mask only the final grant. That cannot bound the
+wait: with three banks that want one port and holds that are free, whatever
+the rounds choose, the hold of the chosen bank can rise in that cycle, the
+match is dropped, and every other bank in the rounds counts a loss for its
+head, so the losses grow by one in every cycle without end. The chosen rule
+keeps the present hold in the rounds, as release 1.0 did, and forms each pick
+and accept as a choice of the first request in an order that comes from
+registers and the ports' queue terms alone (the classes, the pointers and the
+ports' orders). The hold then masks a bank's offers in both rounds and
+enters each choice only at its last levels. It still passes both rounds,
+since the ports that the first round takes decide the second round's picks
+of every bank. A held bank takes no port, and a bank is served in the cycle
+in which its hold falls.
 
-The arbiter adds 52 registers: the ages of the 16 queue heads and the four
-registered holds. Its logic is two picks and two accepts deep where release
-1.0 had one of each, so the banks' second picks are formed beside the first
-accepts, from the ports that no bank picked first. Synthesis of the patched
-top aims at 93% of the period (SYNTH_AIM), because the patch and the
-incremental layout take margin. It gives 15,897 cells against 14,341 and
-meets the clock with 60.4 ps to spare in its estimate of the layout, the
-latest path from a head's age through both rounds to a port's order entry. The
-partitions are unchanged, so HAZARD_DEPTH stays 20 whatever the spine adds.
+Among aged heads a port takes the bank that it accepted least recently in a
+first round, and it takes the rest round-robin. A pointer alone can pass a
+waiting bank while that bank is busy or held, and with holds free that lets
+an aged head wait without end. With the order, a grant to another aged head's
+bank only ever puts that bank behind the waiting one, and ``make
+slot-proof`` proves that every head is granted within 22 eligible cycles
+(interface specification, section Ordering). Using the order for every offer
+proves the same bound but gives 1.668 on the random run, because it changes
+which bank a port takes among equal offers.
+
+The arbiter adds 72 registers: the ages of the 16 queue heads (48) and each
+port's order of banks (24, 6 bits a port). Its logic is two picks and two
+accepts deep where release 1.0 had one of each, so the banks' second picks
+are formed beside the first accepts, from the ports that no bank picked
+first. Synthesis of the patched top aims at 90% of the period (SYNTH_AIM),
+because the patch and the incremental layout take margin and synthesis sees
+the partitions' hold outputs as free inputs. It gives 15,194 standard cells
+against 14,341 and meets the clock with 88.8 ps to spare in its own timing.
+In the layout's timing of the same netlist with ideal wires and the
+partitions' slow views (``make eco-synth-timing``), the worst setup path
+keeps 226.8 ps and the paths from the partitions' hold pins keep 303.4 ps or
+more. The partitions are unchanged, so HAZARD_DEPTH stays 20 whatever the
+spine adds.
 
 Size
 ----
@@ -612,7 +630,8 @@ op_data and wake                    from the die centre
 south band to fire_credit           clock to output, up to 200 um of wire   375 ps   85 ps
 rsp_valid, rsp_port and rsp_data    up to 120 um, merge select (3 levels),  295 ps   130 ps
 to the merge register               setup
-hold to the slot arbiter            up to 120 um, grant logic (8 levels),   420 ps   130 ps
+hold to the slot arbiter            up to 120 um, grant logic (8 levels,    420 ps   130 ps
+                                    about 10 with release 1.1's rounds),
                                     setup
 fire_valid and fire_data to the     up to 200 um, buffer write (2 levels),  380 ps   130 ps
 fire buffer                         setup
@@ -717,7 +736,7 @@ times the partition chains' length. The split follows the scan ports: each
 partition has two core chains of its own, and the spine's flops were given the
 one core chain left at the top. Spread over the nine core chains, the same
 20,538 core flops would give about 2,282 flops a chain. Release 1.1 adds the
-slot arbiter's 48 age registers to chain 8 (3,890 flops). Rebalancing without
+slot arbiter's 72 new registers to chain 8 (3,914 flops). Rebalancing without
 new scan ports is left for a later release. In test_mode the clock gates are forced open, the reset
 synchronizers pass the pin resets, and the SRAMs are disabled while scan_en
 is high.

@@ -29,6 +29,7 @@ E1      spine     model and RTL bench      n/a        n/a     n/a      n/a      
 E2      ECO top   sign-off, FAIL           -39.7      -5,880  +18.2    0         0      78,879    24,973  eco_02_layout.rst
 E3      ECO top   sign-off, PASS           +16.3      0       +21.0    0         0      78,879    21,550  eco_03_second_attempt.rst
 R2      all       make signoff, PASS       +16.3      0       +18.2    0         0      78,879    n/a     this table
+E4      ECO top   sign-off, PASS           +58.2      0       +17.5    0         0      78,879    19,672  eco_04_third_attempt.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -73,3 +74,7 @@ and tce_top_eco, every own check passed on the release 1.0 and the ECO
 layouts, and each configuration's figures equal to those recorded, in 101
 minutes on 15 cores. Its slack column gives the worst of the three
 configurations.
+
+E4 is the sign-off run, with --record, of the third ECO attempt's layout,
+whose rule has a proved wait bound; runs/signoff.csv records its figures for
+tce_top_eco.

@@ -50,48 +50,51 @@ notes (doc/integration.rst).
 
 ## Status
 
-Release 1.1, the ECO of the spine's slot allocation on the routed release
-1.0 top, is built, passes sign-off and every own check, and has not been
-cut, because its allocation rule has no proved wait bound. The formal check
-of the arbiter (`make slot-proof`) reaches a loop of two cycles in which an
-aged queue head is never granted while the partitions' holds change in every
-cycle, and is undecided with every hold low (interface specification,
-section Ordering; review finding R34). signoff/pending lists this. The
-ECO's figures, from run R2 of `make signoff` in a fresh clone of commit
-f307f99, which gave SIGNOFF PASS at all three configurations and
-repeated the recorded figures of sign-off run E3:
+Release 1.1 is the ECO of the spine's slot allocation on the routed release
+1.0 top, built by a script on the release database. Its layout passes
+sign-off (run E4, runs/eco_04_third_attempt.rst) and every own check, and
+its rule has a proved wait bound: `make slot-proof` proves by induction that
+every queue head is granted within 22 eligible cycles, whatever the
+partitions' holds do, and proves on the port ingresses the queue behaviour
+that the bound assumes (interface specification, section Ordering). The
+release run of `make signoff` in a fresh clone is recorded below once made.
+The ECO's figures, from run E4:
 
-| figure | release 1.0 | ECO (release 1.1 candidate) | source |
+| figure | release 1.0 | ECO (release 1.1) | source |
 |---|---|---|---|
-| random updates a cycle | 1.570 | 1.685 (goal >= 1.68) | sign-off bench |
-| setup slack, SS | +96.9 ps | +16.3 ps | sign-off slack |
-| hold slack, FF | +19.4 ps | +21.0 ps | sign-off slack |
-| flat timing, four placements | setup +47.7 ps, hold +18.5 ps | setup +7.8 ps, hold +18.5 ps | make top-flat-timing, make eco-flat-timing |
+| random updates a cycle | 1.570 | 1.686 (goal >= 1.68) | sign-off bench |
+| setup slack, SS | +96.9 ps | +58.2 ps | sign-off slack |
+| hold slack, FF | +19.4 ps | +17.5 ps | sign-off slack |
+| flat timing, four placements | setup +47.7 ps, hold +18.5 ps | setup +43.8 ps, hold +18.4 ps | make top-flat-timing, make eco-flat-timing |
 | fetch-and-add latency | 10 in all 16 pairs | 10 in all 16 pairs | bench, +test=latency |
 | sustained workload | 1,700.68 per us | 1,700.68 per us | bench, +test=workload |
-| cells added, removed, resized, moved | | 4,174, 524, 5,826, 434 | sign-off frozen |
-| netlist patch against synthesis growth | | 2,028 added, 524 removed; growth 1,556 | make eco-patch |
-| top placed cells | 17,900 | 21,550 | sign-off placement |
-| all levels as placed | 102,856 | 106,506 | placement, both levels |
-| largest queue-head wait, bench | | 8 eligible cycles (limit 32) | make slot-wait |
-| wait bound | | none while holds are free; open with holds low | make slot-proof |
+| cells added, removed, resized, moved | | 2,382, 610, 5,296, 281 | sign-off frozen, ECO layout report |
+| netlist patch against synthesis growth | | 1,476 added, 610 removed; growth 853 | make eco-patch |
+| top placed cells | 17,900 | 19,672 | sign-off placement |
+| all levels as placed | 102,856 | 104,628 | placement, both levels |
+| largest queue-head wait, bench | | 8 eligible cycles (limit 22) | make slot-wait |
+| wait bound | | 22 eligible cycles, proved | make slot-proof |
 
-The ECO is a script on the routed release database (runs/eco_03_second_attempt.rst).
-The hold input no longer passes the two allocation rounds, synthesis aims 7%
-below the period, and the netlist patch drives the released grant nets, and
-the ingress terms formed from them, from the new logic after SAT proves each
-match, so that the queues, order counts and crossbar stay as released. New
-registers get leaf buffers of their own (7.9 ps later than the arbiter's
-released registers on the mean at SS). Its hand-off views are written by
-`make eco-views` into build/handoff/tce_top_eco beside those of release 1.0,
-which stays the hand-off.
+The hold input of each partition takes part in both allocation rounds, as
+in release 1.0, but every pick and accept is a choice in an order formed
+from registers, so the hold meets each choice only at its last levels.
+Synthesis aims 10% below the period, and its netlist is timed before layout
+with the partitions' views (`make eco-synth-timing`). The netlist patch
+drives the released grant nets, and the ingress terms formed from them,
+from the new logic after SAT proves each match, so that the queues, order
+counts and crossbar stay as released. New registers get leaf buffers of
+their own (7.3 ps later than the arbiter's released registers on the mean
+at SS). The hand-off of release 1.1 is the ECO database
+(build/tce_top_eco/finish: tce_top.odb, .def, .v, .spef and .gds, with the
+released partition's GDS merged) and its views, which `make eco-views`
+writes into build/handoff/tce_top_eco beside those of release 1.0.
 
 Release 1.0 is commit 9360008 (tag v1.0), signed off by run R1. Both
 levels give SIGNOFF PASS (tce_bank 27 checks passed,
 tce_top 29), and every own check passes: flat timing over both levels with
 all four placements and their port paths, the four-state reset run, scan
 shift through all ten chains with no SRAM access, SLVT share, idle power,
-the window peak and the floorplan rules. signoff/pending lists nothing for release 1.0.
+the window peak and the floorplan rules. signoff/pending lists nothing.
 
 RTL freeze is declared at commit 9f96d24. The frozen outlines are the
 partition's 112.752 x 143.910 um and the die's 249.696 x 315.900 um, with
@@ -105,15 +108,17 @@ Open points and weaknesses:
 - The north and south bands run the full die width for no reason beyond the
   rectangular die, and 5,175 um² of them (6.6% of the die) hold no cell
   (plan, section Floorplan). The outline is frozen.
-- Scan chain 8 holds the spine's 3,842 flops (3,894 with the ECO) against
+- Scan chain 8 holds the spine's 3,842 flops (3,914 with the ECO) against
   2,087 in each partition chain, so a shift takes 1.84 times the partition
   chains' length; nine balanced chains would hold about 2,282 each (plan,
   section Test). Rebalancing without new scan ports is a later job.
-- The slot allocation of the ECO has no wait bound while the partitions'
-  holds are free (see Status). The ECO's layout repair adds 2,141 cells to
-  the patch's 2,028, and the ECO top places 21,550 cells against 17,900, so
-  all levels would hold 106,506 against the planned 103,000. A bank whose
-  hold alternates every cycle takes no operation under the ECO's rule.
+- The ECO's wait bound of 22 eligible cycles is proved, but no run or
+  search has reached more than 8, and whether a wait between 9 and 22 can
+  occur is not decided. No directed bench case checks that a bank is served
+  in the cycle in which its hold falls, and the bench's allocation model
+  takes the pointers and port orders after a reset as unknown (review
+  findings R41 and R44). The ECO top places 19,672 cells against 17,900, so
+  all levels hold 104,628 against the planned 103,000.
 - The hazard window has 20 entries, the depth that brings the placed count
   nearest the planned size, but no run of the testbench holds more than 3
   of them valid (`make window-peak`): an entry lives about five cycles and a
@@ -157,8 +162,9 @@ build/eco/), `make eco-synth`, `make eco-reference`, `make eco-patch`,
 `make eco-layout`, `make eco-gds` and `make eco-views`, and checked by
 `make eco-check` and the eco-* own checks that `make signoff` runs;
 `make model-slot` repeats the traced random runs in the cycle model,
-`make slot-wait` runs the wait probe, and `make slot-proof` the formal check
-of the arbiter's wait (it fails, see Status).
+`make slot-wait` runs the wait probe, `make slot-proof` the formal check
+of the arbiter's wait bound and of the ingress behaviour that it assumes, and
+`make eco-synth-timing` times the ECO's synthesis netlist before layout.
 
 The checks of every landing, as CI runs them:
 
