@@ -30,6 +30,7 @@ E2      ECO top   sign-off, FAIL           -39.7      -5,880  +18.2    0        
 E3      ECO top   sign-off, PASS           +16.3      0       +21.0    0         0      78,879    21,550  eco_03_second_attempt.rst
 R2      all       make signoff, PASS       +16.3      0       +18.2    0         0      78,879    n/a     this table
 E4      ECO top   sign-off, PASS           +58.2      0       +17.5    0         0      78,879    19,672  eco_04_third_attempt.rst
+R3      all       make signoff, PASS       +58.2      0       +17.5    0         0      78,879    n/a     release_1_1.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -77,4 +78,6 @@ configurations.
 
 E4 is the sign-off run, with --record, of the third ECO attempt's layout,
 whose rule has a proved wait bound; runs/signoff.csv records its figures for
-tce_top_eco.
+tce_top_eco. R3 is make signoff in a fresh clone of commit c551185 (tag
+v1.1) from an empty build folder, which repeated every recorded figure of
+the three configurations; its slack column gives the ECO's.

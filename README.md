@@ -50,15 +50,17 @@ notes (doc/integration.rst).
 
 ## Status
 
-Release 1.1 is the ECO of the spine's slot allocation on the routed release
-1.0 top, built by a script on the release database. Its layout passes
-sign-off (run E4, runs/eco_04_third_attempt.rst) and every own check, and
-its rule has a proved wait bound: `make slot-proof` proves by induction that
-every queue head is granted within 22 eligible cycles, whatever the
-partitions' holds do, and proves on the port ingresses the queue behaviour
-that the bound assumes (interface specification, section Ordering). The
-release run of `make signoff` in a fresh clone is recorded below once made.
-The ECO's figures, from run E4:
+Release 1.1 is commit c551185 (tag v1.1): the ECO of the spine's slot
+allocation on the routed release 1.0 top, built by a script on the release
+database (runs/eco_04_third_attempt.rst). Run R3 of `make signoff` in a
+fresh clone of that commit gave SIGNOFF PASS for tce_bank, tce_top and
+tce_top_eco, passed every own check on the release 1.0 and the ECO layouts,
+and repeated the recorded figures of the ECO's sign-off run E4
+(runs/release_1_1.rst). Its rule has a proved wait bound: `make slot-proof`
+proves by induction that every queue head is granted within 22 eligible
+cycles, whatever the partitions' holds do, and proves on the port ingresses
+the queue behaviour that the bound assumes (interface specification,
+section Ordering). The ECO's figures, from runs E4 and R3:
 
 | figure | release 1.0 | ECO (release 1.1) | source |
 |---|---|---|---|
