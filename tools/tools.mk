@@ -50,12 +50,13 @@ define synthesize
 	@cat build/$1/synth/vt_share.txt
 endef
 
-# synthesis of a level from other sources into another folder, for an ECO
+# synthesis of a level from other sources into another folder, for an ECO or
+# a speed grade; $4 names other constraints than the level's own
 define synthesize_into
 	@echo "synthesis of $1 into $2, log in $2/synth.log"
 	@rm -rf $2/stages $2/$1.v
 	@mkdir -p $2
-	@SIGNOFF_MODE=func LIBERTY_FILES='$(LIBERTY_FILES)' $(SYNTH) tools/synth.tcl $1 $2 flow/constraints/$1.sdc $3 \
+	@SIGNOFF_MODE=func LIBERTY_FILES='$(LIBERTY_FILES)' $(SYNTH) tools/synth.tcl $1 $2 $(or $4,flow/constraints/$1.sdc) $3 \
 	  > $2/synth.log 2>&1 || { tail -n 30 $2/synth.log; exit 1; }
 	@grep -h "FLOW-040" $2/synth.log
 	@cat $2/vt_share.txt
