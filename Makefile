@@ -9,6 +9,7 @@ include flow/top.mk
 -include tests/checks.mk
 -include model/murphi/model.mk
 include eco/eco.mk
+include flow/grade.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
 -include tests/slot_proof/proof.mk

@@ -2,10 +2,15 @@ BANK_BUILD ?= build/tce_bank
 BANK_STAGES := floorplan pdn place cts route finish
 PYTHON ?= python3
 OPENROAD ?= openroad
-export BANK_BUILD
+# A speed grade builds in a folder of its own, from its own constraints and
+# settings file (flow/grade.mk).
+BANK_SDC ?= flow/constraints/tce_bank.sdc
+FLOW_GRADE ?=
+export BANK_BUILD BANK_SDC FLOW_GRADE
 
-bank_settings := flow/bank/settings.tcl flow/bank/pins.tcl flow/common/platform.tcl
-bank_sdc := flow/constraints/tce_bank.sdc
+bank_settings := flow/bank/settings.tcl flow/bank/pins.tcl flow/common/platform.tcl \
+  $(if $(FLOW_GRADE),flow/bank/settings_$(FLOW_GRADE).tcl)
+bank_sdc := $(sort $(BANK_SDC) flow/constraints/tce_bank.sdc)
 bank_inputs_floorplan := flow/bank/floorplan.tcl flow/common/scan_swap.tcl $(bank_sdc) \
   $(BANK_BUILD)/synth/tce_bank.v
 bank_inputs_pdn := flow/bank/pdn.tcl $(BANK_BUILD)/floorplan/tce_bank.odb

@@ -17,7 +17,10 @@ TOP_PICTURE_STAGE ?= route
 export FLOW_HOME TOP_BUILD TOP_NETLIST TOP_SDC BANK_LEF BANK_LIB_SS BANK_LIB_FF BANK_LIB_TT
 export BANK_NETLIST BANK_SPEF TOP_IMAGES TOP_PICTURE_STAGE
 
-top_settings := flow/top/settings.tcl flow/common/platform.tcl
+FLOW_GRADE ?=
+export FLOW_GRADE
+top_settings := flow/top/settings.tcl flow/common/platform.tcl \
+  $(if $(FLOW_GRADE),flow/top/settings_$(FLOW_GRADE).tcl flow/constraints/tce_top.sdc)
 top_inputs_floorplan := flow/top/floorplan.tcl flow/top/pins.tcl flow/common/scan_swap.tcl \
   $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB_SS)
 top_inputs_pdn := flow/top/pdn.tcl $(TOP_BUILD)/floorplan/tce_top.odb

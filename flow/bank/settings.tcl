@@ -10,6 +10,9 @@ if {[info exists ::env(BANK_BUILD)]} {
 }
 set netlist $build_dir/synth/tce_bank.v
 set sdc flow/constraints/tce_bank.sdc
+if {[info exists ::env(BANK_SDC)]} {
+  set sdc $::env(BANK_SDC)
+}
 
 # floorplan
 set utilization_target 53
@@ -87,4 +90,10 @@ foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$tag
   }
+}
+
+# A speed grade's settings file changes some of the above, each with its
+# reason (FLOW_GRADE names it, as in flow/bank/settings_1ghz.tcl).
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/bank/settings_$::env(FLOW_GRADE).tcl
 }

@@ -7,7 +7,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # clocks
-set core_period 1176
+# A speed grade's constraints set grade_period (ps) and then read this file;
+# without it the period is that of the 850 MHz grade.
+if {![info exists grade_period]} {
+  set grade_period 1176
+}
+set core_period $grade_period
 set ring_period 8000
 if {$mode eq "shift"} {
   set core_period 10000

@@ -7,7 +7,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # clocks
-set core_period 1176
+# A speed grade's constraints set grade_period and grade_port_budgets (ps)
+# and then read this file; without them the period and budgets are those of
+# the 850 MHz grade.
+if {![info exists grade_period]} {
+  set grade_period 1176
+}
+set core_period $grade_period
 set ring_period 8000
 if {$mode eq "shift"} {
   set core_period 10000
@@ -48,11 +54,14 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # port budgets
-set request_delay 530
-set response_delay 530
-set fire_delay 470
+if {![info exists grade_port_budgets]} {
+  set grade_port_budgets {request 530 response 530 fire 470 test 530}
+}
+set request_delay [dict get $grade_port_budgets request]
+set response_delay [dict get $grade_port_budgets response]
+set fire_delay [dict get $grade_port_budgets fire]
 set ring_delay 3200
-set test_delay 530
+set test_delay [dict get $grade_port_budgets test]
 if {$mode eq "shift"} {
   set shift_share 0.3
   set request_delay [expr {$shift_share * $core_period}]

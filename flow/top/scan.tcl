@@ -109,6 +109,59 @@ foreach gate [lsort [dict keys $gated]] {
 }
 set ring [snake_order $ring $axis $strip]
 
+# Segments of the spine's core flops behind the partitions' core chains,
+# so that the nine core chains come out equal (spine_scan_segments). Each
+# segment is a run of the gated order, given to the partition chain whose
+# pin lies nearest its centre. They go behind and not ahead, so that every
+# partition input keeps the net that the RTL gives it, as for chain 9.
+if {[info exists spine_scan_segments] && $spine_scan_segments} {
+  set segment [expr {([llength $core] - $partition_chain_flops) / 9}]
+  set runs {}
+  for {set index 0} {$index < 8} {incr index} {
+    set run [lrange $core [expr {$index * $segment}] [expr {($index + 1) * $segment - 1}]]
+    set x 0
+    set y 0
+    foreach inst $run {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    lappend runs [list $run [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]]
+  }
+  set core [lrange $core [expr {8 * $segment}] end]
+
+  for {set port 0} {$port < 8} {incr port} {
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set port_net [$scan_out getNet]
+    set pins {}
+    foreach iterm [$port_net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $bank_master} {
+        lappend pins $iterm
+      }
+    }
+    if {[llength $pins] != 1} {
+      error "scan: scan_out\[$port\] is driven by [llength $pins] partition pins"
+    }
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      lassign [lindex $runs $index] run run_x run_y
+      set distance [expr {abs($run_x - $pin_x) + abs($run_y - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set run [lindex [lindex $runs $best] 0]
+    set runs [lreplace $runs $best $best]
+    set last_net [link_chain $run $port_net]
+    $scan_out disconnect
+    $scan_out connect $last_net
+    puts "scan: chain $port ends on [llength $run] spine flops behind [[[lindex $pins 0] getInst] getName]"
+  }
+}
+
 # chain 8, spine core flops, in place of the tie on scan_out[8]
 set scan_out [$block findBTerm {scan_out[8]}]
 set tie_net [$scan_out getNet]

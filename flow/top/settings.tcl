@@ -80,6 +80,12 @@ foreach tag $vt_tags {
   }
 }
 
+# A speed grade's settings file changes some of the above, each with its
+# reason (FLOW_GRADE names it, as in flow/top/settings_1ghz.tcl).
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source flow/top/settings_$::env(FLOW_GRADE).tcl
+}
+
 proc read_top_libraries {corners} {
   global bank_libs
   read_libraries $corners

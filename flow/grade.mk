@@ -1,0 +1,62 @@
+# The 1 GHz grade: both levels built anew from RTL at a core period of
+# 1.000 ns, in the released outlines, pin orders and partition places. The
+# grade is the same flow as the 850 MHz grade's, run with its own build
+# folders, constraints and a settings file per level (FLOW_GRADE); no stage
+# script is copied. The partition is built from rtl/ as released, the top
+# from the copy of rtl/ with the slot-allocation patch of release 1.1.
+GRADE := 1ghz
+GRADE_BANK_BUILD := build/tce_bank_$(GRADE)
+GRADE_TOP_BUILD := build/tce_top_$(GRADE)
+GRADE_BANK_SDC := flow/constraints/tce_bank_$(GRADE).sdc
+GRADE_TOP_SDC := flow/constraints/tce_top_$(GRADE).sdc
+GRADE_HANDOFF_BANK := $(HANDOFF)/tce_bank_$(GRADE)
+GRADE_HANDOFF_TOP := $(HANDOFF)/tce_top_$(GRADE)
+# share of the period that synthesis aims at, for each level
+GRADE_BANK_SYNTH_AIM ?= 1
+GRADE_TOP_SYNTH_AIM ?= 1
+
+# synthesis of each level with the grade's constraints
+$(GRADE_BANK_BUILD)/synth/sources.sha256: tools/tools.mk tools/synth.tcl flow/constraints/tce_bank.sdc \
+  $(GRADE_BANK_SDC) flow/grade.mk $(RTL_FILES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "aim $(GRADE_BANK_SYNTH_AIM)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_BANK_BUILD)/synth/tce_bank.v: export SYNTH_AIM = $(GRADE_BANK_SYNTH_AIM)
+$(GRADE_BANK_BUILD)/synth/tce_bank.v: $(GRADE_BANK_BUILD)/synth/sources.sha256
+	$(call synthesize_into,tce_bank,$(GRADE_BANK_BUILD)/synth,$(RTL_FILES),$(GRADE_BANK_SDC))
+
+$(GRADE_TOP_BUILD)/synth/sources.sha256: tools/tools.mk tools/synth.tcl flow/constraints/tce_top.sdc \
+  $(GRADE_TOP_SDC) flow/grade.mk $(ECO_DIR)/applied FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE $(ECO_DIR)/applied,$^) $(ECO_RTL_FILES) > $@.new
+	@echo "aim $(GRADE_TOP_SYNTH_AIM)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_TOP_BUILD)/synth/tce_top.v: export SYNTH_AIM = $(GRADE_TOP_SYNTH_AIM)
+$(GRADE_TOP_BUILD)/synth/tce_top.v: $(GRADE_TOP_BUILD)/synth/sources.sha256
+	$(call synthesize_into,tce_top,$(GRADE_TOP_BUILD)/synth,$(ECO_RTL_FILES),$(GRADE_TOP_SDC))
+
+.PRECIOUS: $(GRADE_BANK_BUILD)/synth/sources.sha256 $(GRADE_TOP_BUILD)/synth/sources.sha256
+
+# the layout stages and views of each level, through the 850 MHz grade's
+# rules with the grade's folders and files
+grade_bank_vars = BANK_BUILD=$(GRADE_BANK_BUILD) BANK_SDC=$(GRADE_BANK_SDC) FLOW_GRADE=$(GRADE) \
+  bank_handoff=$(GRADE_HANDOFF_BANK)
+grade_top_vars = $(grade_bank_vars) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_SDC=$(GRADE_TOP_SDC) \
+  BANK_ABSTRACT=$(GRADE_BANK_BUILD)/abstract BANK_NETLIST=$(GRADE_BANK_BUILD)/finish/tce_bank.v \
+  BANK_SPEF=$(GRADE_BANK_BUILD)/finish/tce_bank.spef BANK_GDS=$(GRADE_BANK_BUILD)/finish/tce_bank.gds \
+  top_handoff=$(GRADE_HANDOFF_TOP) TOP_IMAGES=doc/images/$(GRADE)
+
+tce_bank_$(GRADE)-synth: $(GRADE_BANK_BUILD)/synth/tce_bank.v
+tce_top_$(GRADE)-synth: eco-sources
+	@$(MAKE) --no-print-directory $(GRADE_TOP_BUILD)/synth/tce_top.v
+
+tce_bank_$(GRADE)-%: FORCE
+	@$(MAKE) --no-print-directory bank-$* $(grade_bank_vars)
+
+tce_top_$(GRADE)-%: eco-sources FORCE
+	@$(MAKE) --no-print-directory top-$* $(grade_top_vars)
+
+.PHONY: tce_bank_$(GRADE)-synth tce_top_$(GRADE)-synth
