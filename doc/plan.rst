@@ -776,3 +776,144 @@ in which no SRAM may see an access, a four-state simulation in which no
 control output is unknown after reset, flat timing of the top with all four
 partitions and their parasitics, and the floorplan rules (utilization,
 channel widths, pin sides, macro orientation, chains and routing layers).
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same design built anew at a core period of
+1.000 ns (2.0 G increments/s over the four banks). It keeps the function of
+release 1.1: the partition's RTL is the released one with HAZARD_DEPTH 20,
+and the spine's is the released one with the slot-allocation patch. It is a
+drop-in replacement for the 850 MHz grade, so the partition outline
+(112.752 x 143.910 um), the die (249.696 x 315.900 um), the pin orders, the
+partition places and orientations and the channels are those of the frozen
+floorplan. The ring clock stays at 8.0 ns, shift at 10 ns, and the
+uncertainty, the 5% OCV and the memories' 10% derate are unchanged. Both
+levels have their own constraints, which set the period and the top's port
+budgets and then read the 850 MHz grade's, and a settings file for each level
+holds what else differs, with its reason.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets keep the 850 MHz grade's shares of the period, as the
+specification gives them. That leaves the top's own logic behind each port
+the period less the budget and the 35 ps uncertainty.
+
+==================  ===============  =============  =========================
+ports               850 MHz          1 GHz          left inside at 1 GHz
+==================  ===============  =============  =========================
+req*, req*_ready    530 ps           451 ps         514 ps
+rsp*                530 ps           451 ps         514 ps
+fire*               470 ps           400 ps         565 ps
+ring_in_*, ring_*   3.2 ns           3.2 ns         4.8 ns (ring_clk)
+==================  ===============  =============  =========================
+
+The partition keeps 55% of the period outside, which is 550 ps for the spine
+and 415 ps inside the partition after the uncertainty. The needs of the
+partition port budget table stand, because wire lengths and logic depths do
+not change with the period.
+
+==================================  =======  =======  ========  ========
+path                                outside  inside   outside   inside
+                                    need     need     budget    budget
+==================================  =======  =======  ========  ========
+crossbar register to op_valid,      265 ps   85 ps    550 ps    415 ps
+op_data and wake
+south band to fire_credit           375 ps   85 ps    550 ps    415 ps
+rsp_valid, rsp_port and rsp_data    295 ps   130 ps   550 ps    415 ps
+hold to the slot arbiter            420 ps   130 ps   550 ps    415 ps
+fire_valid and fire_data            380 ps   130 ps   550 ps    415 ps
+==================================  =======  =======  ========  ========
+
+The hold input is the tightest. Release 1.1 keeps the present hold in both
+allocation rounds as late masks over orders formed from registers, about ten
+gate levels from the partition pin to the grant registers where the table
+counts eight. At 25 ps a level that is 250 ps of logic and 120 ps of wire
+against 550 ps. The trial layout (the grade's trial record in runs/) met
+that path with 50.7 ps to spare at the slow corner, 19 cells deep with its
+buffers. The partition's intake path, which also decodes the operation,
+kept 31.8 ps of its 415 ps.
+
+Counter loop
+~~~~~~~~~~~~
+
+Stages 2 to 4 of the bank pipeline run between the counter and trigger
+macros and their registers. The SRAM gives data 218 ps after its clock pin
+(240 ps with the late derate) and needs 50 ps of setup on address and data.
+Its clock pin is fed from a buffer of its own, about 295 ps after the
+partition's clock pin, so a path out of an SRAM starts 535 ps into the
+cycle. The figures below are those of the trial layout at the slow corner.
+
+======================================  ==========  ======  ========
+stage                                   logic (ps)  levels  slack
+======================================  ==========  ======  ========
+2  counter SRAM data to syndrome        577         8       +67.5 ps
+3  correction to update registers       747         13      +106.1 ps
+3  correction to head entry read        789         18      +51.1 ps
+4  saturating add, compare and pop      781         13      +50.7 ps
+4  head entry to result                 566         10      +84.6 ps
+======================================  ==========  ======  ========
+
+The 40-bit add stays in one cycle beside the counter macros, and a pop still
+lands before the next compare, so the loop needs no change for the grade. The
+syndrome of stage 2 is a tree of full adders used as three-input XORs, the
+slowest cells of the loop at about 100 ps each. Should stage 2 miss, the
+memories' clock buffer is the first place to look, since its 295 ps of
+latency is counted against the SRAM's data.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each active SRAM is counted at 2.94 mW, the 850 MHz grade's 2.5 mW scaled
+with the access rate. Six macros give 17.6 mW, about 25 mA at 0.7 V, in each
+partition and 70.6 mW in the whole design, before standard-cell power, which
+scales with the clock as well. The grids are unchanged, so the drops of the
+850 MHz grade scale by about 1,000/850: 0.29% (VDD) and 0.62% (VSS) in the
+partition against its 1.0% share, and about 1.34% and 1.29% at the top
+against 2.0%. These are estimates from fakeram power figures; sign-off's
+drop analysis gives the grade's own.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis picks RVT and LVT cells. Flops and clock buffers are RVT. Layout
+repair may use SLVT in the partition and never at the top, which is barred
+from SLVT in its settings because its paths are short and its long wires are
+repeated. The share is held by the SLVT check over all levels (limit 35%),
+which passes at 2.0% on the trial layouts against 2.7% for the 850 MHz
+grade. Should a path need more, SLVT is allowed after routing only on cells
+of failing paths, one path class at a time.
+
+Scan
+~~~~
+
+The grade's top is laid out anew, so its chains are balanced with the same
+scan ports. Each partition core chain ends on a segment of 195 spine flops,
+taken in the gated order and given to the partition pin nearest its centre,
+and chain 8 keeps the other 2,282. The segments go behind and not ahead of
+the partition chains so that every partition input keeps the net that the
+RTL gives it. The nine core chains then hold 2,282 flops each, and chain 9
+(ring domain) 519. The longest chain is 8.4% above the mean of the ten, within
+the 10% that the grade's scan check holds.
+
+Clock and hold
+~~~~~~~~~~~~~~
+
+The top's tree keeps its trunk and taps. Hold across the mirrored copies at
+the fast corner is judged by flat timing over both levels with all four
+placements. The shorter period does not change hold, but the faster tree
+shortens the partition's clock-to-output on its views, so the port-path
+hold buffers of the 850 MHz grade are not reused: each level is repaired
+anew. The ring crossings, which are bounded to one core period, now have
+1.000 ns, and their synchronizers are unchanged.
+
+Layout constraints
+~~~~~~~~~~~~~~~~~~
+
+Layout timing leaves scan_en free so that hold repair sees the shift paths.
+At 1.000 ns the request budget that scan_en takes at the top made its
+fan-out to the ring node's flops the worst path of the trial (41 ps short
+after routing), although sign-off holds scan_en low in mission mode and
+times it at the shift clock. The grade's layout therefore gives scan_en no
+input delay at the top, and sign-off's modes are unchanged.

@@ -42,6 +42,38 @@ proc pin_class {name is_port} {
   return register
 }
 
+# levels, cell and wire delay of a path after its launch pin, and the
+# arrival there (clock latency and clock to output)
+proc path_delays {path_end} {
+  set cells 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set previous_arrival ""
+  set previous_cell ""
+  set launch ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$launch eq ""} {
+      set launch $arrival
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    set cell_name [expr {$cell ne "" ? [get_full_name $cell] : ""}]
+    if {$previous_arrival ne ""} {
+      set step [expr {$arrival - $previous_arrival}]
+      if {$cell_name ne "" && $cell_name eq $previous_cell} {
+        set cell_delay [expr {$cell_delay + $step}]
+        incr cells
+      } else {
+        set wire_delay [expr {$wire_delay + $step}]
+      }
+    }
+    set previous_arrival $arrival
+    set previous_cell $cell_name
+  }
+  return [list $cells $cell_delay $wire_delay $launch]
+}
+
 set path_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
 set classes {}
 foreach path_end $path_ends {
@@ -54,29 +86,8 @@ foreach path_end $path_ends {
   set end_port [expr {[get_ports -quiet $end_name] ne ""}]
   set class "[pin_class $start_name $start_port] -> [pin_class $end_name $end_port]"
   if {![dict exists $classes $class]} {
-    # levels, cell and wire delay of the worst path of the class
-    set points [get_property $path_end points]
-    set cells 0
-    set cell_delay 0.0
-    set wire_delay 0.0
-    set previous ""
-    foreach point $points {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne ""} {
-        set step [expr {$arrival - [lindex $previous 1]}]
-        set same_cell [expr {[get_cells -quiet -of_objects $pin] ne "" && [get_full_name [get_cells -of_objects $pin]] eq [lindex $previous 2]}]
-        if {$same_cell} {
-          set cell_delay [expr {$cell_delay + $step}]
-          incr cells
-        } else {
-          set wire_delay [expr {$wire_delay + $step}]
-        }
-      }
-      set cell_name [expr {[get_cells -quiet -of_objects $pin] ne "" ? [get_full_name [get_cells -of_objects $pin]] : ""}]
-      set previous [list $pin $arrival $cell_name]
-    }
-    dict set classes $class [list $slack 0 $start_name $end_name $cells $cell_delay $wire_delay]
+    lassign [path_delays $path_end] cells cell_delay wire_delay launch
+    dict set classes $class [list $slack 0 $start_name $end_name $cells $cell_delay $wire_delay $launch]
   }
   if {$slack < 0} {
     set entry [dict get $classes $class]
@@ -87,10 +98,33 @@ foreach path_end $path_ends {
 
 set report [open $::env(PATH_REPORT) w]
 puts $report "path classes of $level, stage $stage, SS, func, [llength $path_ends] endpoints read"
-puts $report [format "%-24s %9s %7s %6s %9s %9s  %s" class "slack ps" failing levels "cell ps" "wire ps" "worst path"]
+puts $report [format "%-24s %9s %7s %9s %6s %9s %9s  %s" class "slack ps" failing "launch ps" levels "cell ps" "wire ps" "worst path"]
 foreach class [dict keys $classes] {
-  lassign [dict get $classes $class] slack failing start end cells cell_delay wire_delay
-  puts $report [format "%-24s %9.1f %7d %6d %9.1f %9.1f  %s -> %s" $class $slack $failing $cells \
+  lassign [dict get $classes $class] slack failing start end cells cell_delay wire_delay launch
+  puts $report [format "%-24s %9.1f %7d %9.1f %6d %9.1f %9.1f  %s -> %s" $class $slack $failing $launch $cells \
     $cell_delay $wire_delay $start $end]
+}
+
+# the counter loop of the partition, stage by stage
+if {$level eq "tce_bank"} {
+  set stages {
+    "2 counter SRAM data to syndrome" {u_counter_sram*.u_macro} {u_counter_loop.correct_*}
+    "3 correction to update" {u_counter_loop.correct_*} {u_counter_loop.update_*}
+    "3 correction to head read" {u_counter_loop.correct_*} {u_trigger_sram*.u_macro}
+    "4 add, compare and pop" {u_counter_loop.update_*} {u_counter_loop.result_*}
+    "4 head entry to result" {u_trigger_sram*.u_macro} {u_counter_loop.result_*}
+    "write-back to counter SRAM" {u_counter_loop.write_*} {u_counter_sram*.u_macro}
+  }
+  puts $report ""
+  puts $report [format "%-32s %9s %9s %6s %9s %9s" "counter loop stage" "slack ps" "launch ps" levels "cell ps" "wire ps"]
+  foreach {name from to} $stages {
+    set paths [find_timing_paths -path_delay max -from [get_cells $from] -to [get_cells $to] -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "path classes: no path for stage $name"
+    }
+    lassign [path_delays [lindex $paths 0]] cells cell_delay wire_delay launch
+    puts $report [format "%-32s %9.1f %9.1f %6d %9.1f %9.1f" $name [get_property [lindex $paths 0] slack] \
+      $launch $cells $cell_delay $wire_delay]
+  }
 }
 close $report

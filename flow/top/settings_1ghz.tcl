@@ -8,3 +8,7 @@
 # chain, which the scan shift check reads back.
 set spine_scan_segments 1
 set partition_chain_flops 2087
+
+# drop estimate
+# Each partition's power scales with the clock and the SRAM access rate.
+set bank_power 0.047
