@@ -11,9 +11,12 @@ GRADE_BANK_SDC := flow/constraints/tce_bank_$(GRADE).sdc
 GRADE_TOP_SDC := flow/constraints/tce_top_$(GRADE).sdc
 GRADE_HANDOFF_BANK := $(HANDOFF)/tce_bank_$(GRADE)
 GRADE_HANDOFF_TOP := $(HANDOFF)/tce_top_$(GRADE)
-# share of the period that synthesis aims at, for each level
+# Share of the period that synthesis aims at, for each level. The top aims
+# 10% below the period, as the slot-allocation ECO does, because the
+# partitions' hold enters both allocation rounds and synthesis sees it as a
+# free input (trial record, runs G3 and G4).
 GRADE_BANK_SYNTH_AIM ?= 1
-GRADE_TOP_SYNTH_AIM ?= 1
+GRADE_TOP_SYNTH_AIM ?= 0.90
 
 # synthesis of each level with the grade's constraints
 $(GRADE_BANK_BUILD)/synth/sources.sha256: tools/tools.mk tools/synth.tcl flow/constraints/tce_bank.sdc \
@@ -44,10 +47,16 @@ $(GRADE_TOP_BUILD)/synth/tce_top.v: $(GRADE_TOP_BUILD)/synth/sources.sha256
 # rules with the grade's folders and files
 grade_bank_vars = BANK_BUILD=$(GRADE_BANK_BUILD) BANK_SDC=$(GRADE_BANK_SDC) FLOW_GRADE=$(GRADE) \
   bank_handoff=$(GRADE_HANDOFF_BANK)
+# Every variable that flow/top.mk exports is named here, because the
+# sub-make would otherwise take the 850 MHz grade's value from the
+# environment rather than derive its own.
 grade_top_vars = $(grade_bank_vars) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_SDC=$(GRADE_TOP_SDC) \
-  BANK_ABSTRACT=$(GRADE_BANK_BUILD)/abstract BANK_NETLIST=$(GRADE_BANK_BUILD)/finish/tce_bank.v \
+  TOP_NETLIST=$(GRADE_TOP_BUILD)/synth/tce_top.v BANK_ABSTRACT=$(GRADE_BANK_BUILD)/abstract \
+  BANK_LEF=$(GRADE_BANK_BUILD)/abstract/tce_bank.lef BANK_LIB_SS=$(GRADE_BANK_BUILD)/abstract/tce_bank_SS.lib \
+  BANK_LIB_FF=$(GRADE_BANK_BUILD)/abstract/tce_bank_FF.lib BANK_LIB_TT=$(GRADE_BANK_BUILD)/abstract/tce_bank_TT.lib \
+  BANK_NETLIST=$(GRADE_BANK_BUILD)/finish/tce_bank.v \
   BANK_SPEF=$(GRADE_BANK_BUILD)/finish/tce_bank.spef BANK_GDS=$(GRADE_BANK_BUILD)/finish/tce_bank.gds \
-  top_handoff=$(GRADE_HANDOFF_TOP) TOP_IMAGES=doc/images/$(GRADE)
+  top_handoff=$(GRADE_HANDOFF_TOP) TOP_IMAGES=doc/images/$(GRADE) TOP_FINISH_SOURCE=closure
 
 tce_bank_$(GRADE)-synth: $(GRADE_BANK_BUILD)/synth/tce_bank.v
 tce_top_$(GRADE)-synth: eco-sources

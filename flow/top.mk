@@ -27,9 +27,13 @@ top_inputs_pdn := flow/top/pdn.tcl $(TOP_BUILD)/floorplan/tce_top.odb
 top_inputs_place := flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_BUILD)/pdn/tce_top.odb
 top_inputs_cts := flow/top/cts.tcl $(TOP_SDC) $(BANK_LIB_FF) $(TOP_BUILD)/place/tce_top.odb
 top_inputs_route := flow/top/route.tcl $(TOP_SDC) $(TOP_BUILD)/cts/tce_top.odb
-top_inputs_finish := flow/top/finish.tcl $(TOP_SDC) $(BANK_LIB_TT) $(TOP_BUILD)/route/tce_top.odb
+# A grade may put a closure stage between routing and finish.
+TOP_FINISH_SOURCE ?= route
+export TOP_FINISH_SOURCE
+top_inputs_closure := flow/top/closure.tcl $(TOP_SDC) $(TOP_BUILD)/route/tce_top.odb
+top_inputs_finish := flow/top/finish.tcl $(TOP_SDC) $(BANK_LIB_TT) $(TOP_BUILD)/$(TOP_FINISH_SOURCE)/tce_top.odb
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-finish
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-closure top-finish
 .PHONY: top-gds top-check-floorplan top-pictures top-flat-timing top-early top-inputs
 top-inputs: ;
 
@@ -38,6 +42,7 @@ top-pdn: $(TOP_BUILD)/pdn/tce_top.odb
 top-place: $(TOP_BUILD)/place/tce_top.odb
 top-cts: $(TOP_BUILD)/cts/tce_top.odb
 top-route: $(TOP_BUILD)/route/tce_top.odb
+top-closure: $(TOP_BUILD)/closure/tce_top.odb
 top-finish: $(TOP_BUILD)/finish/tce_top.odb
 
 # A stage is remade when the checksums of its inputs change, not their times.

@@ -61,10 +61,24 @@ set_dont_touch $trunk_cells
 detailed_placement
 
 # trees below the spine tap and for the ring clock
+# A grade may keep the tree to one threshold voltage (clock_tree_dont_use),
+# so that the gated branches keep their place against the rest at every
+# corner.
+if {[info exists clock_tree_dont_use]} {
+  set_dont_use $clock_tree_dont_use
+}
 set gated_nets [lmap gate [get_cells -quiet {u_spine.*u_icg}] {get_full_name [output_net $gate]}]
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $trunk_buffer -max_skew $clock_max_skew
+set tree_root_buffer $trunk_buffer
+if {[info exists clock_tree_root_buffer]} {
+  set tree_root_buffer $clock_tree_root_buffer
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -root_buf $tree_root_buffer -max_skew $clock_max_skew
 clock_tree_synthesis -clk_nets [list [get_full_name [output_net $spine_tap]] ring_clk] \
-  -buf_list $clock_buffers -root_buf $trunk_buffer -max_skew $clock_max_skew
+  -buf_list $clock_buffers -root_buf $tree_root_buffer -max_skew $clock_max_skew
+if {[info exists clock_tree_dont_use]} {
+  unset_dont_use $clock_tree_dont_use
+  set_dont_use $dont_use_cells
+}
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -1,5 +1,5 @@
 source flow/top/settings.tcl
-read_stage route {SS FF TT}
+read_stage $::env(TOP_FINISH_SOURCE) {SS FF TT}
 
 # fill
 filler_placement $fill_cells
