@@ -1,7 +1,7 @@
 diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 --- a/tb/tce_tb.sv
 +++ b/tb/tce_tb.sv
-@@ -204,6 +204,36 @@
+@@ -204,6 +204,35 @@
    bit          keep_model;
    bit          shifting;
  
@@ -11,7 +11,6 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +  localparam int GRANT_TO_RESPONSE = FADD_LATENCY - 2;
 +
 +  bit          allocation_modeled;
-+  bit          allocation_lost;
 +  int          allocation_queue [PORTS][BANKS][$];
 +  int          allocation_register [PORTS];
 +  int          allocation_accepted [PORTS];
@@ -38,7 +37,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    logic [7:0]  ring_received [$];
    int          ring_low_edges;
    bit          ring_aborted;
-@@ -356,6 +386,9 @@
+@@ -356,6 +385,9 @@
      end else begin
        port_pending[port].push_back(id);
      end
@@ -48,7 +47,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    endtask
  
    task automatic sample_request(input int port);
-@@ -411,6 +444,17 @@
+@@ -411,6 +443,17 @@
      if (operations[id].opcode == OP_FETCH_ADD && latency > fadd_latency[port][bank]) begin
        fadd_latency[port][bank] = int'(latency);
      end
@@ -66,7 +65,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
      if (operations[id].check == CHECK_EXACT) begin
        if (error !== operations[id].expected_error) begin
          fail($sformatf("rsp%0d opcode %0d counter %0d error %0d, expected %0d", port, operations[id].opcode,
-@@ -554,6 +598,9 @@
+@@ -554,6 +597,9 @@
          sample_request(p);
          sample_response(p);
        end
@@ -76,7 +75,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
        for (int f = 0; f < FIRE_PORTS; f++) begin
          sample_fire(f);
          sample_credit(f);
-@@ -902,6 +949,326 @@
+@@ -902,6 +948,293 @@
      end
    endtask
  
@@ -90,22 +89,8 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    return operations[id].counter % BANKS;
 +  endfunction
 +
-+  // first member at or after the pointer, -2 when an unknown pointer has to choose
++  // first member at or after the pointer
 +  function automatic int rotate(input bit members [4], input int pointer);
-+    int total;
-+    total = 0;
-+    for (int k = 0; k < 4; k++) begin
-+      total += int'(members[k]);
-+    end
-+    if (total == 0) begin
-+      return -1;
-+    end
-+    if (pointer < 0) begin
-+      if (total > 1) begin
-+        return -2;
-+      end
-+      pointer = 0;
-+    end
 +    for (int k = 0; k < 4; k++) begin
 +      if (members[(pointer + k) % 4]) begin
 +        return (pointer + k) % 4;
@@ -114,10 +99,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    return -1;
 +  endfunction
 +
-+  // Among aged offers a port takes the bank that it took least recently in a
-+  // first round. A bank not taken since the model started stands ahead of
-+  // every bank taken since, and -2 is returned when two such banks have to
-+  // be ordered.
++  // among aged offers a port takes the bank that it took least recently in a first round
 +  function automatic int least_recent(input bit members [4], input longint taken [4]);
 +    int choice;
 +    choice = -1;
@@ -125,11 +107,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +      if (!members[k]) begin
 +        continue;
 +      end
-+      if (choice < 0) begin
-+        choice = k;
-+      end else if (taken[k] < 0 && taken[choice] < 0) begin
-+        return -2;
-+      end else if (taken[k] < taken[choice]) begin
++      if (choice < 0 || taken[k] < taken[choice]) begin
 +        choice = k;
 +      end
 +    end
@@ -170,14 +148,17 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    return rotate(members, pointer);
 +  endfunction
 +
++  // The model starts from the reset state, so it is started after a core
++  // reset and before the first request is taken. Each port's order after
++  // reset, banks 0 to 3, is kept as if it had taken them in turn just before.
 +  task automatic allocation_start();
 +    for (int p = 0; p < PORTS; p++) begin
 +      allocation_register[p] = -1;
 +      allocation_accepted[p] = -1;
 +      allocation_ordered[p].delete();
-+      port_pointer[p] = -1;
++      port_pointer[p] = 0;
 +      for (int b = 0; b < BANKS; b++) begin
-+        port_taken[p][b] = -1;
++        port_taken[p][b] = cycle - BANKS + b;
 +      end
 +      last_ordered[p] = -1;
 +      for (int b = 0; b < BANKS; b++) begin
@@ -188,10 +169,9 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +      end
 +    end
 +    for (int b = 0; b < BANKS; b++) begin
-+      bank_pointer[b] = -1;
++      bank_pointer[b] = 0;
 +      bank_taking[b]  = 1'b0;
 +    end
-+    allocation_lost    = 1'b0;
 +    allocation_modeled = 1'b1;
 +  endtask
 +
@@ -268,10 +248,6 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +          first[b]   = aged[p][b];
 +        end
 +        choice = port_choice(members, first, port_taken[p], port_pointer[p]);
-+        if (choice == -2) begin
-+          allocation_lost = 1'b1;
-+          break;
-+        end
 +        if (choice >= 0) begin
 +          granted[p][choice]   = 1'b1;
 +          port_matched[p]      = 1'b1;
@@ -281,16 +257,6 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +          end
 +        end
 +      end
-+      for (int b = 0; b < BANKS; b++) begin
-+        if (pick[b] == -2) begin
-+          allocation_lost = 1'b1;
-+        end
-+      end
-+    end
-+    if (allocation_lost) begin
-+      allocation_modeled = 1'b0;
-+      fail("allocation model met a choice before its pointer or port order was known");
-+      return;
 +    end
 +
 +    for (int b = 0; b < BANKS; b++) begin
@@ -403,7 +369,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
    // random traffic
  
    function automatic int private_counter(input int port, input int bank, input int slot);
-@@ -2751,6 +3118,196 @@
+@@ -2751,6 +3084,396 @@
      finish_traffic();
    endtask
  
@@ -428,7 +394,7 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    end
 +  endtask
 +
-+  // one lone head for every bank and port, so that every pointer has a known place
++  // a lone head for every bank and port moves each pointer one past its own number
 +  task automatic set_pointers();
 +    int     ids [$];
 +    longint at [$];
@@ -573,6 +539,202 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    wait_quiet();
 +  endtask
 +
++  task automatic case_verdict(input string name, input int errors_before);
++    $display("%s: %s", name, error_count == errors_before ? "PASS" : "FAIL");
++  endtask
++
++  // Appends that the count has reached fire at their grant. While the command
++  // engine drains nothing, HOLD_FILL_FIRES of them fill its buffer, the
++  // spine's buffer for the bank (one place for each link credit) and the
++  // bank's fire queue up to the level at which the bank raises hold. The
++  // first credit back sends a word from the spine's buffer to the fire port,
++  // and in that cycle the spine returns the place to the bank, whose queue
++  // sends a word and drops below the level. Hold is a register of that level,
++  // so it is low from the second cycle after the word is on the fire port.
++  localparam int LINK_CREDITS         = 4;
++  localparam int HOLD_FIRE_LEVEL      = 11;
++  localparam int HOLD_FILL_FIRES      = FIRE_CREDITS + LINK_CREDITS + HOLD_FIRE_LEVEL;
++  localparam int HOLD_FALL_AFTER_FIRE = 2;
++
++  task automatic hold_fall_case(input int bank, input int port);
++    int     fire_port;
++    int     fill_port;
++    int     fill_counter;
++    int     id;
++    int     waited;
++    int     errors_before;
++    longint fall;
++    longint grant;
++    string  name;
++    name          = $sformatf("hold_fall bank %0d port %0d", bank, port);
++    errors_before = error_count;
++    fire_port     = bank % FIRE_PORTS;
++    fill_port     = (port + 1) % PORTS;
++    fill_counter  = counter_number(bank, 400 + port);
++    wait_quiet();
++
++    sink_hold[fire_port] = 1'b1;
++    for (int k = 0; k < HOLD_FILL_FIRES; k++) begin
++      void'(append(fill_port, fill_counter, 40'd0));
++    end
++    wait_ports();
++    cycles(30);
++    if (sink_occupancy[fire_port] != FIRE_CREDITS || sink_credits[fire_port] != 0) begin
++      fail($sformatf("%s: fire%0d holds %0d words and %0d credits before the release", name, fire_port,
++                     sink_occupancy[fire_port], sink_credits[fire_port]));
++    end
++
++    // the request waits on the held bank
++    id = issue(port, OP_FETCH_ADD, counter_number(bank, 404 + port), 40'd1);
++    cycles(40);
++    if (!operations[id].accepted || operations[id].done) begin
++      fail($sformatf("%s: the request was %s while the bank held", name,
++                     operations[id].accepted ? "answered" : "not taken"));
++    end
++
++    tracked_counter[bank] = fill_counter;
++    tracked_fires[bank]   = 0;
++    sink_hold[fire_port]  = 1'b0;
++    waited = 0;
++    while (tracked_fires[bank] == 0 && waited < 40) begin
++      @(negedge clk);
++      waited++;
++    end
++    fall = tracked_first[bank] + HOLD_FALL_AFTER_FIRE;
++    wait_done(id, 100);
++    grant = cycle - GRANT_TO_RESPONSE;
++    tracked_counter[bank] = -1;
++    if (tracked_fires[bank] == 0 || !operations[id].done) begin
++      fail($sformatf("%s: no fire or no response after the release", name));
++    end else if (grant != fall) begin
++      fail($sformatf("%s: hold falls in cycle %0d, the request is granted in cycle %0d", name, fall, grant));
++    end else begin
++      $display("%s: hold falls in cycle %0d, granted in cycle %0d", name, fall, grant);
++    end
++    wait_quiet();
++    case_verdict(name, errors_before);
++  endtask
++
++  task automatic test_hold_fall();
++    for (int b = 0; b < BANKS; b++) begin
++      hold_fall_case(b, (b + 1) % PORTS);
++    end
++  endtask
++
++  // First grants after a core reset, from the reset state: every pointer at
++  // port or bank 0 and each port's order banks 0, 1, 2 and 3. The requests
++  // issued before ready rises are taken in that cycle (a), the rest after it.
++  task automatic reset_allocation();
++    allocation_modeled = 1'b0;
++    wait_quiet();
++    core_reset();
++    allocation_start();
++  endtask
++
++  task automatic check_reset_accepts(input string name, input int ids [$], input longint offsets [$]);
++    longint at [$];
++    wait_ready();
++    for (int p = 1; p < PORTS; p++) begin
++      if (ready_first_cycle[p] != ready_first_cycle[0]) begin
++        fail($sformatf("%s: ready rose in cycle %0d at port %0d and %0d at port 0", name, ready_first_cycle[p], p,
++                       ready_first_cycle[0]));
++      end
++    end
++    wait_quiet();
++    foreach (offsets[i]) begin
++      at.push_back(ready_first_cycle[0] + offsets[i]);
++    end
++    check_accepts(ids, at);
++  endtask
++
++  // All four ports ask one bank in cycle a, and the bank takes them from port 0 on.
++  task automatic reset_bank_case(input int bank);
++    int     ids [$];
++    longint offsets [$];
++    int     errors_before;
++    string  name;
++    name          = $sformatf("reset_grants bank %0d", bank);
++    errors_before = error_count;
++    reset_allocation();
++    for (int p = 0; p < PORTS; p++) begin
++      ids.push_back(planned(p, OP_FETCH_ADD, counter_number(bank, 410 + p), 0, FADD_LATENCY + 2 * p));
++      offsets.push_back(0);
++    end
++    check_reset_accepts(name, ids, offsets);
++    case_verdict(name, errors_before);
++  endtask
++
++  // Bank 3 takes port 0 ahead of port 1 in a + 2, while bank 0 takes port 2.
++  // In a + 4 banks 0 and 3 both pick port 1, whose pointer still stands at
++  // bank 0, so it takes its read of bank 0 first (latency 11), the increment
++  // of bank 3 in a + 5 and the read behind it in a + 7 (latency 13). Any
++  // other pointer would take bank 3 first.
++  task automatic reset_port_case();
++    int     ids [$];
++    longint offsets [$];
++    int     errors_before;
++    string  name;
++    name          = "reset_grants port pointer";
++    errors_before = error_count;
++    reset_allocation();
++    ids.push_back(planned(0, OP_FETCH_ADD, counter_number(3, 414), 0, FADD_LATENCY));
++    ids.push_back(planned(1, OP_INCREMENT, counter_number(3, 415), 0));
++    ids.push_back(planned(2, OP_FETCH_ADD, counter_number(0, 416), 0, FADD_LATENCY));
++    ids.push_back(planned(1, OP_FETCH_ADD, counter_number(0, 417), 0, FADD_LATENCY + 1));
++    ids.push_back(planned(1, OP_FETCH_ADD, counter_number(3, 415), 0, FADD_LATENCY + 3));
++    offsets = '{0, 0, 0, 1, 2};
++    check_reset_accepts(name, ids, offsets);
++    case_verdict(name, errors_before);
++  endtask
++
++  // Ports 0, 1 and 3 keep urgent queues for banks 0 and 3, which then take
++  // an op in a + 2 and every second cycle after. Port 2 first takes bank 1
++  // alone, which moves its pointer to bank 2 and puts bank 1 last in its
++  // order. Its read of bank 0 (taken in t) and increment of bank 3 (t + 1)
++  // are both first eligible in t + 3, lose together for 2 x 7 cycles and are
++  // aged in t + 17. Both banks then pick port 2, which takes bank 0, the bank
++  // that it accepted least recently, though its pointer would take bank 3.
++  task automatic reset_aged_case();
++    int     ids [$];
++    longint offsets [$];
++    int     flood_ports [3];
++    int     errors_before;
++    int     start;
++    string  name;
++    name          = "reset_grants aged order";
++    errors_before = error_count;
++    flood_ports   = '{0, 1, 3};
++    reset_allocation();
++    ids.push_back(planned(2, OP_INCREMENT, counter_number(1, 418), 0));
++    offsets.push_back(0);
++    for (int k = 0; k < 16; k++) begin
++      foreach (flood_ports[i]) begin
++        void'(issue(flood_ports[i], OP_INCREMENT, counter_number((k + i) % 2 == 0 ? 0 : 3, 420 + flood_ports[i]),
++                    40'd1));
++      end
++    end
++
++    // t is odd in cycles after a, so bank 0 takes an op in t + 2
++    wait_ready();
++    start = 21;
++    ids.push_back(planned(2, OP_FETCH_ADD, counter_number(0, 419), ready_first_cycle[2] + start,
++                          GRANT_TO_RESPONSE + 3 + 2 * AGE_LIMIT));
++    ids.push_back(planned(2, OP_INCREMENT, counter_number(3, 419), ready_first_cycle[2] + start + 1));
++    offsets.push_back(start);
++    offsets.push_back(start + 1);
++    check_reset_accepts(name, ids, offsets);
++    case_verdict(name, errors_before);
++  endtask
++
++  task automatic test_reset_grants();
++    for (int b = 0; b < BANKS; b++) begin
++      reset_bank_case(b);
++    end
++    reset_port_case();
++    reset_aged_case();
++    allocation_modeled = 1'b0;
++  endtask
++
 +  task automatic test_allocation();
 +    contention_worst  = 0;
 +    contention_margin = 1000;
@@ -595,12 +757,16 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
 +    $display("FIGURE contention_fadd_latency_cycles %0d", contention_worst);
 +    $display("FIGURE contention_latency_margin_cycles %0d", contention_margin);
 +    hold_case();
++
++    // the bench is held to twelve runs, so this run also takes the hold and reset cases
++    test_hold_fall();
++    test_reset_grants();
 +  endtask
 +
    // main
  
    initial begin
-@@ -2783,6 +3340,8 @@
+@@ -2783,6 +3506,8 @@
      ring_aborted       = 1'b0;
      fairness_bank      = -1;
      keep_model         = 1'b0;
@@ -609,11 +775,13 @@ diff -ru a/tb/tce_tb.sv b/tb/tce_tb.sv
      tce_sram_fault_pkg::fault_bank    = 0;
      tce_sram_fault_pkg::fault_macro   = 0;
      tce_sram_fault_pkg::fault_addr    = 0;
-@@ -2851,6 +3410,7 @@
+@@ -2851,6 +3576,9 @@
        "ring":     test_ring();
        "turns":    test_turns();
        "saturate": test_saturate();
 +      "allocation": test_allocation();
++      "hold_fall": test_hold_fall();
++      "reset_grants": test_reset_grants();
        default:    fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();

@@ -58,3 +58,31 @@ slot-wait-bad: eco-sources
 .PHONY: slot-wait-tight
 slot-wait-tight:
 	$(call slot_wait_runs,$(SLOT_DIR)/bad,echo "+test=allocation +seed=9",$(SLOT_PROBE) tests/slot/wait_probe_tight.sv)
+
+# $(1) name, $(2) bench test, $(3) sed script for the patched arbiter, $(4) line that the run must print
+define slot_case_bad
+	@rm -rf $(SLOT_DIR)/cases_bad/$(1)
+	@mkdir -p $(SLOT_DIR)/cases_bad/$(1)
+	@cp -r $(SLOT_ECO)/rtl $(SLOT_DIR)/cases_bad/$(1)/
+	@sed -i -e "$(3)" $(SLOT_DIR)/cases_bad/$(1)/rtl/tce_slot_arbiter.sv
+	@! cmp -s $(SLOT_ECO)/rtl/tce_slot_arbiter.sv $(SLOT_DIR)/cases_bad/$(1)/rtl/tce_slot_arbiter.sv \
+	  || { echo "slot cases: the $(1) change finds nothing to change"; exit 1; }
+	@log=$(SLOT_DIR)/cases_bad/$(1)/run.log; \
+	if timeout $(SLOT_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(SLOT_DIR)/cases_bad/$(1)/rtl/*.sv \
+	     $(slot_bench) +test=$(2) > $$log 2>&1 && grep -qx "BENCH PASS" $$log; then \
+	  echo "slot cases: $(2) passes with $(1)"; exit 1; \
+	fi; \
+	grep -qx "$(4)" $$log || { tail -n 5 $$log; echo "slot cases: $(2) fails with $(1), but not on its case"; exit 1; }; \
+	echo "slot cases: $(2) fails with $(1) as expected: $$(grep -m 1 '^ERROR cycle' $$log)"
+endef
+
+# The directed cases of the patched bench fail on scratch copies of the
+# patched arbiter: rounds that also see the hold of the cycle before, as the
+# second form did, and each pointer or port order reset to another value.
+.PHONY: slot-cases-bad
+slot-cases-bad: eco-sources
+	$(call slot_case_bad,hold_late,hold_fall,s/!bank_hold\[b\]/!(bank_hold[b] || hold_before[b])/g; \
+	  s/^  localparam logic \[2:0\] AGE_LIMIT = 3'd7;/&\n  logic [3:0] hold_before;\n  always_ff @(posedge clk) hold_before <= bank_hold;/,hold_fall bank 0 port 1: FAIL)
+	$(call slot_case_bad,bank_pointer,reset_grants,s/bank_pointer <= '0;/bank_pointer <= {4{2'd1}};/,reset_grants bank 0: FAIL)
+	$(call slot_case_bad,port_pointer,reset_grants,s/port_pointer <= '0;/port_pointer <= {4{2'd2}};/,reset_grants port pointer: FAIL)
+	$(call slot_case_bad,port_order,reset_grants,s/port_order   <= {4{6'b111111}};/port_order   <= '0;/,reset_grants aged order: FAIL)

@@ -51,3 +51,18 @@ slot-proof-bad: eco-sources
 	  && test -s $(SLOT_PROOF_DIR)/run_wait_bad/engine_0/trace.vcd \
 	  || { echo "slot proof: a limit of 6 ends without a counterexample to the bound"; exit 1; }
 	@echo "slot proof: a limit of 6 fails as expected"
+
+# The ingress behaviour and the wait bound once more with z3 as the solver,
+# each stopped after 20 minutes. Only a proof of both passes.
+.PHONY: slot-proof-z3
+slot-proof-z3: eco-sources
+	$(call slot_proof_run,ingress_z3)
+	$(call slot_proof_run,wait_z3)
+	@failed=0; \
+	for task in ingress_z3 wait_z3; do \
+	  if ! { test "$$(cat $(SLOT_PROOF_DIR)/$$task.status)" = 0 && grep -q "DONE (PASS, rc=0)" $(call slot_proof_log,$$task); }; then \
+	    echo "slot proof: $$task is not proved, see $(call slot_proof_log,$$task)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+	@echo "slot proof: the ingress behaviour and the bound of 22 eligible cycles are proved with z3 too"
