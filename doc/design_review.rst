@@ -11,7 +11,9 @@ R22 to R30 are the review of the slot allocation of release 1.1, worked from
 the requirements, the plan and the interface specification alone. R31 to R38
 are the review of its second form, worked the same way, with the findings of
 the bench and the formal check of the arbiter that came up while it was
-built. R39 to R47 are the review of its third form, worked the same way. The
+built. R39 to R47 are the review of its third form, worked the same way, and
+R48 to R58 the review of the 1 GHz grade, worked from the requirements, the
+plan and the grade's limits alone. The
 third form has no registered hold, so the fixes of R31, R32, R34, R36, R37
 and R38 that name it are superseded by R39, R41 and R44. Bench runs are
 named by their +test argument.
@@ -459,8 +461,10 @@ notes.
      - medium
      - The sentence is removed. A bank is served in the cycle in which its
        hold falls, as in release 1.0.
-     - model test test_ordered_grants_in_the_cycle_in_which_hold_falls. No
-       directed bench case checks that cycle.
+     - model test test_ordered_grants_in_the_cycle_in_which_hold_falls, and
+       the directed bench case hold_fall inside the allocation run (make
+       slot-cases-bad shows it failing on rounds that also see the hold of
+       the cycle before)
    * - R42
      - With the order of last grants for every offer at a port, the random
        run gave 1.668 updates a cycle and the goal was lowered to 1.66, though
@@ -485,8 +489,10 @@ notes.
      - low
      - Ordering gives the reset state: pointers at 0, each port's order banks
        0 to 3.
-     - resets run, make eco-xcheck. The exact first grants after a reset are
-       not checked.
+     - resets run, make eco-xcheck, and the directed bench case reset_grants
+       inside the allocation run, which checks the exact first contended
+       grants after a core reset (make slot-cases-bad shows it failing on
+       each pointer and the port order reset to another value)
    * - R45
      - The port's choice "within a class" could be read as the bank's three
        classes, while the RTL ranks a port's offers by age alone.
@@ -507,3 +513,95 @@ notes.
      - low
      - The plan gives 3,914 flops.
      - chain record of the ECO layout, make eco-scan-shift
+   * - R48
+     - 1 GHz grade, scan: the plan balanced the chains on release 1.0's 3,842
+       spine flops (segments of 195), while the grade's spine has 3,914.
+       Chain 8 would hold 2,354, 11.4% above the mean of 2,112.9, over the
+       grade's 10%.
+     - high
+     - The segment length is taken from the placed spine's count. The plan
+       gives 203 flops a segment and 2,290 in each core chain, 8.4% above
+       the mean.
+     - the grade's scan check (chain balance) and scan shift run on the
+       grade top
+   * - R49
+     - 1 GHz grade: the partition budget table gave op_valid and op_data
+       85 ps inside, but the intake decodes the operation before its
+       register, about 320 ps of the 415 ps inside at 1.000 ns.
+     - medium
+     - The table gives 320 ps. The 55% split stays, because the intake keeps
+       31.8 ps and the hold path, which binds at the top, needs the outside
+       share.
+     - sign-off slack of tce_bank_1ghz, flat timing of the grade
+   * - R50
+     - 1 GHz grade: the hold-into-grant estimate left out the 50 ps of setup
+       and counted 120 ps for 120 um of wire, which the table's 1.4 ps/um
+       makes 168 ps. The need is 470 ps of 550 ps, not 370 ps.
+     - medium
+     - The plan gives 470 ps and names the path as the top's binding one.
+     - sign-off slack of tce_top_1ghz, flat timing with all four placements
+   * - R51
+     - 1 GHz grade: the throughput goal of 2,000 per us equals the ceiling of
+       one operation every two cycles in each bank, so one lost slot in the
+       window fails it, and the plan did not say at which period the bench
+       runs.
+     - medium
+     - The plan states the ceiling and that the bench runs at 1.000 ns
+       (+period_ns=1.0), where it must lose no slot.
+     - workload run of the grade's bench (2,000 per us), sign-off goals
+   * - R52
+     - 1 GHz grade: the limits give scan_en the catch-all 451 ps budget in
+       mission mode, which the layout no longer sees once its input delay is
+       taken out there.
+     - medium
+     - None needed. The constraints hold scan_en and test_mode low by case
+       analysis in mission mode, so sign-off's mission mode has no path from
+       them, and shift mode times scan_en at the shift clock. Layout keeps
+       scan_en free for hold repair of the shift paths. The plan says so.
+     - sign-off slack of tce_top_1ghz in both modes
+   * - R53
+     - 1 GHz grade: if rst_n took the 451 ps input budget, the pin reset's
+       gating of ready and valid would have 63 ps to the north outputs and
+       114 ps to the fire outputs across 293 um.
+     - medium
+     - None needed. rst_n has no input budget; its paths are bounded to one
+       period from the pin. The plan says so. The trial kept 153.7 ps on
+       rst_n to fire0_valid.
+     - sign-off slack (path delay group), resets run
+   * - R54
+     - 1 GHz grade: the counter loop's slacks could not be derived from the
+       plan, which gave no register clock latency, left out the write-back,
+       and did not mark the SRAM paths as estimates. Moving the memories'
+       clock earlier gains on reads only what it takes from the head read.
+     - low
+     - The plan gives the register latency (about 265 ps), the write-back
+       row, the estimate mark, and keeps the memories' branch as built.
+     - sign-off slack of tce_bank_1ghz
+   * - R55
+     - 1 GHz grade: the IR estimates rested on release 1.0's drops, which
+       the section did not give.
+     - low
+     - The section gives them (0.25% and 0.53% in the partition, 1.14% and
+       1.10% at the top).
+     - sign-off ir at both grade levels
+   * - R56
+     - 1 GHz grade: the ring row of the top port table gave 4.8 ns left
+       inside, where 8.0 - 3.2 - 0.035 is 4.765 ns, and named ring_* for
+       ring_out_*.
+     - low
+     - Corrected.
+     - none needed
+   * - R57
+     - 1 GHz grade: the text read as if the 850 MHz grade's constraints were
+       read last and so set the period and budgets.
+     - low
+     - The text says that the 850 MHz file takes the grade's values where
+       they are set and its own otherwise.
+     - sign-off slack figures period_ns = 1 at both grade levels
+   * - R58
+     - 1 GHz grade: the plan barred SLVT at the top because its paths are
+       short, but the hold-into-grant path is about 20 cells deep and binds.
+     - low
+     - SLVT is allowed at the top after routing only, in the closure stage,
+       on late cells of the same footprint.
+     - make grade-vt-share (SLVT over all levels)

@@ -788,10 +788,11 @@ drop-in replacement for the 850 MHz grade, so the partition outline
 (112.752 x 143.910 um), the die (249.696 x 315.900 um), the pin orders, the
 partition places and orientations and the channels are those of the frozen
 floorplan. The ring clock stays at 8.0 ns, shift at 10 ns, and the
-uncertainty, the 5% OCV and the memories' 10% derate are unchanged. Both
-levels have their own constraints, which set the period and the top's port
-budgets and then read the 850 MHz grade's, and a settings file for each level
-holds what else differs, with its reason.
+uncertainty, the 5% OCV and the memories' 10% derate are unchanged. Each
+level's grade constraints set the period and, at the top, the port budgets,
+and then read the 850 MHz grade's file, which takes those values where they
+are set and its own otherwise. A settings file for each level holds what
+else differs in the layout, with its reason.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -806,34 +807,48 @@ ports               850 MHz          1 GHz          left inside at 1 GHz
 req*, req*_ready    530 ps           451 ps         514 ps
 rsp*                530 ps           451 ps         514 ps
 fire*               470 ps           400 ps         565 ps
-ring_in_*, ring_*   3.2 ns           3.2 ns         4.8 ns (ring_clk)
+ring_in_*           3.2 ns           3.2 ns         4.765 ns (ring_clk)
+ring_out_*          3.2 ns           3.2 ns         4.765 ns (ring_clk)
 ==================  ===============  =============  =========================
 
+rst_n and ring_rst_n have no input budget. They are asserted asynchronously,
+so their paths, the pin reset's gating of each port's ready and valid
+included, are bounded to one period of their clock from the pin. In mission
+mode scan_en and test_mode are held low by case analysis, so they start no
+path there.
+
 The partition keeps 55% of the period outside, which is 550 ps for the spine
-and 415 ps inside the partition after the uncertainty. The needs of the
-partition port budget table stand, because wire lengths and logic depths do
-not change with the period.
+and 415 ps inside the partition after the uncertainty. The outside needs of
+the partition port budget table stand, because wire lengths and logic
+depths on the spine side do not change with the period. The intake path is
+the exception inside: op_valid and op_data are decoded before the intake
+register, which takes about 320 ps of the 415 ps (the trial kept 31.8 ps),
+where the table's inside column counts only a pin buffer.
 
 ==================================  =======  =======  ========  ========
 path                                outside  inside   outside   inside
                                     need     need     budget    budget
 ==================================  =======  =======  ========  ========
-crossbar register to op_valid,      265 ps   85 ps    550 ps    415 ps
+crossbar register to op_valid,      265 ps   320 ps   550 ps    415 ps
 op_data and wake
 south band to fire_credit           375 ps   85 ps    550 ps    415 ps
 rsp_valid, rsp_port and rsp_data    295 ps   130 ps   550 ps    415 ps
-hold to the slot arbiter            420 ps   130 ps   550 ps    415 ps
+hold to the slot arbiter            470 ps   130 ps   550 ps    415 ps
 fire_valid and fire_data            380 ps   130 ps   550 ps    415 ps
 ==================================  =======  =======  ========  ========
 
-The hold input is the tightest. Release 1.1 keeps the present hold in both
+The budgets stay at 55% for every port. The intake keeps its 31.8 ps inside,
+and moving its share outside would take margin from the hold path, which
+binds at the top.
+
+The hold input binds outside. Release 1.1 keeps the present hold in both
 allocation rounds as late masks over orders formed from registers, about ten
 gate levels from the partition pin to the grant registers where the table
-counts eight. At 25 ps a level that is 250 ps of logic and 120 ps of wire
-against 550 ps. The trial layout (the grade's trial record in runs/) met
-that path with 50.7 ps to spare at the slow corner, 19 cells deep with its
-buffers. The partition's intake path, which also decodes the operation,
-kept 31.8 ps of its 415 ps.
+counts eight. At 25 ps a level that is 250 ps of logic, with 168 ps for
+120 um of buffered wire and 50 ps of setup, 470 ps of the 550 ps. Once laid
+out the grant fans out to the crossbar's selects, which adds buffers: the
+path is about 20 cells deep from the partition pin to bank_op_data and
+binds the top (the grade's trial record in runs/).
 
 Counter loop
 ~~~~~~~~~~~~
@@ -841,9 +856,12 @@ Counter loop
 Stages 2 to 4 of the bank pipeline run between the counter and trigger
 macros and their registers. The SRAM gives data 218 ps after its clock pin
 (240 ps with the late derate) and needs 50 ps of setup on address and data.
-Its clock pin is fed from a buffer of its own, about 295 ps after the
-partition's clock pin, so a path out of an SRAM starts 535 ps into the
-cycle. The figures below are those of the trial layout at the slow corner.
+The memories and the registers hang on the same partition tree, about
+265 ps below the partition's clock pin, and the memories' own buffer adds
+about 30 ps more, so a path out of an SRAM starts 535 ps into the cycle
+against about 265 ps for a register. The figures below are those of the
+trial layout at the slow corner. Every path through an SRAM is an estimate,
+because the macros have typical-only timing views.
 
 ======================================  ==========  ======  ========
 stage                                   logic (ps)  levels  slack
@@ -853,14 +871,17 @@ stage                                   logic (ps)  levels  slack
 3  correction to head entry read        789         18      +51.1 ps
 4  saturating add, compare and pop      781         13      +50.7 ps
 4  head entry to result                 566         10      +84.6 ps
+write-back to counter SRAM              303         5       +502.7 ps
 ======================================  ==========  ======  ========
 
-The 40-bit add stays in one cycle beside the counter macros, and a pop still
-lands before the next compare, so the loop needs no change for the grade. The
-syndrome of stage 2 is a tree of full adders used as three-input XORs, the
-slowest cells of the loop at about 100 ps each. Should stage 2 miss, the
-memories' clock buffer is the first place to look, since its 295 ps of
-latency is counted against the SRAM's data.
+The logic column counts from the launching pin, so it leaves out the clock
+latency and the SRAM's clock to output. The 40-bit add stays in one cycle
+beside the counter macros, and a pop still lands before the next compare, so
+the loop needs no change for the grade. The syndrome of stage 2 is a tree of
+full adders used as three-input XORs, the slowest cells of the loop at about
+100 ps each. Moving the memories' clock earlier would gain on the read paths
+only what it takes from the head entry read and the write-back, so the
+memories' branch stays as built.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -868,45 +889,62 @@ Power and IR drop
 Each active SRAM is counted at 2.94 mW, the 850 MHz grade's 2.5 mW scaled
 with the access rate. Six macros give 17.6 mW, about 25 mA at 0.7 V, in each
 partition and 70.6 mW in the whole design, before standard-cell power, which
-scales with the clock as well. The grids are unchanged, so the drops of the
-850 MHz grade scale by about 1,000/850: 0.29% (VDD) and 0.62% (VSS) in the
-partition against its 1.0% share, and about 1.34% and 1.29% at the top
-against 2.0%. These are estimates from fakeram power figures; sign-off's
-drop analysis gives the grade's own.
+scales with the clock as well. The grids are unchanged. Release 1.0's
+sign-off drops were 0.25% (VDD) and 0.53% (VSS) in the partition and 1.14%
+and 1.10% at the top, so scaled by 1,000/850 they give 0.29% and 0.62%
+against the partition's 1.0% share and 1.34% and 1.29% against the top's
+2.0%. Scaling leakage with the clock as well makes these upper estimates.
+They rest on fakeram power figures, and sign-off's drop analysis gives the
+grade's own.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis picks RVT and LVT cells. Flops and clock buffers are RVT. Layout
-repair may use SLVT in the partition and never at the top, which is barred
-from SLVT in its settings because its paths are short and its long wires are
-repeated. The share is held by the SLVT check over all levels (limit 35%),
-which passes at 2.0% on the trial layouts against 2.7% for the 850 MHz
-grade. Should a path need more, SLVT is allowed after routing only on cells
-of failing paths, one path class at a time.
+Synthesis picks RVT and LVT cells. Flops are RVT. The partition's layout
+repair may use SLVT. At the top, repair uses RVT and LVT, and SLVT is allowed
+only after routing, in a closure stage that gives late cells a faster
+threshold voltage of the same footprint until their paths keep 25 ps on
+the extracted wires. The share is held by the SLVT check over all levels
+(limit 35%), at 2.0% on the trial layouts against 2.7% for the 850 MHz
+grade.
 
 Scan
 ~~~~
 
 The grade's top is laid out anew, so its chains are balanced with the same
-scan ports. Each partition core chain ends on a segment of 195 spine flops,
-taken in the gated order and given to the partition pin nearest its centre,
-and chain 8 keeps the other 2,282. The segments go behind and not ahead of
-the partition chains so that every partition input keeps the net that the
-RTL gives it. The nine core chains then hold 2,282 flops each, and chain 9
-(ring domain) 519. The longest chain is 8.4% above the mean of the ten, within
-the 10% that the grade's scan check holds.
+scan ports. The spine built from the patched RTL has 3,914 core flops. Each
+partition core chain ends on a segment of 203 spine flops, taken in the
+gated order and given to the partition pin nearest its centre, and chain 8
+keeps the other 2,290. The segments go behind and not ahead of the
+partition chains so that every partition input keeps the net that the RTL
+gives it. The nine core chains then hold 2,290 flops each, and chain 9 (ring
+domain) 519. The longest chain is 8.4% above the mean of the ten (2,112.9),
+within the 10% that the grade's scan check holds. A load takes 2,290 shift
+cycles (22.9 us at 10 ns) against 3,914 in the 850 MHz grade.
 
 Clock and hold
 ~~~~~~~~~~~~~~
 
-The top's tree keeps its trunk and taps. Hold across the mirrored copies at
-the fast corner is judged by flat timing over both levels with all four
-placements. The shorter period does not change hold, but the faster tree
-shortens the partition's clock-to-output on its views, so the port-path
-hold buffers of the 850 MHz grade are not reused: each level is repaired
-anew. The ring crossings, which are bounded to one core period, now have
-1.000 ns, and their synchronizers are unchanged.
+The top's trunk is unchanged. Below the trunk, the 850 MHz grade's tree has
+RVT buffers above the spine's clock gates and LVT ones below them, so the
+gated branches move against the rest between corners. At 1.000 ns that cost
+the port paths both setup at SS and hold buffers at FF, so the grade's tree
+is LVT alone below the trunk. Hold across the mirrored copies at the fast
+corner is judged by flat timing over both levels with all four placements.
+The four copies share one abstract, and the trunk's branches to them differ
+by under 3 ps. The shorter period does not change hold, but each level is
+repaired anew on its own views. The ring crossings, which are bounded to one
+core period, now have 1.000 ns, and their synchronizers are unchanged.
+
+Throughput
+~~~~~~~~~~
+
+A bank takes one operation every two cycles, so four banks give at most
+2,000 increments per us at 1.000 ns, which is the goal itself. The sustained
+workload must lose no slot in its window, and the bench's clock runs at
+1.000 ns (+period_ns=1.0), where it measures 2,000 exactly. Latency,
+the random rate and the window cover are counted in cycles and do not
+change with the period.
 
 Layout constraints
 ~~~~~~~~~~~~~~~~~~
@@ -916,4 +954,5 @@ At 1.000 ns the request budget that scan_en takes at the top made its
 fan-out to the ring node's flops the worst path of the trial (41 ps short
 after routing), although sign-off holds scan_en low in mission mode and
 times it at the shift clock. The grade's layout therefore gives scan_en no
-input delay at the top, and sign-off's modes are unchanged.
+input delay at the top, which keeps its hold repair, and sign-off's modes
+are unchanged.

@@ -52,6 +52,15 @@ The list manager's threshold compare is the deepest path (23 levels).
 Top
 ---
 
+Runs G1 and G2 of the top were not the grade's design. The grade's make
+rules called the top's stages in a sub-make that took TOP_NETLIST and the
+partition's views from the environment, where the 850 MHz grade's values
+stood, so both runs laid out the released spine (without the slot-allocation
+patch) against the 850 MHz partition's views. The rules now name every
+variable that the top's rules export (grade_top_vars in flow/grade.mk), and
+run G3 onwards is the grade's own top, in the closure record. Two findings
+of G1 and G2 do not depend on the netlist and were kept.
+
 G1's routed top failed the flow's layout timing by 41.3 ps (tns -2,692 ps),
 every failing path from scan_en to a ring-node flop. Layout times scan_en at
 the core period, with the request budget as its input delay, so that hold
@@ -59,46 +68,19 @@ repair sees the shift paths. At 451 ps of a 1,000 ps cycle its fan-out to
 the 111 ring-domain flops does not fit, and the repair spent the route stage
 on it. Sign-off holds scan_en low in mission mode and times it at the shift
 clock, so that budget has no requirement behind it. In mission mode the
-only failing path was a partition scan output straight to its port::
+only failing path was a partition scan output straight to its port
+(u_bank1/scan_out[0] to scan_out[2], -5.5 ps), which leaves the partition
+late in the cycle under its own 550 ps budget.
 
-  class                     slack ps failing levels   cell ps   wire ps  worst path
-  partition -> port             -5.5       1      3     120.8      22.6  u_bank1/scan_out[0] -> scan_out[2]
-  port -> register              34.9       0     12     375.4      26.4  req2_valid -> g_port[2].u_ingress.port_data
-  partition -> register         55.2       0     16     540.5      76.4  u_bank0/hold -> u_arbiter.bank_op_data
-  register -> register         106.7       0     16     663.8      32.9  g_port[1] order_count -> g_port[3] queue_data
-
-The partition's scan output leaves late in the cycle (its own 550 ps budget),
-and the top's 451 ps output budget left 5.5 ps too little for the three
-buffers from the partition edge to the pin.
-
-G2 gives scan_en no input delay in the grade's layout constraints at the
-top, and ends each partition core chain on a segment of 195 spine flops
-(the balanced chains of the plan, section 1 GHz grade). The second change
-also removes G1's failing path, since each scan output port is now driven by
-a spine flop. G2's flow timing after routing is +39.6 ps setup and +14.9 ps
-hold, and no class fails in mission mode::
-
-  class                     slack ps failing launch ps levels   cell ps   wire ps
-  port -> register              39.6       0     854.1     11     382.0      15.6  req3_valid -> g_port[3].u_ingress.port_data
-  partition -> register         50.7       0     635.4     19     594.4      22.2  u_bank0/hold -> g_port[3].u_ingress.order_count
-  register -> register         130.9       0     523.1     17     619.3      21.9  g_port[2] count -> g_port[1] second_entry
-  register -> port             142.7       0     524.5      4     157.5      56.9  g_port[0] ready -> req0_ready
-
-=====================  ========  ========  ========  =========
-figure                 G1 top    G2 top    partition  850 MHz
-=====================  ========  ========  ========  =========
-layout setup, routed   -41.3 ps  +39.6 ps  +24.1 ps
-layout hold, routed    +14.4 ps  +14.9 ps  +18.6 ps
-mission mode, SS       -5.5 ps   +39.6 ps  +23.8 ps
-cells placed           17,960    17,960    21,264     17,900 / 21,239
-SLVT over all levels             2.0%                 2.7%
-=====================  ========  ========  ========  =========
+G2 gave scan_en no input delay in the grade's layout constraints at the
+top, and ended each partition core chain on a segment of spine flops (the
+balanced chains of the plan, section 1 GHz grade), so that each scan output
+port is driven by a spine flop. Both misses were gone (+39.6 ps setup and
++14.9 ps hold in the layout's timing after routing), and both changes stay.
 
 Decision
 --------
 
-The grade closes by implementation. The RTL stays as released, so the
-latency stays 10 cycles and equal for every bank, and no grade-only RTL
-change is needed. The hold-into-grant path, which the plan counted as the
-tightest, keeps 50.7 ps, and the counter loop at least 50.7 ps. Sign-off of
-G2 follows in the grade's sign-off record.
+The partition closes by implementation at the first attempt, and its RTL
+stays as released. The top needs closure work on its own netlist, in the
+grade's closure record.
