@@ -43,20 +43,24 @@ bank.
 Slot proof on z3
 ----------------
 
-The wait and ingress tasks of the slot proof ran once with smtbmc on z3
-(``make slot-proof-z3``, tasks wait_z3 and ingress_z3, 1,200 s limit each)
-beside the Yices runs of ``make slot-proof``. All four proved by
-k-induction:
+The wait and ingress tasks of the slot proof ran with smtbmc on z3 (``make
+slot-proof-z3``, tasks wait_z3 and ingress_z3, 1,200 s limit each) beside the
+Yices runs of ``make slot-proof``, twice: first in a clean clone of the
+commit with one other proof beside it, then in the main checkout at low
+priority beside two sign-off runs.
 
-===========  ======  ===================  =========
-task         solver  result               wall time
-===========  ======  ===================  =========
-wait         yices   DONE (PASS, rc=0)    5 s
-wait         z3      DONE (PASS, rc=0)    18 s
-ingress      yices   DONE (PASS, rc=0)    8 s
-ingress      z3      DONE (PASS, rc=0)    1,194 s
-===========  ======  ===================  =========
+===========  ======  ==========================================  =========
+task         solver  result                                      wall time
+===========  ======  ==========================================  =========
+wait         yices   DONE (PASS, rc=0), both runs                5 s
+wait         z3      DONE (PASS, rc=0), both runs                18 s, 13 s
+ingress      yices   DONE (PASS, rc=0), both runs                8 s, 10 s
+ingress      z3      first run DONE (PASS, rc=0)                 1,194 s
+ingress      z3      second run DONE (TIMEOUT, rc=8): base case  1,202 s
+                     passed, induction step undecided
+===========  ======  ==========================================  =========
 
-The z3 ingress run ended 6 s inside its limit with another proof running
-beside it, so a loaded machine can stop it undecided, which the target
-reports as not proved. It is not in CI.
+So z3 proves the wait bound quickly and the ingress behaviour only near its
+limit: the second run is undecided, and the target failed it as not proved.
+The Yices proofs, which CI runs, decide both in seconds. slot-proof-z3 is
+not in CI.

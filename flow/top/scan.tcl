@@ -155,10 +155,18 @@ if {[info exists spine_scan_segments] && $spine_scan_segments} {
     }
     set run [lindex [lindex $runs $best] 0]
     set runs [lreplace $runs $best $best]
-    set last_net [link_chain $run $port_net]
+
+    # the port's net keeps no name of the port's, so that no reader of the
+    # layout takes the partition pin for the port's driver
+    set partition_net [odb::dbNet_create $block scan_chain${port}_partition]
+    set pin [lindex $pins 0]
+    $pin disconnect
+    $pin connect $partition_net
+    set last_net [link_chain $run $partition_net]
     $scan_out disconnect
+    odb::dbNet_destroy $port_net
     $scan_out connect $last_net
-    puts "scan: chain $port ends on [llength $run] spine flops behind [[[lindex $pins 0] getInst] getName]"
+    puts "scan: chain $port ends on [llength $run] spine flops behind [[$pin getInst] getName]"
   }
 }
 
