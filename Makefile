@@ -12,21 +12,24 @@ include eco/eco.mk
 include flow/grade.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
+include flow/grade_checks.mk
 -include tests/slot_proof/proof.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 help:
-	@echo "make ci          the checks of every landing"
-	@echo "make signoff     both levels from RTL to GDS and the ECO on the routed top, then sign-off and the own checks"
-	@echo "make views       hand-off views of both levels"
-	@echo "make model       protocol models"
+	@echo "make ci            the checks of every landing"
+	@echo "make signoff       both levels from RTL to GDS, the ECO on the routed top and the 1 GHz grade, then sign-off and the own checks"
+	@echo "make signoff-1ghz  the 1 GHz grade alone, from RTL to GDS, sign-off and its own checks"
+	@echo "make views         hand-off views of both levels, in both grades"
+	@echo "make model         protocol models"
 .PHONY: help
 
 # checks of every landing
-CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-model-test \
-  ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing
+CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test \
+  ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
+  ci-scan-1ghz ci-slot-proof ci-eco-synth-timing
 
 ci:
 	@mkdir -p build/ci
@@ -49,9 +52,12 @@ ci-bench-bank:
 ci-bench-eco: eco-sources
 	$(SIGNOFF) run signoff/tce_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/eco_bench
 
+ci-bench-1ghz: eco-sources
+	$(SIGNOFF) run signoff/tce_top_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_1ghz_bench
+
 # the wait bound of the patched slot arbiter, and the same check failing on a
-# limit below the age
-ci-slot-proof: slot-proof slot-proof-bad
+# limit below the age, and the directed allocation cases failing on changed arbiters
+ci-slot-proof: slot-proof slot-proof-bad slot-cases-bad
 
 # the patched top's synthesis netlist in the layout's timing before any
 # layout, and the same check failing on a margin that no path keeps
@@ -71,6 +77,9 @@ ci-early-bank: bank-place
 ci-early-top: top-place
 	$(SIGNOFF) run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def --out build/ci/top_early
 
+ci-early-bank-1ghz: tce_bank_1ghz-place
+	$(SIGNOFF) run signoff/tce_bank_1ghz.toml --early $(GRADE_BANK_BUILD)/place/tce_bank.def --out build/ci/bank_1ghz_early
+
 ci-floorplan: bank-check-floorplan top-check-floorplan
 
 ci-floorplan-bad: bank-check-floorplan-bad bank-check-floorplan-frozen-bad top-check-floorplan-bad
@@ -81,38 +90,82 @@ ci-scan: bank-place
 	$(MAKE) --no-print-directory scan-shift-tce_bank
 	$(MAKE) --no-print-directory scan-shift-sram-bad
 
+# the grade's top chains balanced as placed, and the released top's failing
+ci-scan-1ghz: top-place
+	$(MAKE) --no-print-directory tce_bank_1ghz-abstract
+	$(MAKE) --no-print-directory tce_top_1ghz-place
+	$(MAKE) --no-print-directory grade-scan-balance \
+	  GRADE_SCAN_NETLISTS="$(GRADE_TOP_BUILD)/place/tce_top.v $(GRADE_BANK_BUILD)/place/tce_bank.v"
+	$(MAKE) --no-print-directory grade-scan-balance-bad
+
 # every level from RTL to GDS, the sign-off command on each, then the own checks
 SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
   bank-check-floorplan top-check-floorplan top-check-power-sources \
   eco-patch-check eco-check-frozen eco-check slot-wait slot-proof eco-synth-timing
 SIGNOFF_SCRIPTS += eco-flat-timing eco-scan-shift eco-xcheck eco-vt-share eco-idle-power eco-window-peak eco-check-floorplan
+SIGNOFF_SCRIPTS += $(GRADE_CHECKS)
 
-signoff: bank-abstract top-gds eco-synth eco-gds
+# The two grades are signed off side by side, each lane in its own order,
+# because the grade's top reads the sign-off report of the grade's partition.
+# Each configuration's output goes to its log, and its verdict is printed.
+SIGNOFF_LANES := tce_bank:tce_top:tce_top_eco tce_bank_$(GRADE):tce_top_$(GRADE)
+SIGNOFF_LANE_JOBS ?= 7
+
+# $(1) configurations in order, $(2) jobs of each run
+define signoff_levels
+for level in $(1); do \
+  $(SIGNOFF) run signoff/$$level.toml -j $(2) > build/signoff/$$level.log 2>&1; \
+  echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; \
+done
+endef
+
+# $(1) configurations, $(2) own checks; each one that fails is added to the shell variable failed
+define signoff_verdicts
+for level in $(1); do \
+  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+done; \
+for step in $(2); do \
+  set -o pipefail; \
+  $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/$$step.log || failed="$$failed $$step"; \
+done
+endef
+
+signoff: bank-abstract top-gds eco-synth eco-gds tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds
 	@mkdir -p build/signoff
-	@failed=""; \
-	for level in tce_bank tce_top tce_top_eco; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff/$$level.log; \
-	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed $$level"; \
+	@rm -f $(addprefix build/signoff/,$(addsuffix .log,$(subst :, ,$(SIGNOFF_LANES))))
+	@lanes=""; \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( $(call signoff_levels,$${lane//:/ },$(SIGNOFF_LANE_JOBS)) ) & \
+	  lanes="$$lanes $$!"; \
 	done; \
-	for step in $(SIGNOFF_SCRIPTS); do \
-	  set -o pipefail; \
-	  $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/$$step.log || failed="$$failed $$step"; \
-	done; \
+	wait $$lanes; \
+	failed=""; \
+	$(call signoff_verdicts,$(subst :, ,$(SIGNOFF_LANES)),$(SIGNOFF_SCRIPTS)); \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS at both levels and the ECO, and every own check passed"
+	echo "make signoff: SIGNOFF PASS at both levels, the ECO and the 1 GHz grade, and every own check passed"
 .PHONY: signoff
+
+signoff-$(GRADE): tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds
+	@mkdir -p build/signoff
+	@$(call signoff_levels,tce_bank_$(GRADE) tce_top_$(GRADE),$(SIGNOFF_JOBS)); \
+	failed=""; \
+	$(call signoff_verdicts,tce_bank_$(GRADE) tce_top_$(GRADE),$(GRADE_CHECKS)); \
+	if [ -n "$$failed" ]; then echo "make signoff-$(GRADE): not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff-$(GRADE): SIGNOFF PASS at tce_bank_$(GRADE) and tce_top_$(GRADE), and every own check of the grade passed"
+.PHONY: signoff-$(GRADE)
 
 # hand-off views of both levels, each of them present and not empty, and
 # the integration notes' tables those of the same layout. The ECO's views
-# are kept, and make eco-views writes their own checksum list.
-views: bank-views top-views doc-tables-check
+# are kept, and make eco-views writes their own checksum list. The 1 GHz
+# grade's views have a checksum list in each of their two folders.
+views: bank-views top-views doc-tables-check grade-views
 	@missing=0; \
 	for file in $(bank_handoff_files) $(top_handoff_files); do \
 	  test -s $$file || { echo "views: $$file is missing or empty"; missing=1; }; \
 	done; \
 	test $$missing -eq 0
 	@for file in $$(find $(HANDOFF) -type f ! -name SHA256SUMS); do \
-	  case " $(bank_handoff_files) $(top_handoff_files) $(eco_handoff_files) " in \
+	  case " $(bank_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(grade_handoff_files) " in \
 	    *" $$file "*) ;; \
 	    *) echo "views: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \
@@ -123,3 +176,4 @@ views: bank-views top-views doc-tables-check
 
 .PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
 .PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing
+.PHONY: ci-bench-1ghz ci-early-bank-1ghz ci-scan-1ghz

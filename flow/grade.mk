@@ -69,3 +69,22 @@ tce_top_$(GRADE)-%: eco-sources FORCE
 	@$(MAKE) --no-print-directory top-$* $(grade_top_vars)
 
 .PHONY: tce_bank_$(GRADE)-synth tce_top_$(GRADE)-synth
+
+# hand-off views of the grade, each folder with a checksum list of its own
+grade_bank_handoff_views := tce_bank.gds $(bank_abstract_views) $(bank_finish_views)
+grade_top_handoff_views := tce_top.gds $(top_abstract_views) $(top_finish_views)
+grade_handoff_files := $(addprefix $(GRADE_HANDOFF_BANK)/,$(grade_bank_handoff_views)) \
+  $(addprefix $(GRADE_HANDOFF_TOP)/,$(grade_top_handoff_views))
+
+grade-views:
+	@$(MAKE) --no-print-directory tce_bank_$(GRADE)-views
+	@$(MAKE) --no-print-directory tce_top_$(GRADE)-views
+	@missing=0; \
+	for file in $(grade_handoff_files); do \
+	  test -s $$file || { echo "grade views: $$file is missing or empty"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
+	@cd $(GRADE_HANDOFF_BANK) && sha256sum $(grade_bank_handoff_views) > SHA256SUMS
+	@cd $(GRADE_HANDOFF_TOP) && sha256sum $(grade_top_handoff_views) > SHA256SUMS
+	@ls -l $(grade_handoff_files)
+.PHONY: grade-views

@@ -150,16 +150,19 @@ top-check-power-sources: $(TOP_BUILD)/pdn/tce_top.odb
 .PHONY: top-power-sources top-check-power-sources
 
 # flat timing on constraints that the layout cannot meet: a period of 700 ps,
-# and a request input budget of 650 ps, which must fail on a port path
+# and a request input budget of 650 ps (550 ps at the 1 GHz grade), which
+# must fail on a port path
+FLAT_BAD_SDC ?= tests/cases/tce_top_tight.sdc
+FLAT_BAD_PORT_SDC ?= tests/cases/tce_top_tight_port.sdc
 top-flat-timing-bad: $(TOP_BUILD)/finish/tce_top.odb $(BANK_NETLIST) $(BANK_SPEF)
 	mkdir -p $(TOP_BUILD)/flat_timing_bad $(TOP_BUILD)/flat_timing_bad_port
-	@if SIGNOFF_MODE=func FLAT_CORNER=SS TOP_SDC=tests/cases/tce_top_tight.sdc FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad \
+	@if SIGNOFF_MODE=func FLAT_CORNER=SS TOP_SDC=$(FLAT_BAD_SDC) FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad \
 	  $(PNR) -exit flow/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_timing_bad/log.txt 2>&1; then \
-	  echo "flat timing passed a period of 700 ps"; exit 1; fi
+	  echo "flat timing passed the period of $(FLAT_BAD_SDC)"; exit 1; fi
 	@grep -h "flat timing fails" $(TOP_BUILD)/flat_timing_bad/log.txt
-	@if SIGNOFF_MODE=func FLAT_CORNER=SS TOP_SDC=tests/cases/tce_top_tight_port.sdc FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad_port \
+	@if SIGNOFF_MODE=func FLAT_CORNER=SS TOP_SDC=$(FLAT_BAD_PORT_SDC) FLAT_TIMING_DIR=$(TOP_BUILD)/flat_timing_bad_port \
 	  $(PNR) -exit flow/scripts/flat_timing.tcl > $(TOP_BUILD)/flat_timing_bad_port/log.txt 2>&1; then \
-	  echo "flat timing passed a request input budget of 650 ps"; exit 1; fi
+	  echo "flat timing passed the request input budget of $(FLAT_BAD_PORT_SDC)"; exit 1; fi
 	@grep -h "flat timing fails.*port inputs setup" $(TOP_BUILD)/flat_timing_bad_port/log.txt \
 	  || { echo "flat timing failed the tight request budget, but not on a port path"; exit 1; }
 .PHONY: top-flat-timing-bad

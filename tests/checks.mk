@@ -8,6 +8,8 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 CHECK_BENCH_DIR ?= tb
+# plusargs for every run of the main bench, such as a speed grade's clock period
+CHECK_PLUSARGS ?=
 CHECK_MEMORY_MODELS = $(addprefix $(CHECK_BENCH_DIR)/,tce_sram_fault_pkg.sv fakeram_256x128.sv fakeram_256x64.sv)
 
 # cell models
@@ -90,7 +92,7 @@ idle-power: idle-power-report
 $(power_runs): $(POWER_DIR)/%.saif: $(CELL_MODELS_STAMP)
 	@mkdir -p $(POWER_DIR)
 	@timeout $(POWER_SIM_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(RTL_FILES) \
-	  $(sort $(wildcard $(CHECK_BENCH_DIR)/cells/*.sv)) $(power_bench) +test=$* +seed=$(POWER_SEED) > $(POWER_DIR)/$*.rtl.log 2>&1 \
+	  $(sort $(wildcard $(CHECK_BENCH_DIR)/cells/*.sv)) $(power_bench) +test=$* +seed=$(POWER_SEED) $(CHECK_PLUSARGS) > $(POWER_DIR)/$*.rtl.log 2>&1 \
 	  && test "$$(tail -n 1 $(POWER_DIR)/$*.rtl.log)" = "BENCH PASS" \
 	  || { tail -n 20 $(POWER_DIR)/$*.rtl.log; echo "idle power: the $* run fails on the RTL"; exit 1; }
 	@start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" { printf "%.0f", $$3 * $(SIM_TICKS_PER_NS) }' $(POWER_DIR)/$*.rtl.log); \
@@ -101,7 +103,7 @@ $(power_runs): $(POWER_DIR)/%.saif: $(CELL_MODELS_STAMP)
 	timeout $(POWER_SIM_LIMIT_S) $(SIM_GATES) $(call sim_top,tce_tb) $(call sim_random_start,$(POWER_SEED),$(POWER_TOP)) \
 	  $(call sim_activity,$(POWER_DIR)/$*.raw.saif,$(subst /,.,$(POWER_SCOPE)),$$start,$$end) \
 	  $(call sim_status,$(POWER_DIR)/$*.status) $(CELL_MODELS) $(CHECK_MEMORY_MODELS) $(POWER_NETLISTS) \
-	  $(CHECK_BENCH_DIR)/tce_tb_pkg.sv $(CHECK_BENCH_DIR)/tce_tb.sv +test=$* +seed=$(POWER_SEED) > $(POWER_DIR)/$*.netlist.log 2>&1; \
+	  $(CHECK_BENCH_DIR)/tce_tb_pkg.sv $(CHECK_BENCH_DIR)/tce_tb.sv +test=$* +seed=$(POWER_SEED) $(CHECK_PLUSARGS) > $(POWER_DIR)/$*.netlist.log 2>&1; \
 	$(call sim_ended_at,$(POWER_DIR)/$*.status,$$end) \
 	  || { grep -v "warning:" $(POWER_DIR)/$*.netlist.log | tail -n 20; \
 	       echo "idle power: the $* run on the netlist did not reach the end of its window"; exit 1; }

@@ -506,16 +506,22 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a stitched netlist "
-                                                 "and write the shift testbench for them.")
+                                                 "and write the shift testbench for them, or judge their balance.")
     parser.add_argument("netlists", nargs="+", help="netlist of the level, then those of its hardened blocks")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF, for pin directions")
-    parser.add_argument("--bench", required=True, help="testbench to write")
+    parser.add_argument("--bench", help="testbench to write")
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--high", action="append", default=[], help="input held high during shift")
-    parser.add_argument("--memory-package", required=True,
+    parser.add_argument("--memory-package",
                         help="package in which the memory models count clock edges and accesses")
+    parser.add_argument("--max-over-mean-percent", type=float,
+                        help="fail when the longest chain exceeds the mean of all chains by more than this")
     arguments = parser.parse_args()
+    if arguments.bench and not arguments.memory_package:
+        parser.error("--bench needs --memory-package")
+    if not arguments.bench and arguments.max_over_mean_percent is None:
+        parser.error("give --bench, --max-over-mean-percent or both")
 
     try:
         modules = read_netlists(arguments.netlists)
@@ -544,7 +550,25 @@ def main():
     for number, chain in enumerate(chains):
         print(f"{number:>5}  {chain['length']:>6}  {chain['inversions']:>10}  {chain['first']}")
     print(f"{sum(c['length'] for c in chains)} of {total} scan flops on the chains")
-    write_bench(arguments.bench, top, chains, arguments.clock, arguments.high, arguments.memory_package)
+    if arguments.bench:
+        write_bench(arguments.bench, top, chains, arguments.clock, arguments.high, arguments.memory_package)
+    if arguments.max_over_mean_percent is not None:
+        return check_balance(chains, arguments.max_over_mean_percent)
+    return 0
+
+
+def check_balance(chains, limit_percent):
+    lengths = [chain["length"] for chain in chains]
+    longest = max(range(len(lengths)), key=lambda number: lengths[number])
+    mean = sum(lengths) / len(lengths)
+    over_percent = (lengths[longest] / mean - 1) * 100
+    print(f"scan balance: longest chain {longest} of {lengths[longest]} flops, mean {mean:.1f} "
+          f"over {len(lengths)} chains, ratio {lengths[longest] / mean:.3f} "
+          f"({over_percent:+.1f}%, limit +{limit_percent:g}%)")
+    if over_percent > limit_percent:
+        print("SCAN BALANCE FAIL")
+        return 1
+    print("SCAN BALANCE PASS")
     return 0
 
 

@@ -17,7 +17,7 @@ window-peak:
 	for test in $(WINDOW_TESTS); do \
 	  log=$(WINDOW_DIR)/$$test.log; \
 	  if timeout $(WINDOW_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(RTL_FILES) $(window_bench) \
-	       tests/window/tce_window_probe.sv +test=$$test +seed=$(WINDOW_SEED) > $$log 2>&1 \
+	       tests/window/tce_window_probe.sv +test=$$test +seed=$(WINDOW_SEED) $(CHECK_PLUSARGS) > $$log 2>&1 \
 	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
 	     && grep -q "^FIGURE window_peak_entries [0-9]" $$log; then \
 	    echo "window: $$test, $$(grep -m 1 '^FIGURE window_peak_entries' $$log)"; \

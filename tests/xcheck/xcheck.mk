@@ -30,7 +30,7 @@ xcheck-random-start:
 	    log=$(XCHECK_DIR)/$$test.random$$seed.log; \
 	    if timeout $(XCHECK_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_tb) \
 	         $(call sim_random_start,$$seed,tce_top) $(XCHECK_RTL) $(xcheck_rtl_models) \
-	         $(CHECK_BENCH_DIR)/tce_tb_pkg.sv $(CHECK_BENCH_DIR)/tce_tb.sv +test=$$test +seed=$$seed > $$log 2>&1 \
+	         $(CHECK_BENCH_DIR)/tce_tb_pkg.sv $(CHECK_BENCH_DIR)/tce_tb.sv +test=$$test +seed=$$seed $(CHECK_PLUSARGS) > $$log 2>&1 \
 	       && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
 	      echo "xcheck: $$test from random start $$seed passes"; \
 	    else \
