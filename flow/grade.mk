@@ -50,6 +50,7 @@ grade_bank_vars = BANK_BUILD=$(GRADE_BANK_BUILD) BANK_SDC=$(GRADE_BANK_SDC) FLOW
 # Every variable that flow/top.mk exports is named here, because the
 # sub-make would otherwise take the 850 MHz grade's value from the
 # environment rather than derive its own.
+grade_bank_abstract = $(GRADE_BANK_BUILD)/abstract
 grade_top_vars = $(grade_bank_vars) TOP_BUILD=$(GRADE_TOP_BUILD) TOP_SDC=$(GRADE_TOP_SDC) \
   TOP_NETLIST=$(GRADE_TOP_BUILD)/synth/tce_top.v BANK_ABSTRACT=$(GRADE_BANK_BUILD)/abstract \
   BANK_LEF=$(GRADE_BANK_BUILD)/abstract/tce_bank.lef BANK_LIB_SS=$(GRADE_BANK_BUILD)/abstract/tce_bank_SS.lib \
