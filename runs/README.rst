@@ -31,6 +31,20 @@ E3      ECO top   sign-off, PASS           +16.3      0       +21.0    0        
 R2      all       make signoff, PASS       +16.3      0       +18.2    0         0      78,879    n/a     this table
 E4      ECO top   sign-off, PASS           +58.2      0       +17.5    0         0      78,879    19,672  eco_04_third_attempt.rst
 R3      all       make signoff, PASS       +58.2      0       +17.5    0         0      78,879    n/a     release_1_1.rst
+G1      bank 1G   GDS, flow timing         +24.1      0       +18.6    0         0      16,226    21,264  grade_01_trial.rst
+G2      top 1G    GDS, flow timing         +39.6      0       +14.9    0         0      78,879    17,960  grade_01_trial.rst
+G3      top 1G    GDS, flow timing         +10.6      0       +12.8    0         0      78,879    n/a     grade_02_top_closure.rst
+G4      top 1G    sign-off slack, FAIL     -0.2       -0.2    +19.1    0         0      78,879    n/a     grade_02_top_closure.rst
+G5      top 1G    GDS, flow timing         -23.4      -74     +18.1    0         0      78,879    n/a     grade_02_top_closure.rst
+G6      top 1G    sign-off slack, FAIL     -5.1       -6.9    +17.5    0         0      78,879    n/a     grade_02_top_closure.rst
+G7      top 1G    GDS, flow timing         +7.5       0       +18.2    0         0      78,879    n/a     grade_02_top_closure.rst
+G8      top 1G    GDS, flow timing         +12.2      0       +15.8    0         0      78,879    n/a     grade_02_top_closure.rst
+G9      top 1G    sign-off slack, PASS     +18.9      0       +18.3    0         0      78,879    n/a     grade_02_top_closure.rst
+GB1     bank 1G   sign-off, FAIL           +35.0      0       +17.4    0         0      16,226    21,264  grade_03_signoff.rst
+GB2     bank 1G   sign-off, PASS           +35.0      0       +17.4    0         0      16,226    21,264  grade_03_signoff.rst
+GT1     top 1G    sign-off, FAIL           +18.9      0       +18.3    0         0      78,879    20,661  grade_03_signoff.rst
+G10     top 1G    GDS, flow timing         +26.4      0       +18.8    0         0      78,879    20,661  grade_03_signoff.rst
+GT2     top 1G    sign-off, PASS           +18.5      0       +18.5    0         0      78,879    20,661  grade_03_signoff.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -81,3 +95,13 @@ whose rule has a proved wait bound; runs/signoff.csv records its figures for
 tce_top_eco. R3 is make signoff in a fresh clone of commit c551185 (tag
 v1.1) from an empty build folder, which repeated every recorded figure of
 the three configurations; its slack column gives the ECO's.
+
+Rows G1 to G10, GB and GT are the 1 GHz grade: bank 1G is tce_bank_1ghz and
+top 1G tce_top_1ghz. G2's top was laid out from the 850 MHz grade's spine
+netlist and partition views through a fault of the grade's make rules
+(grade_01_trial.rst), so its cells are not the grade's. G3 to G9 are the
+closure rounds of the grade's own top, judged by the flow's timing at SS or
+by sign-off's slack check alone, and their TNS is sign-off's where it ran.
+GB2 and GT2 are the grade's sign-off runs with --record, whose figures
+runs/signoff.csv records for tce_bank_1ghz and tce_top_1ghz.
+

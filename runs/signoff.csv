@@ -36,6 +36,46 @@ tce_bank,setup_slack_ns,0.059827
 tce_bank,synth_cells,18104
 tce_bank,timed_endpoints,18434
 tce_bank,wire_length_um,175211
+tce_bank_1ghz,bench_allocation_wait_cycles,7
+tce_bank_1ghz,bench_contention_fadd_latency_cycles,32
+tce_bank_1ghz,bench_contention_latency_margin_cycles,30
+tce_bank_1ghz,bench_fadd_latency_cycles,10
+tce_bank_1ghz,bench_fadd_latency_port0_bank0,10
+tce_bank_1ghz,bench_fadd_latency_port0_bank1,10
+tce_bank_1ghz,bench_fadd_latency_port0_bank2,10
+tce_bank_1ghz,bench_fadd_latency_port0_bank3,10
+tce_bank_1ghz,bench_fadd_latency_port1_bank0,10
+tce_bank_1ghz,bench_fadd_latency_port1_bank1,10
+tce_bank_1ghz,bench_fadd_latency_port1_bank2,10
+tce_bank_1ghz,bench_fadd_latency_port1_bank3,10
+tce_bank_1ghz,bench_fadd_latency_port2_bank0,10
+tce_bank_1ghz,bench_fadd_latency_port2_bank1,10
+tce_bank_1ghz,bench_fadd_latency_port2_bank2,10
+tce_bank_1ghz,bench_fadd_latency_port2_bank3,10
+tce_bank_1ghz,bench_fadd_latency_port3_bank0,10
+tce_bank_1ghz,bench_fadd_latency_port3_bank1,10
+tce_bank_1ghz,bench_fadd_latency_port3_bank2,10
+tce_bank_1ghz,bench_fadd_latency_port3_bank3,10
+tce_bank_1ghz,bench_idle_end_ns,6382
+tce_bank_1ghz,bench_idle_start_ns,382.71
+tce_bank_1ghz,bench_increments_per_us,2000
+tce_bank_1ghz,bench_random_mixed_per_cycle,0.455
+tce_bank_1ghz,bench_random_updates_per_cycle,1.686
+tce_bank_1ghz,bench_workload_end_ns,12843
+tce_bank_1ghz,bench_workload_start_ns,10923
+tce_bank_1ghz,cell_area_um2,3277.41
+tce_bank_1ghz,core_area_um2,16226.1
+tce_bank_1ghz,die_area_um2,16226.1
+tce_bank_1ghz,excepted_endpoints,1502
+tce_bank_1ghz,exceptions,9
+tce_bank_1ghz,hold_slack_ns,0.017381
+tce_bank_1ghz,max_delays_ns,19
+tce_bank_1ghz,period_ns,1
+tce_bank_1ghz,power_mw,35.7511
+tce_bank_1ghz,setup_slack_ns,0.03497
+tce_bank_1ghz,synth_cells,17924
+tce_bank_1ghz,timed_endpoints,18434
+tce_bank_1ghz,wire_length_um,162801
 tce_top,bench_fadd_latency_cycles,10
 tce_top,bench_fadd_latency_port0_bank0,10
 tce_top,bench_fadd_latency_port0_bank1,10
@@ -73,6 +113,46 @@ tce_top,setup_slack_ns,0.096893
 tce_top,synth_cells,14341
 tce_top,timed_endpoints,17096
 tce_top,wire_length_um,229423
+tce_top_1ghz,bench_allocation_wait_cycles,7
+tce_top_1ghz,bench_contention_fadd_latency_cycles,32
+tce_top_1ghz,bench_contention_latency_margin_cycles,30
+tce_top_1ghz,bench_fadd_latency_cycles,10
+tce_top_1ghz,bench_fadd_latency_port0_bank0,10
+tce_top_1ghz,bench_fadd_latency_port0_bank1,10
+tce_top_1ghz,bench_fadd_latency_port0_bank2,10
+tce_top_1ghz,bench_fadd_latency_port0_bank3,10
+tce_top_1ghz,bench_fadd_latency_port1_bank0,10
+tce_top_1ghz,bench_fadd_latency_port1_bank1,10
+tce_top_1ghz,bench_fadd_latency_port1_bank2,10
+tce_top_1ghz,bench_fadd_latency_port1_bank3,10
+tce_top_1ghz,bench_fadd_latency_port2_bank0,10
+tce_top_1ghz,bench_fadd_latency_port2_bank1,10
+tce_top_1ghz,bench_fadd_latency_port2_bank2,10
+tce_top_1ghz,bench_fadd_latency_port2_bank3,10
+tce_top_1ghz,bench_fadd_latency_port3_bank0,10
+tce_top_1ghz,bench_fadd_latency_port3_bank1,10
+tce_top_1ghz,bench_fadd_latency_port3_bank2,10
+tce_top_1ghz,bench_fadd_latency_port3_bank3,10
+tce_top_1ghz,bench_idle_end_ns,6382
+tce_top_1ghz,bench_idle_start_ns,382.71
+tce_top_1ghz,bench_increments_per_us,2000
+tce_top_1ghz,bench_random_mixed_per_cycle,0.455
+tce_top_1ghz,bench_random_updates_per_cycle,1.686
+tce_top_1ghz,bench_workload_end_ns,12843
+tce_top_1ghz,bench_workload_start_ns,10923
+tce_top_1ghz,cell_area_um2,3124.87
+tce_top_1ghz,core_area_um2,78879
+tce_top_1ghz,die_area_um2,78879
+tce_top_1ghz,excepted_endpoints,2626
+tce_top_1ghz,exceptions,11
+tce_top_1ghz,hold_slack_ns,0.018472
+tce_top_1ghz,max_delays_ns,19
+tce_top_1ghz,period_ns,1
+tce_top_1ghz,power_mw,148.105
+tce_top_1ghz,setup_slack_ns,0.018548
+tce_top_1ghz,synth_cells,15396
+tce_top_1ghz,timed_endpoints,17384
+tce_top_1ghz,wire_length_um,259851
 tce_top_eco,bench_allocation_wait_cycles,7
 tce_top_eco,bench_contention_fadd_latency_cycles,32
 tce_top_eco,bench_contention_latency_margin_cycles,30

@@ -8,7 +8,8 @@ that entry's action to the command engine through one of two fire ports,
 exactly once. The design is built in ASAP7 at 850 MHz as a spine top level
 (tce_top) that places one hardened bank partition (tce_bank) four times, two
 in R0 west of the spine and two mirrored east of it, with 24 SRAMs and
-102,856 placed cells in all.
+102,856 placed cells in all, and as a 1 GHz grade in the same outlines and
+pin orders.
 
 ![tce_top layout](doc/images/tce_top_small.png)
 
@@ -48,7 +49,61 @@ against full-load power with its breakdown, the latency of every port and
 bank, the drops and the flat timing of each placement are in the integration
 notes (doc/integration.rst).
 
+## 1 GHz grade
+
+The 1 GHz grade is the same product at a core clock of 1.000 ns, built anew
+from RTL to GDS at both levels in the released outlines, pin orders,
+partition places and channels, so the same footprints and top pins serve
+both grades. The partition is rtl/ as released, the spine rtl/
+with the slot-allocation patch of release 1.1, and the bench the released
+one with the ECO's bench patch at +period_ns=1.0. It is the same flow with
+its own constraints (flow/constraints/tce_*_1ghz.sdc), a settings file per
+level (flow/*/settings_1ghz.tcl) and build folders build/tce_bank_1ghz and
+build/tce_top_1ghz. The plan's section 1 GHz grade derives its budgets, and
+the design review's rows R48 to R58 are its review. No
+RTL change was needed: the top closed with synthesis aimed 10% below the
+period, an LVT clock tree below the trunk and a closure stage that gives late
+cells a faster threshold voltage of the same footprint after routing
+(runs/grade_01_trial.rst, runs/grade_02_top_closure.rst).
+
+Figures from the sign-off runs GB2 and GT2 (runs/grade_03_signoff.rst), made
+with --record in the main checkout at commit 71d1e15's flow, and the own
+checks on the same layouts:
+
+| target | limit | tce_bank_1ghz | tce_top_1ghz | source |
+|---|---|---|---|---|
+| core clock | 1.000 ns | met | met | sign-off slack |
+| setup slack, SS with 5% OCV and 35 ps | >= 0 | +35.0 ps | +18.5 ps | sign-off slack |
+| hold slack, FF | >= 0 | +17.4 ps | +18.5 ps | sign-off slack |
+| flat timing, both levels, four placements, port paths | >= 0 | | setup +22.5 ps, hold +18.6 ps (FF) | make grade-flat-timing |
+| sustained workload | >= 2,000 per us | 2,000 | 2,000 | bench, +test=workload at 1.0 ns |
+| fetch-and-add latency | <= 12 cycles, equal for every bank | 10 | 10 in all 16 pairs | bench, +test=latency |
+| random updates a cycle | >= 1.68 | 1.686 | 1.686 | bench, +test=random |
+| static IR drop | 1.0% / 2.0% | 0.61% | 1.30% | sign-off ir |
+| SLVT share | <= 35% | | 2.0% (all levels) | make grade-vt-share |
+| idle standard-cell power | <= 15% of workload | | 1.9% (0.87 of 45.40 mW) | make grade-idle-power |
+| cells as placed | about 103,000 all levels | 21,264 | 20,661 (105,717 all levels) | sign-off placement, make grade-vt-share |
+| scan chains | longest within 10% of the mean | 2,087, 2,087, 102 | chains 0 to 8 2,290 each, chain 9 519; +8.4% | make grade-scan-shift |
+| mutants, all and control | >= 85%, 70% | 90.0%, 80% | 93.3%, 90% | sign-off mutants |
+
+The grade's hand-off is its two finished databases (build/tce_bank_1ghz/finish
+and build/tce_top_1ghz/finish) and their views, which `make views` writes into
+build/handoff/tce_bank_1ghz and build/handoff/tce_top_1ghz (GDS, LEF, Liberty
+at SS, FF and TT, netlist, SPEF, SDC for func and shift).
+
 ## Status
+
+Release 1.2 adds the 1 GHz grade beside the 850 MHz grade, which stays as
+released and repeats its recorded figures (the released builds come out byte
+for byte as before). Both grade levels give SIGNOFF PASS (runs GB2 and GT2)
+and every own check of the grade passes on their layouts. `make signoff`
+now builds and signs off the five configurations tce_bank, tce_top,
+tce_top_eco, tce_bank_1ghz and tce_top_1ghz and runs every own check on the
+release 1.0, ECO and 1 GHz layouts; its release run in a fresh clone is
+recorded in runs/release_1_2.rst. The ECO's bench patch, which the ECO and
+the grade both run, now checks a grant in the cycle in which a bank's hold
+falls (R41) and the exact first contended grants after a core reset (R44),
+and the ECO's recorded figures are unchanged by it (runs/eco_05_bench_cases.rst).
 
 Release 1.1 is commit c551185 (tag v1.1): the ECO of the spine's slot
 allocation on the routed release 1.0 top, built by a script on the release
@@ -110,17 +165,31 @@ Open points and weaknesses:
 - The north and south bands run the full die width for no reason beyond the
   rectangular die, and 5,175 um² of them (6.6% of the die) hold no cell
   (plan, section Floorplan). The outline is frozen.
-- Scan chain 8 holds the spine's 3,842 flops (3,914 with the ECO) against
-  2,087 in each partition chain, so a shift takes 1.84 times the partition
-  chains' length; nine balanced chains would hold about 2,282 each (plan,
-  section Test). Rebalancing without new scan ports is a later job.
+- In the 850 MHz grade, scan chain 8 holds the spine's 3,842 flops (3,914
+  with the ECO) against 2,087 in each partition chain, so a shift takes 1.84
+  times the partition chains' length (plan, section Test). The 1 GHz grade,
+  laid out anew, balances its nine core chains at 2,290 flops with the same
+  scan ports; the released layouts are frozen and keep their chains.
 - The ECO's wait bound of 22 eligible cycles is proved, but no run or
   search has reached more than 8, and whether a wait between 9 and 22 can
-  occur is not decided. No directed bench case checks that a bank is served
-  in the cycle in which its hold falls, and the bench's allocation model
-  takes the pointers and port orders after a reset as unknown (review
-  findings R41 and R44). The ECO top places 19,672 cells against 17,900, so
-  all levels hold 104,628 against the planned 103,000.
+  occur is not decided. The bench case for a grant in the cycle in which
+  hold falls rests on two properties of the RTL that the specification does
+  not state (the partition raises hold at 11 fire-queue places, and hold
+  falls two cycles after the first fire word leaves), which the bench cannot
+  see. The ECO top places 19,672 cells against 17,900, so all levels hold
+  104,628 against the planned 103,000, and the 1 GHz grade 105,717
+  (sign-off's all_levels_cells figure, 87,074, counts the partitions by
+  their synthesized cells).
+- The z3 run of the slot proof's ingress task proved in 1,194 s once and
+  timed out undecided at its 1,200 s limit in a second run on a loaded
+  machine; the Yices proofs that CI runs decide in seconds, and the z3
+  target is outside CI (runs/eco_05_bench_cases.rst).
+- In the 1 GHz grade, the four-state reset run's own bench has its period
+  fixed at 1.176 ns, so only its random starts run at 1.0 ns. It is a
+  zero-delay RTL run, in which the period changes only the phase of the ring
+  clock against the core clock. The grade's top keeps 18.5 ps of setup at
+  sign-off, on the partitions' hold into the grant, and needs its closure
+  stage's SLVT swaps for it.
 - The hazard window has 20 entries, the depth that brings the placed count
   nearest the planned size, but no run of the testbench holds more than 3
   of them valid (`make window-peak`): an entry lives about five cycles and a
@@ -168,19 +237,30 @@ build/eco/), `make eco-synth`, `make eco-reference`, `make eco-patch`,
 of the arbiter's wait bound and of the ingress behaviour that it assumes, and
 `make eco-synth-timing` times the ECO's synthesis netlist before layout.
 
+The 1 GHz grade is built by `make tce_bank_1ghz-STAGE` and
+`make tce_top_1ghz-STAGE` (synth, floorplan, pdn, place, cts, route, the
+top's closure, finish, gds, abstract, views) and signed off alone by
+`make signoff-1ghz`, which also runs its own checks (`make grade-flat-timing`,
+`grade-scan-shift`, `grade-xcheck`, `grade-vt-share`, `grade-idle-power`,
+`grade-window-peak`, `grade-check-floorplan`, `grade-check-power-sources`
+and `grade-flat-timing-bad`). `make slot-cases-bad` runs the allocation
+cases on changed copies of the arbiter, and `make slot-proof-z3` the slot
+proof on z3.
+
 The checks of every landing, as CI runs them:
 
     make ci
 
-The full build of both levels from RTL to GDS, the sign-off command on each
-level and the project's own checks (flat timing, the four-state reset run,
-scan shift through every chain, SLVT share, idle power, the window peak and
-the floorplan rules):
+The full build of both levels of both grades from RTL to GDS and the ECO,
+the sign-off command on all five configurations (in two lanes side by side)
+and the project's own checks (flat timing, the four-state reset run, scan
+shift through every chain, SLVT share, idle power, the window peak and the
+floorplan rules):
 
     make signoff
 
-Other targets: `make views` (hand-off views of both levels in
-build/handoff), `make model` (the Murphi protocol models, outside CI),
+Other targets: `make views` (hand-off views of both levels of both grades
+in build/handoff), `make model` (the Murphi protocol models, outside CI),
 `make window-peak` (the peak number of valid hazard-window entries in the
 workload and random runs), `make top-flat-timing-placements`,
 `make top-spine-growth`, `make bank-place`, `make top-place` and the other
@@ -190,7 +270,8 @@ The project needs the sign-off command `signoff`, which alone decides what is
 signed off, and the synthesis, place-and-route, simulation and equivalence
 tools named in tools/README.rst, with OpenROAD, KLayout, Verilator and the
 ASAP7 platform of OpenROAD-flow-scripts. The ECO's netlist patch needs the
-Python package python-sat, and `make slot-proof` needs SBY with Yices.
+Python package python-sat, and `make slot-proof` needs SBY with Yices
+(`make slot-proof-z3` with Z3).
 `make model` also needs the Debian package rumur. build/ may be a link to a cache folder; every result is
 rebuilt from committed files.
 
