@@ -86,6 +86,11 @@ checks on the same layouts:
 | scan chains | longest within 10% of the mean | 2,087, 2,087, 102 | chains 0 to 8 2,290 each, chain 9 519; +8.4% | make grade-scan-shift |
 | mutants, all and control | >= 85%, 70% | 90.0%, 80% | 93.3%, 90% | sign-off mutants |
 
+The grade's routed top, written by `make tce_top_1ghz-pictures` into
+doc/images/1ghz:
+
+![tce_top 1 GHz layout](doc/images/1ghz/tce_top_small.png)
+
 The grade's hand-off is its two finished databases (build/tce_bank_1ghz/finish
 and build/tce_top_1ghz/finish) and their views, which `make views` writes into
 build/handoff/tce_bank_1ghz and build/handoff/tce_top_1ghz (GDS, LEF, Liberty
