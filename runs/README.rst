@@ -45,6 +45,7 @@ GB2     bank 1G   sign-off, PASS           +35.0      0       +17.4    0        
 GT1     top 1G    sign-off, FAIL           +18.9      0       +18.3    0         0      78,879    20,661  grade_03_signoff.rst
 G10     top 1G    GDS, flow timing         +26.4      0       +18.8    0         0      78,879    20,661  grade_03_signoff.rst
 GT2     top 1G    sign-off, PASS           +18.5      0       +18.5    0         0      78,879    20,661  grade_03_signoff.rst
+R4      all       make signoff, PASS       +18.5      0       +17.4    0         0      78,879    n/a     release_1_2.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -104,4 +105,9 @@ closure rounds of the grade's own top, judged by the flow's timing at SS or
 by sign-off's slack check alone, and their TNS is sign-off's where it ran.
 GB2 and GT2 are the grade's sign-off runs with --record, whose figures
 runs/signoff.csv records for tce_bank_1ghz and tce_top_1ghz.
+
+R4 is make signoff in a fresh clone of commit f46a3c9 (tag v1.2) from an
+empty build folder, over the five configurations, which repeated every
+recorded figure; its slack column gives the worst of the five (setup of
+tce_top_1ghz, hold of tce_bank_1ghz).
 

@@ -67,8 +67,8 @@ cells a faster threshold voltage of the same footprint after routing
 (runs/grade_01_trial.rst, runs/grade_02_top_closure.rst).
 
 Figures from the sign-off runs GB2 and GT2 (runs/grade_03_signoff.rst), made
-with --record in the main checkout at commit 71d1e15's flow, and the own
-checks on the same layouts:
+with --record in the main checkout at commit 71d1e15's flow and repeated by
+the release run R4, and the own checks on the same layouts:
 
 | target | limit | tce_bank_1ghz | tce_top_1ghz | source |
 |---|---|---|---|---|
@@ -98,14 +98,20 @@ at SS, FF and TT, netlist, SPEF, SDC for func and shift).
 
 ## Status
 
+Release 1.2 is commit f46a3c9 (tag v1.2). Run R4 of `make signoff` in a
+fresh clone of that commit gave SIGNOFF PASS for all five configurations,
+passed every own check on the release 1.0, ECO and 1 GHz layouts, and
+repeated every recorded figure (runs/release_1_2.rst). The hand-off of the
+1 GHz grade is its two finished databases and their views; that of the
+850 MHz grade stays release 1.1's.
+
 Release 1.2 adds the 1 GHz grade beside the 850 MHz grade, which stays as
 released and repeats its recorded figures (the released builds come out byte
 for byte as before). Both grade levels give SIGNOFF PASS (runs GB2 and GT2)
 and every own check of the grade passes on their layouts. `make signoff`
 now builds and signs off the five configurations tce_bank, tce_top,
 tce_top_eco, tce_bank_1ghz and tce_top_1ghz and runs every own check on the
-release 1.0, ECO and 1 GHz layouts; its release run in a fresh clone is
-recorded in runs/release_1_2.rst. The ECO's bench patch, which the ECO and
+release 1.0, ECO and 1 GHz layouts. The ECO's bench patch, which the ECO and
 the grade both run, now checks a grant in the cycle in which a bank's hold
 falls (R41) and the exact first contended grants after a core reset (R44),
 and the ECO's recorded figures are unchanged by it (runs/eco_05_bench_cases.rst).
