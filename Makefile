@@ -10,6 +10,7 @@ include flow/top.mk
 -include model/murphi/model.mk
 include eco/eco.mk
 include flow/grade.mk
+include flow/compact.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
 include flow/grade_checks.mk

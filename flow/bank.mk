@@ -7,6 +7,10 @@ OPENROAD ?= openroad
 BANK_SDC ?= flow/constraints/tce_bank.sdc
 FLOW_GRADE ?=
 export BANK_BUILD BANK_SDC FLOW_GRADE
+# outline and pin places that the floorplan check holds the partition to, and
+# the folder of its pictures
+BANK_FROZEN ?= flow/frozen/tce_bank.toml
+BANK_IMAGES ?= doc/images
 
 bank_settings := flow/bank/settings.tcl flow/bank/pins.tcl flow/common/platform.tcl \
   $(if $(FLOW_GRADE),flow/bank/settings_$(FLOW_GRADE).tcl)
@@ -115,12 +119,12 @@ bank-views: $(bank_handoff_files)
 
 # floorplan rules on the placed partition, and on a case that must fail
 bank-check-floorplan: $(BANK_BUILD)/place/tce_bank.odb
-	$(PYTHON) flow/scripts/check_floorplan.py --frozen flow/frozen/tce_bank.toml $(BANK_BUILD)/place/tce_bank.def
+	$(PYTHON) flow/scripts/check_floorplan.py --frozen $(BANK_FROZEN) $(BANK_BUILD)/place/tce_bank.def
 
 # a moved pin and a changed outline must fail against the frozen record
 bank-check-floorplan-frozen-bad: $(BANK_BUILD)/place/tce_bank.odb
 	sed -f tests/cases/frozen_outline_moved.sed $(BANK_BUILD)/place/tce_bank.def > $(BANK_BUILD)/place/moved.def
-	@if $(PYTHON) flow/scripts/check_floorplan.py --frozen flow/frozen/tce_bank.toml $(BANK_BUILD)/place/moved.def \
+	@if $(PYTHON) flow/scripts/check_floorplan.py --frozen $(BANK_FROZEN) $(BANK_BUILD)/place/moved.def \
 	  > $(BANK_BUILD)/place/moved.txt; then echo "the floorplan check passed a moved pin and outline"; exit 1; fi
 	@grep "frozen outline: outline" $(BANK_BUILD)/place/moved.txt
 	@grep "frozen outline: pin op_valid" $(BANK_BUILD)/place/moved.txt
@@ -141,14 +145,14 @@ bank-pictures: $(BANK_BUILD)/place/tce_bank.odb
 	for picture in $(bank_pictures); do \
 	  view=$${picture%%:*}; stage=$${picture##*:}; \
 	  PICTURE_VIEW=$$view PICTURE_DEF=$(BANK_BUILD)/$$stage/tce_bank.def \
-	  PICTURE_PNG=doc/images/tce_bank_$$view.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_PNG=$(BANK_IMAGES)/tce_bank_$$view.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(BANK_BUILD)/$$stage/picture_$$view.log 2>&1 \
 	  || { tail -n 20 $(BANK_BUILD)/$$stage/picture_$$view.log; exit 1; }; \
 	done
 
 bank-picture-routed: $(BANK_BUILD)/route/tce_bank.odb
 	PICTURE_VIEW=routed PICTURE_DEF=$(BANK_BUILD)/route/tce_bank.def \
-	  PICTURE_PNG=doc/images/tce_bank_routed.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_PNG=$(BANK_IMAGES)/tce_bank_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/picture.tcl > $(BANK_BUILD)/route/picture_routed.log 2>&1
 .PHONY: bank-pictures bank-picture-routed
 

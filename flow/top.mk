@@ -13,6 +13,8 @@ BANK_NETLIST ?= build/tce_bank/finish/tce_bank.v
 BANK_SPEF ?= build/tce_bank/finish/tce_bank.spef
 BANK_GDS ?= build/tce_bank/finish/tce_bank.gds
 TOP_IMAGES ?= doc/images
+# outline, pin places and partition places that the floorplan check holds the top to
+TOP_FROZEN ?= flow/frozen/tce_top.toml
 TOP_PICTURE_STAGE ?= route
 export FLOW_HOME TOP_BUILD TOP_NETLIST TOP_SDC BANK_LEF BANK_LIB_SS BANK_LIB_FF BANK_LIB_TT
 export BANK_NETLIST BANK_SPEF TOP_IMAGES TOP_PICTURE_STAGE
@@ -74,7 +76,7 @@ top-gds: $(TOP_BUILD)/finish/tce_top.gds
 
 top-check-floorplan: $(TOP_BUILD)/place/tce_top.odb
 	$(PYTHON) flow/scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/tce_top.def \
-	  --bank-lef $(BANK_LEF) --frozen flow/frozen/tce_top.toml
+	  --bank-lef $(BANK_LEF) --frozen $(TOP_FROZEN)
 
 top-pictures: $(TOP_BUILD)/$(TOP_PICTURE_STAGE)/tce_top.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/scripts/top_picture.tcl \
@@ -138,15 +140,17 @@ top-check-floorplan-bad: $(TOP_BUILD)/place/tce_top.odb
 .PHONY: top-check-floorplan-bad
 
 # feed points for the drop analysis, from the bump plan of the pdn stage
+# the sign-off feed points of the die, from the bump plan
+TOP_POWER_SOURCES ?= signoff/tce_top_power.toml
 top-power-sources: $(TOP_BUILD)/pdn/tce_top.odb
 	(echo "# written by 'make top-power-sources' from the bump plan of flow/top/pdn.tcl"; \
-	  cat $(TOP_BUILD)/pdn/power_sources.toml) > signoff/tce_top_power.toml
+	  cat $(TOP_BUILD)/pdn/power_sources.toml) > $(TOP_POWER_SOURCES)
 
 # the committed feed points must be those of the current bump plan
 top-check-power-sources: $(TOP_BUILD)/pdn/tce_top.odb
 	@(echo "# written by 'make top-power-sources' from the bump plan of flow/top/pdn.tcl"; \
-	  cat $(TOP_BUILD)/pdn/power_sources.toml) | cmp -s - signoff/tce_top_power.toml \
-	  || { echo "signoff/tce_top_power.toml is not the bump plan of the pdn stage: run make top-power-sources"; exit 1; }
+	  cat $(TOP_BUILD)/pdn/power_sources.toml) | cmp -s - $(TOP_POWER_SOURCES) \
+	  || { echo "$(TOP_POWER_SOURCES) is not the bump plan of the pdn stage: run make top-power-sources"; exit 1; }
 .PHONY: top-power-sources top-check-power-sources
 
 # flat timing on constraints that the layout cannot meet: a period of 700 ps,
@@ -220,9 +224,9 @@ top-views: $(top_handoff_files)
 FREEZE_COMMIT ?= $(shell git rev-parse --short HEAD)
 freeze-outline: $(BANK_BUILD)/place/tce_bank.odb $(TOP_BUILD)/place/tce_top.odb
 	$(PYTHON) flow/scripts/freeze_outline.py $(BANK_BUILD)/place/tce_bank.def --level tce_bank \
-	  --commit $(FREEZE_COMMIT) -o flow/frozen/tce_bank.toml
+	  --commit $(FREEZE_COMMIT) -o $(BANK_FROZEN)
 	$(PYTHON) flow/scripts/freeze_outline.py $(TOP_BUILD)/place/tce_top.def --level tce_top \
-	  --commit $(FREEZE_COMMIT) -o flow/frozen/tce_top.toml
+	  --commit $(FREEZE_COMMIT) -o $(TOP_FROZEN)
 .PHONY: freeze-outline
 
 # the GDS check on the partition's GDS in the place of the top's
