@@ -75,8 +75,8 @@ grade-scan-balance-bad:
 	  GRADE_SCAN_BALANCE_DIR=$(GRADE_CHECKS_DIR)/bad/scan_balance)
 	@grep -h "^scan balance:" $(GRADE_CHECKS_DIR)/bad/scan_balance.log
 
-# The reset run's own bench has its period fixed, and only the random starts
-# through the main bench take the grade's period.
+# the reset run's own bench and the random starts through the main bench,
+# both at the grade's period
 grade-xcheck: eco-sources
 	@$(MAKE) --no-print-directory xcheck $(grade_patched_sources)
 

@@ -2,7 +2,7 @@
 
 module tce_xcheck_tb;
 
-  localparam real CORE_PERIOD_NS  = 1.176;
+  localparam real DEFAULT_PERIOD_NS = 1.176;
   localparam real RING_PERIOD_NS  = 8.0;
   localparam real RESET_NS        = 60.0;
   localparam int  READY_LIMIT     = 400;
@@ -34,10 +34,15 @@ module tce_xcheck_tb;
   logic        ring_out_valid;
   logic [7:0]  ring_out_data;
 
+  real core_period_ns;
+
   initial begin
+    core_period_ns = DEFAULT_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    $display("core clock period %0.3f ns", core_period_ns);
     clk = 1'b0;
     forever begin
-      #(CORE_PERIOD_NS / 2.0);
+      #(core_period_ns / 2.0);
       clk = !clk;
     end
   end

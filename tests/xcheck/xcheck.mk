@@ -14,10 +14,11 @@ xcheck: xcheck-unknown xcheck-random-start
 xcheck-unknown:
 	@mkdir -p $(XCHECK_DIR)
 	@timeout $(XCHECK_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_xcheck_tb) $(XCHECK_RTL) \
-	  $(xcheck_rtl_models) tests/xcheck/tce_xcheck_tb.sv > $(XCHECK_DIR)/unknown.log 2>&1 \
+	  $(xcheck_rtl_models) tests/xcheck/tce_xcheck_tb.sv $(CHECK_PLUSARGS) > $(XCHECK_DIR)/unknown.log 2>&1 \
 	  && grep -qx "XCHECK PASS" $(XCHECK_DIR)/unknown.log \
 	  || { grep -v "warning:" $(XCHECK_DIR)/unknown.log | tail -n 30; \
 	       echo "xcheck: unknown control outputs, see $(XCHECK_DIR)/unknown.log"; exit 1; }
+	@grep -h "core clock period" $(XCHECK_DIR)/unknown.log
 	@grep -h "cycles, responses" $(XCHECK_DIR)/unknown.log
 	@echo "xcheck: no control output unknown after reset"
 
