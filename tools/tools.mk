@@ -28,11 +28,13 @@ SYNTH_VT ?= RVT LVT
 LIBERTY_FILES = $(call asap7_libraries,$(SYNTH_VT))
 
 # A stamp's time moves only when the content of its inputs changes, so that
-# a stage is remade on an edit and not on a touch.
+# a stage is remade on an edit and not on a touch. The new list is written
+# under the shell's own number, since checks side by side stamp the same
+# sources.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
