@@ -14,17 +14,20 @@ include flow/compact.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
 include flow/grade_checks.mk
+include flow/compact_checks.mk
 -include tests/slot_proof/proof.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 help:
-	@echo "make ci            the checks of every landing"
-	@echo "make signoff       both levels from RTL to GDS, the ECO on the routed top and the 1 GHz grade, then sign-off and the own checks"
-	@echo "make signoff-1ghz  the 1 GHz grade alone, from RTL to GDS, sign-off and its own checks"
-	@echo "make views         hand-off views of both levels, in both grades"
-	@echo "make model         protocol models"
+	@echo "make ci               the checks of every landing"
+	@echo "make signoff          both levels from RTL to GDS, the ECO on the routed top, the 1 GHz grade and the"
+	@echo "                      compact derivative, then sign-off and the own checks"
+	@echo "make signoff-1ghz     the 1 GHz grade alone, from RTL to GDS, sign-off and its own checks"
+	@echo "make signoff-compact  the compact derivative alone, from RTL to GDS, sign-off and its own checks"
+	@echo "make views            hand-off views of both levels, in both grades and the compact derivative"
+	@echo "make model            protocol models"
 .PHONY: help
 
 # checks of every landing
@@ -104,13 +107,20 @@ SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-
   bank-check-floorplan top-check-floorplan top-check-power-sources \
   eco-patch-check eco-check-frozen eco-check slot-wait slot-proof eco-synth-timing
 SIGNOFF_SCRIPTS += eco-flat-timing eco-scan-shift eco-xcheck eco-vt-share eco-idle-power eco-window-peak eco-check-floorplan
-SIGNOFF_SCRIPTS += $(GRADE_CHECKS)
+# the derivative's savings read the released grade's sign-off and idle power,
+# so they come once every lane has ended
+COMPACT_LANE_CHECKS := $(filter-out compact-savings,$(COMPACT_CHECKS))
+SIGNOFF_FINAL_CHECKS := compact-savings
 
-# The two grades are signed off side by side, each lane in its own order,
-# because the grade's top reads the sign-off report of the grade's partition.
+# Three lanes run side by side, each signing off its configurations in order,
+# since a top reads the sign-off report of its partition, and then running its
+# own checks. The 850 MHz lane has three configurations and gets more jobs.
 # Each configuration's output goes to its log, and its verdict is printed.
-SIGNOFF_LANES := tce_bank:tce_top:tce_top_eco tce_bank_$(GRADE):tce_top_$(GRADE)
-SIGNOFF_LANE_JOBS ?= 7
+SIGNOFF_LANE_JOBS_850 ?= 7
+SIGNOFF_LANE_JOBS_GRADE ?= 4
+SIGNOFF_LANE_JOBS_COMPACT ?= 4
+SIGNOFF_CONFIGURATIONS := tce_bank tce_top tce_top_eco tce_bank_$(GRADE) tce_top_$(GRADE) \
+  tce_bank_$(COMPACT) tce_top_$(COMPACT)
 
 # $(1) configurations in order, $(2) jobs of each run
 define signoff_levels
@@ -127,23 +137,44 @@ for level in $(1); do \
 done; \
 for step in $(2); do \
   set -o pipefail; \
-  $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/$$step.log || failed="$$failed $$step"; \
+  $(MAKE) --no-print-directory $$step > build/signoff/$$step.log 2>&1 || failed="$$failed $$step"; \
+  echo "$$step: $$(tail -n 1 build/signoff/$$step.log)"; \
 done
 endef
 
-signoff: bank-abstract top-gds eco-synth eco-gds tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds
+# $(1) lane, $(2) configurations, $(3) jobs, $(4) own checks; the lane's
+# failures go to build/signoff/lane_$(1).failed, which it writes last
+define signoff_lane
+( $(call signoff_levels,$(2),$(3)); \
+  failed=""; \
+  $(call signoff_verdicts,$(2),$(4)); \
+  echo "$$failed" > build/signoff/lane_$(1).failed ) &
+endef
+
+signoff_builds := bank-abstract top-gds eco-synth eco-gds tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds \
+  tce_bank_$(COMPACT)-abstract tce_top_$(COMPACT)-gds
+
+signoff: $(signoff_builds)
 	@mkdir -p build/signoff
-	@rm -f $(addprefix build/signoff/,$(addsuffix .log,$(subst :, ,$(SIGNOFF_LANES))))
+	@rm -f $(addprefix build/signoff/,$(addsuffix .log,$(SIGNOFF_CONFIGURATIONS))) build/signoff/lane_*.failed
+	@$(MAKE) --no-print-directory eco-sources compact-sources
 	@lanes=""; \
-	for lane in $(SIGNOFF_LANES); do \
-	  ( $(call signoff_levels,$${lane//:/ },$(SIGNOFF_LANE_JOBS)) ) & \
-	  lanes="$$lanes $$!"; \
-	done; \
+	$(call signoff_lane,850,tce_bank tce_top tce_top_eco,$(SIGNOFF_LANE_JOBS_850),$(SIGNOFF_SCRIPTS)) \
+	lanes="$$lanes $$!"; \
+	$(call signoff_lane,$(GRADE),tce_bank_$(GRADE) tce_top_$(GRADE),$(SIGNOFF_LANE_JOBS_GRADE),$(GRADE_CHECKS)) \
+	lanes="$$lanes $$!"; \
+	$(call signoff_lane,$(COMPACT),tce_bank_$(COMPACT) tce_top_$(COMPACT),$(SIGNOFF_LANE_JOBS_COMPACT),$(COMPACT_LANE_CHECKS)) \
+	lanes="$$lanes $$!"; \
 	wait $$lanes; \
 	failed=""; \
-	$(call signoff_verdicts,$(subst :, ,$(SIGNOFF_LANES)),$(SIGNOFF_SCRIPTS)); \
-	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS at both levels, the ECO and the 1 GHz grade, and every own check passed"
+	for lane in 850 $(GRADE) $(COMPACT); do \
+	  test -f build/signoff/lane_$$lane.failed || { failed="$$failed lane-$$lane"; continue; }; \
+	  failed="$$failed $$(cat build/signoff/lane_$$lane.failed)"; \
+	done; \
+	failed=$$(echo $$failed); \
+	$(call signoff_verdicts,,$(SIGNOFF_FINAL_CHECKS)); \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off: $$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS at both levels, the ECO, the 1 GHz grade and the compact derivative, and every own check passed"
 .PHONY: signoff
 
 signoff-$(GRADE): tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds
@@ -155,18 +186,29 @@ signoff-$(GRADE): tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds
 	echo "make signoff-$(GRADE): SIGNOFF PASS at tce_bank_$(GRADE) and tce_top_$(GRADE), and every own check of the grade passed"
 .PHONY: signoff-$(GRADE)
 
+# The derivative alone, from RTL to GDS, sign-off and its own checks. Its
+# savings need the released grade's sign-off as well (make compact-savings).
+signoff-$(COMPACT): tce_bank_$(COMPACT)-abstract tce_top_$(COMPACT)-gds
+	@mkdir -p build/signoff
+	@$(call signoff_levels,tce_bank_$(COMPACT) tce_top_$(COMPACT),$(SIGNOFF_JOBS)); \
+	failed=""; \
+	$(call signoff_verdicts,tce_bank_$(COMPACT) tce_top_$(COMPACT),$(COMPACT_LANE_CHECKS)); \
+	if [ -n "$$failed" ]; then echo "make signoff-$(COMPACT): not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff-$(COMPACT): SIGNOFF PASS at tce_bank_$(COMPACT) and tce_top_$(COMPACT), and every own check of the derivative passed"
+.PHONY: signoff-$(COMPACT)
+
 # hand-off views of both levels, each of them present and not empty, and
 # the integration notes' tables those of the same layout. The ECO's views
 # are kept, and make eco-views writes their own checksum list. The 1 GHz
 # grade's views have a checksum list in each of their two folders.
-views: bank-views top-views doc-tables-check grade-views
+views: bank-views top-views doc-tables-check grade-views compact-views
 	@missing=0; \
 	for file in $(bank_handoff_files) $(top_handoff_files); do \
 	  test -s $$file || { echo "views: $$file is missing or empty"; missing=1; }; \
 	done; \
 	test $$missing -eq 0
 	@for file in $$(find $(HANDOFF) -type f ! -name SHA256SUMS); do \
-	  case " $(bank_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(grade_handoff_files) " in \
+	  case " $(bank_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(grade_handoff_files) $(compact_handoff_files) " in \
 	    *" $$file "*) ;; \
 	    *) echo "views: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \
