@@ -53,7 +53,7 @@ slot-proof-bad: eco-sources
 	@echo "slot proof: a limit of 6 fails as expected"
 
 # The ingress behaviour and the wait bound once more with z3 as the solver,
-# each stopped after 20 minutes. Only a proof of both passes.
+# each stopped after an hour. Only a proof of both passes.
 .PHONY: slot-proof-z3
 slot-proof-z3: eco-sources
 	$(call slot_proof_run,ingress_z3)
