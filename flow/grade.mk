@@ -46,7 +46,7 @@ $(GRADE_TOP_BUILD)/synth/tce_top.v: $(GRADE_TOP_BUILD)/synth/sources.sha256
 # the layout stages and views of each level, through the 850 MHz grade's
 # rules with the grade's folders and files
 grade_bank_vars = BANK_BUILD=$(GRADE_BANK_BUILD) BANK_SDC=$(GRADE_BANK_SDC) FLOW_GRADE=$(GRADE) \
-  bank_handoff=$(GRADE_HANDOFF_BANK)
+  bank_handoff=$(GRADE_HANDOFF_BANK) BANK_IMAGES=doc/images/$(GRADE)
 # Every variable that flow/top.mk exports is named here, because the
 # sub-make would otherwise take the 850 MHz grade's value from the
 # environment rather than derive its own.
