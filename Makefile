@@ -11,11 +11,13 @@ include flow/top.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/compact.mk
+-include tests/window/compact.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
 include flow/grade_checks.mk
 include flow/compact_checks.mk
 -include tests/slot_proof/proof.mk
+-include tests/window_proof/proof.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -33,7 +35,7 @@ help:
 # checks of every landing
 CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test \
   ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
-  ci-scan-1ghz ci-slot-proof ci-eco-synth-timing
+  ci-scan-1ghz ci-slot-proof ci-eco-synth-timing ci-bench-compact ci-early-bank-compact ci-window-proof
 
 ci:
 	@mkdir -p build/ci
@@ -58,6 +60,16 @@ ci-bench-eco: eco-sources
 
 ci-bench-1ghz: eco-sources
 	$(SIGNOFF) run signoff/tce_top_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_1ghz_bench
+
+ci-bench-compact: compact-sources
+	$(SIGNOFF) run signoff/tce_top_$(COMPACT).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_compact_bench
+
+# the derivative's window bound and its bad case, and the window fill case
+# failing on a window that misses entries
+ci-window-proof: window-proof window-proof-bad compact-window-case-bad
+
+ci-early-bank-compact: tce_bank_$(COMPACT)-place
+	$(SIGNOFF) run signoff/tce_bank_$(COMPACT).toml --early $(COMPACT_BANK_BUILD)/place/tce_bank.def --out build/ci/bank_compact_early
 
 # the wait bound of the patched slot arbiter, and the same check failing on a
 # limit below the age, and the directed allocation cases failing on changed arbiters
@@ -109,8 +121,8 @@ SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-
 SIGNOFF_SCRIPTS += eco-flat-timing eco-scan-shift eco-xcheck eco-vt-share eco-idle-power eco-window-peak eco-check-floorplan
 # the derivative's savings read the released grade's sign-off and idle power,
 # so they come once every lane has ended
-COMPACT_LANE_CHECKS := $(filter-out compact-savings,$(COMPACT_CHECKS))
-SIGNOFF_FINAL_CHECKS := compact-savings
+COMPACT_LANE_CHECKS := $(filter-out compact-savings compact-savings-bad,$(COMPACT_CHECKS))
+SIGNOFF_FINAL_CHECKS := compact-savings-bad compact-savings
 
 # Three lanes run side by side, each signing off its configurations in order,
 # since a top reads the sign-off report of its partition, and then running its
@@ -219,4 +231,4 @@ views: bank-views top-views doc-tables-check grade-views compact-views
 
 .PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
 .PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing
-.PHONY: ci-bench-1ghz ci-early-bank-1ghz ci-scan-1ghz
+.PHONY: ci-bench-1ghz ci-early-bank-1ghz ci-scan-1ghz ci-bench-compact ci-early-bank-compact ci-window-proof

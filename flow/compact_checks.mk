@@ -28,7 +28,7 @@ compact_patched_sources = CHECKS_DIR=$(COMPACT_CHECKS_DIR) RTL_FILES="$(COMPACT_
 
 COMPACT_CHECKS := compact-flat-timing compact-flat-timing-bad compact-scan-shift compact-xcheck \
   compact-vt-share compact-idle-power compact-window-peak compact-check-floorplan compact-check-power-sources \
-  window-proof window-proof-bad compact-savings
+  compact-window-case-bad window-proof window-proof-bad compact-savings-bad compact-savings
 
 .PHONY: $(COMPACT_CHECKS) compact-checks
 

@@ -1,4 +1,5 @@
 WINDOW_DIR ?= $(CHECKS_DIR)/window
+# a run is a test name, or test:seed for a seed of its own
 WINDOW_TESTS ?= workload random
 WINDOW_SEED ?= 1
 WINDOW_LIMIT_S ?= 600
@@ -14,15 +15,18 @@ window_bench = $(CHECK_MEMORY_MODELS) $(sort $(wildcard $(CHECK_BENCH_DIR)/cells
 window-peak:
 	@mkdir -p $(WINDOW_DIR)
 	@failed=0; \
-	for test in $(WINDOW_TESTS); do \
-	  log=$(WINDOW_DIR)/$$test.log; \
+	for run in $(WINDOW_TESTS); do \
+	  test=$${run%%:*}; \
+	  seed=$(WINDOW_SEED); \
+	  case $$run in *:*) seed=$${run#*:};; esac; \
+	  log=$(WINDOW_DIR)/$${run/:/_seed}.log; \
 	  if timeout $(WINDOW_LIMIT_S) $(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(RTL_FILES) $(window_bench) \
-	       tests/window/tce_window_probe.sv +test=$$test +seed=$(WINDOW_SEED) $(CHECK_PLUSARGS) > $$log 2>&1 \
+	       tests/window/tce_window_probe.sv +test=$$test +seed=$$seed $(CHECK_PLUSARGS) > $$log 2>&1 \
 	     && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
 	     && grep -q "^FIGURE window_peak_entries [0-9]" $$log; then \
-	    echo "window: $$test, $$(grep -m 1 '^FIGURE window_peak_entries' $$log)"; \
+	    echo "window: $$run, $$(grep -m 1 '^FIGURE window_peak_entries' $$log)"; \
 	  else \
-	    echo "window: the $$test run fails or gives no peak, see $$log"; \
+	    echo "window: the $$run run fails or gives no peak, see $$log"; \
 	    failed=1; \
 	  fi; \
 	done; \
