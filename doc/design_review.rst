@@ -13,7 +13,9 @@ are the review of its second form, worked the same way, with the findings of
 the bench and the formal check of the arbiter that came up while it was
 built. R39 to R47 are the review of its third form, worked the same way, and
 R48 to R58 the review of the 1 GHz grade, worked from the requirements, the
-plan and the grade's limits alone. The
+plan and the grade's limits alone, and R59 to R70 the review of the compact
+derivative's plan section, worked from the requirements, the plan, the
+interface specification and the derivative's limits alone. The
 third form has no registered hold, so the fixes of R31, R32, R34, R36, R37
 and R38 that name it are superseded by R39, R41 and R44. Bench runs are
 named by their +test argument.
@@ -605,3 +607,117 @@ notes.
      - SLVT is allowed at the top after routing only, in the closure stage,
        on late cells of the same footprint.
      - make grade-vt-share (SLVT over all levels)
+   * - R59
+     - Compact derivative: the section counted only pending writes in a
+       window entry, while rule 3 of Holder and hold kept a holder's highest
+       count in its window entry. Read one way, a head insert's counter loses
+       its entry once its write lands and a later increment past a queued
+       threshold fires nothing; read the other way, one walk, four queued
+       appends and three operations in flight fill all eight entries, and
+       the intake has no back-pressure.
+     - high
+     - The plan had the holder's place wrong. The highest count of a holder
+       or queued append is kept in its list-manager item (four items), which
+       every update of that counter raises, and hold stops the ports while
+       any item is queued; the window entry holds only the counter word
+       while writes are pending. Rule 3, the Hazard window text and the
+       section now say so. The bound of three valid entries is proved on the
+       RTL under the port rules, so no back-pressure is added.
+     - make window-proof (at most 3 entries, every lookup finds its entry),
+       window-proof-bad, compact-window-peak, +test=lists (window fill case)
+   * - R60
+     - Compact derivative: at depth 8 all eight identifier codes are live
+       entries, so a free search that defaults to 0 would overwrite entry 0
+       in a full window without a sign.
+     - medium
+     - The section says that allocation rests on the intake's assertion
+       that every lookup finds a hit or a free entry, which the proof shows
+       always holds.
+     - make window-proof (the intake's assertion is in the proved model)
+   * - R61
+     - Compact derivative: the peak of three came from traffic without
+       holders, the peak run only reported, and the proof's property,
+       assumptions and failure mode were not given.
+     - medium
+     - The section gives the property, the assumptions with their sections,
+       the abstraction and the tight bound; the peak run fails on a full
+       window, and the directed case fills windows with holders and
+       appends.
+     - make window-proof, window-proof-bad, compact-window-peak,
+       compact-window-case-bad
+   * - R62
+     - Compact derivative: 104 registers an entry cannot hold the fields
+       that the plan listed (140 bits with the highest count), and the
+       identifier narrowing was counted in the loop only.
+     - medium
+     - The plan lists the entry as pending count, index and counter word
+       (104 bits); the intake's identifiers are combinational, so the loop's
+       10 registers are the whole of it (4,280 - 12 x 104 - 10 = 3,022).
+     - depth-8 synthesis (3,022 registers), sign-off size
+   * - R63
+     - Compact derivative: the rule "nearest 53%" picks 238 sites (52.96%),
+       not 237.
+     - low
+     - The rule is the widest width that does not start below 53%, which is
+       also three 3.456 um steps narrower, so the east copies keep their
+       grid phase.
+     - make compact-check-floorplan (utilization), floorplan stage
+   * - R64
+     - Compact derivative: the section did not say that the derivative has
+       frozen outline and pin records of its own.
+     - medium
+     - It has, written from its placed layouts and held by its floorplan
+       check.
+     - make compact-check-floorplan
+   * - R65
+     - Compact derivative: north pins "centred on the axis" are not the
+       released places moved with the axis.
+     - low
+     - The pin placer keeps each pin's track relative to the axis, and every
+       one of the 590 pins lies exactly 10.368 um west of its released
+       place; the section says so.
+     - make compact-check-floorplan (frozen pin places), sign-off slack on
+       the port paths
+   * - R66
+     - Compact derivative: 120 VDD against 96 VSS feed points cannot come
+       from one 40 um array on a narrower die, and the drop estimate was not
+       derived.
+     - medium
+     - The array stays 6 by 8 bumps; the count differs because each bump
+       feeds the straps of its net under its pad, and the straps fall under
+       the pads differently on the narrower die. The estimates are marked as
+       such.
+     - sign-off ir at both levels, make compact-check-power-sources
+   * - R67
+     - Compact derivative: the mean chain length was 1,609.5 where the
+       chains give 1,609.7; 273-flop segments would balance better; the four
+       registers on no chain were not named.
+     - low
+     - Mean corrected; the segment rule of the 1 GHz grade (rounded down) is
+       kept and stated; the four are the reset synchronizers' flops, which
+       have an asynchronous reset.
+     - make compact-scan-shift (scan balance), CI scan check
+   * - R68
+     - Compact derivative: hold across the mirrored copies was not
+       addressed, and the top's tree and its balancing to the new partition
+       were not stated.
+     - low
+     - The section names the 850 MHz grade's tree and its balancing to the
+       derivative's own views, written one corner a session.
+     - make compact-flat-timing (all four placements, FF)
+   * - R69
+     - Compact derivative: 84,618 cells are 18% below the requirements'
+       103,000 with no target of its own named, and the spine's growth of
+       29% in layout was not explained.
+     - low
+     - The section names the derivative's own cell and area limits and says
+       that 103,000 does not apply; the spine's growth is given by kind
+       (repeaters, hold buffers) against release 1.0.
+     - sign-off size and placement at both levels
+   * - R70
+     - Compact derivative: how the depth reaches the hardened partition's
+       name was not stated.
+     - low
+     - The module keeps the name tce_bank; the derivative's views are kept
+       apart by their build folders and are read only by its own top.
+     - sign-off levels of tce_top_compact

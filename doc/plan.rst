@@ -155,9 +155,10 @@ loop from lookup to landed write.
 
 One operation enters a bank every two cycles, and an entry is held from the
 lookup in cycle 1 to the landed write-back about five cycles later, so three
-entries cover the loop. Pops and inserts keep their counter's entry while
-they run, but one counter takes one entry however many operations it has in
-flight. Traffic therefore fills few entries: ``make window-peak`` reports a
+entries cover the loop. An entry is freed when the last write pending on
+it lands, and one counter takes one entry however many operations it has in
+flight. A pop or insert keeps its counter in the list manager's item queue,
+not in the window. Traffic therefore fills few entries: ``make window-peak`` reports a
 peak of 2 valid entries in any bank over the sustained workload and 3 over
 random traffic with all four ports saturated. Every depth in the accepted
 range covers the loop, and HAZARD_DEPTH is set by size (section Size). The
@@ -182,9 +183,11 @@ notes describe.
 2. A counter has at most one holder, which is a second pop for one update or
    an insert walk of the list manager.
 3. While a counter is held, operations on it update the count and skip the
-   compare. Its window entry keeps the highest count reached since the holder
-   started. The holder pops while that highest count reaches the head
-   threshold, and then resets it to the current count.
+   compare. The holder's item in the list manager's queue (four items) keeps
+   the highest count reached since the holder started, and the window entry
+   keeps only the counter word while writes to it are pending. The holder
+   pops while that highest count reaches the head threshold, and then resets
+   it to the current count.
 4. Appends to a held counter queue behind the holder in grant order. A queued
    append keeps the highest count reached since its grant, including the
    count at the grant. When its turn comes it fires if that count reaches its
@@ -197,8 +200,10 @@ notes describe.
 6. A second pop and a head insert take an empty slot. The bank asks for one by
    raising hold. If hold is high in cycle t, the spine grants the bank nothing
    from cycle t until hold falls, so op_valid is low from cycle t + 1 and only
-   the operations granted before then still arrive. Window entries,
-   fire-queue places and append-queue places are reserved for those.
+   the operations granted before then still arrive. Fire-queue places and
+   append-queue places are reserved for those. The window needs no
+   reservation, since at most three of its entries are ever valid (section
+   Compact derivative).
 7. An entry returns to the free list only after its fire is in the fire
    queue.
 
@@ -488,8 +493,9 @@ buffers on the zero-budget port paths; the spine growth record in runs/
 breaks this down.
 
 HAZARD_DEPTH is the design's one sizing parameter. One window entry holds
-104 registers (index, count, head threshold, head pointer and valid, highest
-count and flags) with its index comparator and its share of the forwarding
+104 registers (a pending-write count of 3 bits, the 9-bit index and the
+92-bit counter word: count, head threshold, head pointer, head valid and
+poison) with its index comparator and its share of the forwarding
 multiplexer, about 380 cells after synthesis. Inside the accepted range of 8
 to 24 it is set to the depth whose layout brings the placed count of all
 levels nearest the planned size. Depths 18, 19 and 20 were carried to the
@@ -956,3 +962,180 @@ after routing), although sign-off holds scan_en low in mission mode and
 times it at the shift clock. The grade's layout therefore gives scan_en no
 input delay at the top, which keeps its hold repair, and sign-off's modes
 are unchanged.
+
+Compact derivative
+------------------
+
+The compact derivative is the 850 MHz block with a hazard window of 8
+entries in each partition, the lowest depth that the specification accepts.
+It keeps the function of release 1.1 (the spine with the slot-allocation
+patch) and every target of the 850 MHz grade: clocks, modes, port names and
+budgets, the IR shares, 2.5 mW per active SRAM, the SLVT share, the idle
+ratio, latency of 12 cycles or fewer, 1,700 increments per us and 1.68
+random updates a cycle. It is not the full-size design. Its cell limit is
+the specification's 33,000 a partition, its area goals are at most
+15,000 um² a partition and 73,500 um² for the die, and the requirements'
+103,000 cells do not apply to it. The released layouts stay as they are.
+The derivative's levels are tce_bank_compact and tce_top_compact, built by
+the same flow with a settings file for each level. The partition module
+keeps the name tce_bank, so its views replace the released partition's only
+in the derivative's top, and the build folders keep the two apart.
+
+Window depth and identifiers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window entry is valid while writes to its counter are pending. The intake
+adds one to the entry that its lookup returns, and the write stage takes one
+away when the write lands, so an entry lives from the cycle after its lookup
+to the landing of the last write, five cycles or six when a read delays the
+write. A pop or insert keeps its counter in the list manager's item queue,
+not in the window, and holds the ports while any item is queued, so holders
+take no window entries of their own. Operations reach a bank at most every
+other cycle, so the read, correct, update, result and write stages hold at
+most three operations, and at most three entries are valid. The twelve
+entries removed from each partition were never reached by traffic in the
+released design, and each took 104 registers and about 380 cells.
+
+The bound is proved on the derivative's RTL by k-induction
+(``make window-proof``): each pending count equals the number of operations
+in the five stages that carry its identifier, no more than three entries
+are valid, and every lookup finds its counter's entry or a free one, which
+is the intake's own assertion. The assumptions are the bank port rules of
+the specification: op_valid never in two consecutive cycles, op_valid low
+from the cycle after hold is high, wake ahead of op_valid, and a reset at
+the start. The SRAMs' read data and the fire queue, ring node and register
+file's outputs are free inputs, which over-approximates the bank. A limit of
+two fails with a trace (op_valid in cycles 2, 4 and 6 to three counters), so
+three is tight. The bound rests on the spine's side of the hold rule, which
+the slot proof asserts for the arbiter but no proof covers for the whole
+spine. Without that rule a bounded run reaches four entries.
+
+The derivative's bench adds a directed case inside the lists run, which
+tries to fill the window of bank 3 with inserts into long lists on 24
+counters from all four ports while pops and second pops run, and with
+bursts that bring one counter back every second slot behind zero to two
+other valid entries. Every response, count and fire is checked against the
+model. It reaches three entries, as the random runs do, and is the first
+run of the bench to hit entries 1 and 2 of a window. On a window whose
+lookup misses entries 2 and up it fails inside its own phase
+(``make compact-window-case-bad``). ``make compact-window-peak`` runs the
+window probe over all twelve runs of the bench and fails if any run reaches
+a full window.
+
+HAZARD_DEPTH 8 gives ID_WIDTH 3 in place of 5. The intake's hit, free and
+lookup identifiers narrow to 3 bits (combinational), and the read table then
+has exactly one row for each entry, so no identifier lies past the last
+entry. Allocation does not rely on a spare code for a full window: the
+intake asserts that every lookup finds a hit or a free entry, and the proof
+shows that it always does. The counter loop carries the identifier in its
+read, correct, update, result and write stages, which lose 2 bits each. The
+partition's registers fall from 4,280 to 3,022, which is 12 entries of 104
+and those 10. The testbench's reference model keeps counts, lists and fires
+per counter and never models window entries, so neither it nor the bench's
+checks change with the depth. The window probe takes its width from the
+intake's parameter.
+
+Outline and die
+~~~~~~~~~~~~~~~
+
+The partition keeps its height of 143.910 um (533 rows of 0.270 um), its
+three memory columns on the west edge and the height and order of every pin
+on the spine-facing east edge. Only the width changes. The depth-8 synthesis
+gives 13,501 standard cells (3,022 registers), which with the macros cover
+7,836 um², and the width is the widest multiple of the 0.432 um site that
+does not start placement below 53%: 237 sites start at 53.18%, where 238
+would start at 52.96%. The 24 sites removed are 10.368 um, three steps of
+the 3.456 um grid that the site and the M5 strap pitch share, so the east
+copies keep their phase to that grid.
+
+=============================  ==================  ==================
+item                           release 1.0         compact
+=============================  ==================  ==================
+partition width                112.752 um (261)    102.384 um (237)
+partition height               143.910 um          143.910 um
+partition area                 16,226 um²          14,734 um²
+partition aspect               1:1.28              1:1.41
+starting utilization           53.1%               53.2%
+die                            249.696 x 315.900   228.960 x 315.900
+die area                       78,879 um²          72,328 um²
+=============================  ==================  ==================
+
+The die is two partitions and the spine column of 24.192 um (seven steps of
+3.456 um), so it narrows by twice the partition's 10.368 um and its axis
+moves from 124.848 to 114.480 um. The east partitions stand at 126.576 um.
+The north and south bands, the channel of 5.130 um and both pin orders are
+kept, and the pin placer sets every top pin on the same track relative to
+the axis, so each of the 590 pins lies 10.368 um west of its released place
+and keeps its offset to the spine column and its port register. The port
+paths are therefore as long as released. The derivative's outline, pin
+places and partition places are frozen from its placed layouts in its own
+records (flow/frozen/tce_bank_compact.toml and tce_top_compact.toml), which
+its floorplan check holds, as the released records hold the released
+layouts. The area goals leave 1.8% (partition) and 1.6% (die).
+
+Size
+~~~~
+
+=========================================  ===========  ===========  ===========
+item                                       release 1.0  release 1.1  compact
+                                                        spine
+=========================================  ===========  ===========  ===========
+partition, synthesized                     18,110                    13,501
+partition registers                        4,280                     3,022
+partition as placed                        21,239                    16,263
+of which hold buffers                      1,210                     972
+spine, synthesized                         14,341       15,194       15,194
+spine as placed                            17,900                    19,566
+all levels as placed                       102,856                   84,618
+=========================================  ===========  ===========  ===========
+
+Counts are standard cells without fill, tap or decap cells, from the trial
+layouts. The derivative's spine is release 1.1's built anew at 850 MHz, with
+synthesis aimed 10% below the period as for the ECO. It grows by 29% in
+layout against release 1.0's 25%: 2,362 repeaters against 1,959 and 1,218
+hold buffers against 799, most of both on the deeper allocation logic
+between the partitions' hold pins and the grant registers and on the
+request ports.
+
+Clock and hold
+~~~~~~~~~~~~~~
+
+The top's tree is the 850 MHz grade's: a trunk from the die's north edge to
+the centre and one branch to each row of partitions and one to the spine,
+with the stock tree below. The top is balanced against the derivative's own
+partition views, written one corner a session, since the partition's tree
+with 3,022 registers has its own insertion delay. The trunk's geometry is
+unchanged, so the branches to the mirrored copies differ as released.
+Hold across the copies at the fast corner is judged by flat timing over both
+levels with all four placements (``make compact-flat-timing``).
+
+Scan
+~~~~
+
+Each partition core chain holds 1,458 flops and its ring chain 102, and the
+four registers of the two reset synchronizers, which have an asynchronous
+reset, are on no chain. The top balances its chains as the 1 GHz grade does:
+a segment of the spine's core flops runs behind each of the eight partition
+core chains, cut as (3,914 - 1,458) / 9 rounded down, which is 272. The
+partition chains then hold 1,730 flops, chain 8 keeps the other 1,738 of the
+spine's 3,914, and chain 9 (ring domain) holds 519. The longest chain is
+8.0% above the mean of 1,609.7, within the 10% that the scan balance check
+holds; that check bounds the longest chain only. A load takes 1,738 shift
+cycles (17.4 us at 10 ns).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The SRAMs' 2.5 mW each are unchanged and the partition loses about a
+quarter of its standard cells, so each partition draws less than the
+released one, from a grid of the same pitches over a narrower outline. The
+released sign-off drops were 0.25% (VDD) and 0.53% (VSS) in the partition
+and 1.14% and 1.10% at the top. The partition's grid keeps every strap
+pitch, so its drop is expected at or below the released one against a 1.0%
+share. The top's bump array stays 6 by 8 at a 40 um pitch, centred on the
+die, with VDD and VSS alternating, and each bump feeds the M9 straps of its
+net under its 16 um pad at three points. On the narrower die the straps fall
+under the pads differently, which gives 120 VDD and 96 VSS feed points
+against the released 108 and 96. With less current, the top's drop is
+expected near the released 1.1% against a 2.0% share. These are estimates, and
+sign-off's drop analysis gives the derivative's figures.
