@@ -27,7 +27,7 @@ def read_report(path):
             report = json.load(handle)
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
-    if not report.get("verdict", "").startswith("SIGNOFF PASS"):
+    if report.get("verdict") != "PASS":
         fail(f"{path} is not signed off ({report.get('verdict')})")
     return report["figures"]
 
