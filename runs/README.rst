@@ -46,6 +46,12 @@ GT1     top 1G    sign-off, FAIL           +18.9      0       +18.3    0        
 G10     top 1G    GDS, flow timing         +26.4      0       +18.8    0         0      78,879    20,661  grade_03_signoff.rst
 GT2     top 1G    sign-off, PASS           +18.5      0       +18.5    0         0      78,879    20,661  grade_03_signoff.rst
 R4      all       make signoff, PASS       +18.5      0       +17.4    0         0      78,879    n/a     release_1_2.rst
+C1      both C    GDS, own checks          +30.8      0       +11.9    0         0      72,328    84,618  compact_01_trial.rst
+CT0     top C     sign-off slack, PASS     +25.7      0       +18.0    0         0      72,328    19,566  compact_01_trial.rst
+CB1     bank C    sign-off, FAIL           +112.5     0       +9.1     0         0      14,734    16,263  compact_02_signoff.rst
+CT1     top C     sign-off, FAIL           +25.7      0       +18.0    0         0      72,328    19,566  compact_02_signoff.rst
+CB2     bank C    sign-off, PASS           +112.5     0       +9.1     0         0      14,734    16,263  compact_02_signoff.rst
+CT2     top C     sign-off, PASS           +25.7      0       +18.0    0         0      72,328    19,566  compact_02_signoff.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -110,4 +116,15 @@ R4 is make signoff in a fresh clone of commit f46a3c9 (tag v1.2) from an
 empty build folder, over the five configurations, which repeated every
 recorded figure; its slack column gives the worst of the five (setup of
 tce_top_1ghz, hold of tce_bank_1ghz).
+
+Rows C1 to CT2 are the compact derivative: bank C is tce_bank_compact and
+top C tce_top_compact. C1 built both levels once on the derivative's
+outlines; its slack is the flow's own after routing, the worse level's
+(setup of the top, hold of the partition), and its cells are all levels.
+CT0 ran sign-off's slack and parasitics checks alone on C1's top. CB1 and
+CT1 are full sign-off runs of the same layouts that failed only for the
+missing rows of runs/signoff.csv (and, at the top, the partition's verdict
+that follows from it). CB2 and CT2 are the derivative's sign-off runs with
+--record, on the same layouts with the derivative's final bench patch, whose
+figures runs/signoff.csv records for tce_bank_compact and tce_top_compact.
 

@@ -76,6 +76,46 @@ tce_bank_1ghz,setup_slack_ns,0.03497
 tce_bank_1ghz,synth_cells,17924
 tce_bank_1ghz,timed_endpoints,18434
 tce_bank_1ghz,wire_length_um,162801
+tce_bank_compact,bench_allocation_wait_cycles,7
+tce_bank_compact,bench_contention_fadd_latency_cycles,32
+tce_bank_compact,bench_contention_latency_margin_cycles,30
+tce_bank_compact,bench_fadd_latency_cycles,10
+tce_bank_compact,bench_fadd_latency_port0_bank0,10
+tce_bank_compact,bench_fadd_latency_port0_bank1,10
+tce_bank_compact,bench_fadd_latency_port0_bank2,10
+tce_bank_compact,bench_fadd_latency_port0_bank3,10
+tce_bank_compact,bench_fadd_latency_port1_bank0,10
+tce_bank_compact,bench_fadd_latency_port1_bank1,10
+tce_bank_compact,bench_fadd_latency_port1_bank2,10
+tce_bank_compact,bench_fadd_latency_port1_bank3,10
+tce_bank_compact,bench_fadd_latency_port2_bank0,10
+tce_bank_compact,bench_fadd_latency_port2_bank1,10
+tce_bank_compact,bench_fadd_latency_port2_bank2,10
+tce_bank_compact,bench_fadd_latency_port2_bank3,10
+tce_bank_compact,bench_fadd_latency_port3_bank0,10
+tce_bank_compact,bench_fadd_latency_port3_bank1,10
+tce_bank_compact,bench_fadd_latency_port3_bank2,10
+tce_bank_compact,bench_fadd_latency_port3_bank3,10
+tce_bank_compact,bench_idle_end_ns,7486.42
+tce_bank_compact,bench_idle_start_ns,430.71
+tce_bank_compact,bench_increments_per_us,1700.68
+tce_bank_compact,bench_random_mixed_per_cycle,0.455
+tce_bank_compact,bench_random_updates_per_cycle,1.686
+tce_bank_compact,bench_workload_end_ns,15083.4
+tce_bank_compact,bench_workload_start_ns,12825.5
+tce_bank_compact,cell_area_um2,2415.85
+tce_bank_compact,core_area_um2,14734.1
+tce_bank_compact,die_area_um2,14734.1
+tce_bank_compact,excepted_endpoints,1430
+tce_bank_compact,exceptions,9
+tce_bank_compact,hold_slack_ns,0.009061
+tce_bank_compact,max_delays_ns,19.176
+tce_bank_compact,period_ns,1.176
+tce_bank_compact,power_mw,29.7942
+tce_bank_compact,setup_slack_ns,0.112511
+tce_bank_compact,synth_cells,13501
+tce_bank_compact,timed_endpoints,13402
+tce_bank_compact,wire_length_um,141522
 tce_top,bench_fadd_latency_cycles,10
 tce_top,bench_fadd_latency_port0_bank0,10
 tce_top,bench_fadd_latency_port0_bank1,10
@@ -153,6 +193,46 @@ tce_top_1ghz,setup_slack_ns,0.018548
 tce_top_1ghz,synth_cells,15396
 tce_top_1ghz,timed_endpoints,17384
 tce_top_1ghz,wire_length_um,259851
+tce_top_compact,bench_allocation_wait_cycles,7
+tce_top_compact,bench_contention_fadd_latency_cycles,32
+tce_top_compact,bench_contention_latency_margin_cycles,30
+tce_top_compact,bench_fadd_latency_cycles,10
+tce_top_compact,bench_fadd_latency_port0_bank0,10
+tce_top_compact,bench_fadd_latency_port0_bank1,10
+tce_top_compact,bench_fadd_latency_port0_bank2,10
+tce_top_compact,bench_fadd_latency_port0_bank3,10
+tce_top_compact,bench_fadd_latency_port1_bank0,10
+tce_top_compact,bench_fadd_latency_port1_bank1,10
+tce_top_compact,bench_fadd_latency_port1_bank2,10
+tce_top_compact,bench_fadd_latency_port1_bank3,10
+tce_top_compact,bench_fadd_latency_port2_bank0,10
+tce_top_compact,bench_fadd_latency_port2_bank1,10
+tce_top_compact,bench_fadd_latency_port2_bank2,10
+tce_top_compact,bench_fadd_latency_port2_bank3,10
+tce_top_compact,bench_fadd_latency_port3_bank0,10
+tce_top_compact,bench_fadd_latency_port3_bank1,10
+tce_top_compact,bench_fadd_latency_port3_bank2,10
+tce_top_compact,bench_fadd_latency_port3_bank3,10
+tce_top_compact,bench_idle_end_ns,7486.42
+tce_top_compact,bench_idle_start_ns,430.71
+tce_top_compact,bench_increments_per_us,1700.68
+tce_top_compact,bench_random_mixed_per_cycle,0.455
+tce_top_compact,bench_random_updates_per_cycle,1.686
+tce_top_compact,bench_workload_end_ns,15083.4
+tce_top_compact,bench_workload_start_ns,12825.5
+tce_top_compact,cell_area_um2,3017.16
+tce_top_compact,core_area_um2,72328.5
+tce_top_compact,die_area_um2,72328.5
+tce_top_compact,excepted_endpoints,2626
+tce_top_compact,exceptions,11
+tce_top_compact,hold_slack_ns,0.017995
+tce_top_compact,max_delays_ns,19.176
+tce_top_compact,period_ns,1.176
+tce_top_compact,power_mw,123.845
+tce_top_compact,setup_slack_ns,0.02566
+tce_top_compact,synth_cells,15194
+tce_top_compact,timed_endpoints,17384
+tce_top_compact,wire_length_um,241580
 tce_top_eco,bench_allocation_wait_cycles,7
 tce_top_eco,bench_contention_fadd_latency_cycles,32
 tce_top_eco,bench_contention_latency_margin_cycles,30

@@ -8,8 +8,9 @@ that entry's action to the command engine through one of two fire ports,
 exactly once. The design is built in ASAP7 at 850 MHz as a spine top level
 (tce_top) that places one hardened bank partition (tce_bank) four times, two
 in R0 west of the spine and two mirrored east of it, with 24 SRAMs and
-102,856 placed cells in all, and as a 1 GHz grade in the same outlines and
-pin orders.
+102,856 placed cells in all, as a 1 GHz grade in the same outlines and
+pin orders, and as a compact derivative with a hazard window of 8 entries
+on narrower outlines.
 
 ![tce_top layout](doc/images/tce_top_small.png)
 
@@ -95,6 +96,105 @@ The grade's hand-off is its two finished databases (build/tce_bank_1ghz/finish
 and build/tce_top_1ghz/finish) and their views, which `make views` writes into
 build/handoff/tce_bank_1ghz and build/handoff/tce_top_1ghz (GDS, LEF, Liberty
 at SS, FF and TT, netlist, SPEF, SDC for func and shift).
+
+## Compact derivative
+
+The compact derivative is the 850 MHz block with a hazard window of 8
+entries in each partition, the lowest depth that the specification accepts,
+laid out from RTL to GDS on a partition outline and die narrowed by what the
+removed entries give back. It is not the full-size design: it gives up the
+window's headroom above 8 entries, and it places 84,618 cells where the
+full-size design places 102,856. The partition is rtl/ with HAZARD_DEPTH 8
+(eco/compact/rtl.patch), the spine rtl/ with the slot-allocation patch of
+release 1.1, and the bench the released one with the ECO's bench patch and
+the derivative's own (eco/compact/tb.patch), at the default period; make
+applies them to a copy under build/eco/compact. It is the same flow with a
+settings file per level (flow/*/settings_compact.tcl), the 850 MHz
+constraints, build folders build/tce_bank_compact and build/tce_top_compact,
+and frozen records of its own (flow/frozen/tce_*_compact.toml). The plan's
+section Compact derivative derives the outline, die, counts, chains and
+drop, and the design review's rows R59 to R70 are its review.
+
+At depth 8 no window can fill: `make window-proof` proves by k-induction on
+the derivative's bank that at most 3 entries are valid and that every lookup
+finds its entry, under the bank port rules of the specification, and a
+limit of 2 fails with a trace. The bench adds a window fill case inside the
+lists run, checked against the model, which reaches 3 entries; every one of
+the twelve runs peaks at 3 or below (`make compact-window-peak`).
+
+Figures from the sign-off runs CB2 and CT2 (runs/compact_02_signoff.rst),
+made with --record in the main checkout, and the own checks on the same
+layouts:
+
+| target | limit | tce_bank_compact | tce_top_compact | source |
+|---|---|---|---|---|
+| core clock | 1.176 ns (850 MHz) | met | met | sign-off slack |
+| setup slack, SS with 5% OCV and 35 ps | >= 0 | +112.5 ps | +25.7 ps | sign-off slack |
+| hold slack, FF | >= 0 | +9.1 ps | +18.0 ps | sign-off slack |
+| flat timing, both levels, four placements, port paths | >= 0 | | setup +32.0 ps, hold +19.0 ps (FF) | make compact-flat-timing |
+| sustained workload | >= 1,700 per us | 1,700.68 | 1,700.68 | bench, +test=workload |
+| fetch-and-add latency | <= 12 cycles, equal for every bank | 10 | 10 in all 16 pairs | bench, +test=latency |
+| random updates a cycle | >= 1.68 | 1.686 | 1.686 | bench, +test=random |
+| static IR drop | 1.0% / 2.0% | 0.25% VDD, 0.51% VSS | 0.92% VDD, 0.94% VSS | sign-off ir |
+| SLVT share | <= 35% | | 4.0% (all levels) | make compact-vt-share |
+| idle standard-cell power | <= 15% of workload | | 2.7% (0.83 of 30.95 mW) | make compact-idle-power |
+| window peak, every bench run | < 8 entries | 3 | 3 | make compact-window-peak; make window-proof (at most 3, proved) |
+| starting utilization | 53% | 53.2% | | floorplan stage |
+| outline and area | <= 15,000 / 73,500 um² | 102.384 x 143.910 um, 14,734 um² | 228.960 x 315.900 um, 72,328 um² | sign-off die_area_um2 |
+| partition aspect | 1:1.2 to 1:1.5 | 1:1.41 | | flow/frozen/tce_bank_compact.toml |
+| plain channel | <= 10 um | | 5.13 um | make compact-check-floorplan |
+| cells as placed | <= 33,000 / 30,000 | 16,263 | 19,566 (84,618 all levels) | sign-off placement |
+| scan chains | longest within 10% of the mean | 1,458, 1,458, 102 | chains 0 to 7 1,730, chain 8 1,738, chain 9 519; +8.0% | make compact-scan-shift |
+| sign-off power, TT | | 29.79 mW | 123.84 mW (whole design) | sign-off power |
+| coverage, lines and branches | >= 90% | 96.2%, 95.5% | 96.9%, 96.5% | sign-off coverage |
+| mutants, all and control | >= 85%, 70% | 96.7%, 80% | 100%, 90% | sign-off mutants |
+| DRC, LVS, routing | clean | 0, pass, 0 | 0, pass, 0 | sign-off |
+
+What the derivative saves against the released full-size grade (release
+1.0's layouts, runs B7 and T6 and `make idle-power`), from the same scripts
+and activity, written by `make compact-savings`:
+
+| figure | released | compact | saved | saved |
+|---|---|---|---|---|
+| partition cells as placed | 21,239 | 16,263 | 4,976 | 23.4% |
+| spine cells as placed | 17,900 | 19,566 | -1,666 | -9.3% |
+| all levels cells as placed | 102,856 | 84,618 | 18,238 | 17.7% |
+| partition cell area (um²) | 3,228 | 2,416 | 812 | 25.2% |
+| spine cell area (um²) | 2,862 | 3,017 | -155 | -5.4% |
+| all levels cell area (um²) | 15,772 | 12,681 | 3,092 | 19.6% |
+| partition registers | 4,280 | 3,022 | 1,258 | 29.4% |
+| spine registers | 3,957 | 4,029 | -72 | -1.8% |
+| all levels registers | 21,077 | 16,117 | 4,960 | 23.5% |
+| partition area (um²) | 16,226 | 14,734 | 1,492 | 9.2% |
+| die area (um²) | 78,879 | 72,328 | 6,551 | 8.3% |
+| sign-off power (mW) | 129 | 124 | 5 | 4.2% |
+| leakage at TT, all levels (uW) | 3,153 | 3,168 | -15 | -0.5% |
+| clock power at sign-off (mW) | 7.79 | 6.03 | 1.76 | 22.6% |
+| clock tree buffers, all levels | 1,208 | 939 | 269 | 22.3% |
+| workload standard-cell power (mW) | 38.68 | 30.95 | 7.74 | 20.0% |
+| idle standard-cell power (mW) | 0.81 | 0.83 | -0.01 | -1.8% |
+| workload clock tree power (mW) | 10.95 | 8.48 | 2.47 | 22.6% |
+
+The derivative's routed top and partition, written by
+`make tce_top_compact-pictures` and `make tce_bank_compact-pictures` into
+doc/images/compact:
+
+![tce_top compact layout](doc/images/compact/tce_top_small.png)
+
+The derivative's hand-off is its two finished databases
+(build/tce_bank_compact/finish and build/tce_top_compact/finish) and their
+views, which `make views` writes into build/handoff/tce_bank_compact and
+build/handoff/tce_top_compact (GDS, LEF, Liberty at SS, FF and TT, netlist,
+SPEF, SDC for func and shift).
+
+The cost-down is in the partitions: 4,976 placed cells and 1,258 registers a
+partition, 1,492 um² of outline, and a fifth of the workload's standard-cell
+and clock power. The spine of release 1.1 is larger than release 1.0's
+(1,666 cells more), and the SRAMs' power, which the window does not touch,
+holds the sign-off power to 4.2% less. Leakage is 0.5% higher and idle
+standard-cell power 1.8% higher. The derivative has the larger spine and
+more LVT and SLVT cells (SLVT 4.0% against 2.7%), and the two causes were
+not measured apart.
 
 ## Status
 
@@ -191,16 +291,32 @@ Open points and weaknesses:
   104,628 against the planned 103,000, and the 1 GHz grade 105,717
   (sign-off's all_levels_cells figure, 87,074, counts the partitions by
   their synthesized cells).
-- The z3 run of the slot proof's ingress task proved in 1,194 s once and
-  timed out undecided at its 1,200 s limit in a second run on a loaded
-  machine; the Yices proofs that CI runs decide in seconds, and the z3
-  target is outside CI (runs/eco_05_bench_cases.rst).
-- In the 1 GHz grade, the four-state reset run's own bench has its period
-  fixed at 1.176 ns, so only its random starts run at 1.0 ns. It is a
-  zero-delay RTL run, in which the period changes only the phase of the ring
-  clock against the core clock. The grade's top keeps 18.5 ps of setup at
-  sign-off, on the partitions' hold into the grant, and needs its closure
-  stage's SLVT swaps for it.
+- The z3 run of the slot proof's ingress task, undecided once at an earlier
+  limit of 1,200 s, now has 3,600 s and proved in 957 s (wait task 15 s)
+  with eight to ten other jobs running; the z3 target stays outside CI, and
+  the Yices proofs that CI runs decide in seconds.
+- The 1 GHz grade's top keeps 18.5 ps of setup at sign-off, on the
+  partitions' hold into the grant, and needs its closure stage's SLVT swaps
+  for it. The four-state reset run's own bench now runs at the period of
+  the configuration that it checks (1.000 ns in the grade).
+- The compact derivative's window bound is proved under the bank port
+  rules, and so rests on the spine granting nothing to a bank from the cycle
+  after its hold is high; the slot proof asserts the arbiter's side of that,
+  but no proof covers the whole spine, and without the rule a bounded run
+  reaches 4 entries. The proof clocks the bank every cycle, and that its
+  clock gate changes nothing is proved for the loop, window and list
+  manager's state and argued for the registers loaded under a valid bit.
+  No bench run reaches more than 3 entries, the directed fill case
+  included, so entries 3 to 7 of each window are never taken.
+- The compact partition keeps +9.1 ps of hold at FF at sign-off, on its
+  scan input into the first flop of chain 0, timed with a zero minimum
+  input delay (released partition +18.2 ps); the top's flat timing, where
+  the top's scan input drives it, keeps +19.0 ps.
+- The compact partition's mutant draws leave five survivors, each of a kind
+  that the mutant record already gives with its test and reason: the core
+  reset into the ring side of a crossing, the walk-parity counter's top bit,
+  the ring node's acknowledge term, a poisoned read with a queued append,
+  and the counter loop's busy term (runs/compact_02_signoff.rst).
 - The hazard window has 20 entries, the depth that brings the placed count
   nearest the planned size, but no run of the testbench holds more than 3
   of them valid (`make window-peak`): an entry lives about five cycles and a
@@ -258,20 +374,35 @@ and `grade-flat-timing-bad`). `make slot-cases-bad` runs the allocation
 cases on changed copies of the arbiter, and `make slot-proof-z3` the slot
 proof on z3.
 
+The compact derivative is built by `make tce_bank_compact-STAGE` and
+`make tce_top_compact-STAGE` (synth, floorplan, pdn, place, cts, route,
+finish, gds, abstract, views) from the patched copy that
+`make compact-sources` writes, and signed off alone by
+`make signoff-compact`, which also runs its own checks
+(`make compact-flat-timing` and its bad cases, `compact-scan-shift`,
+`compact-xcheck`, `compact-vt-share`, `compact-idle-power`,
+`compact-window-peak`, `compact-window-case-bad`, `compact-check-floorplan`,
+`compact-check-power-sources`, `window-proof` and `window-proof-bad`).
+`make compact-savings` writes the savings table once the released grade is
+signed off too, `make compact-freeze-outline` writes its frozen records, and
+`make window-proof-z3` runs the window proof on z3.
+
 The checks of every landing, as CI runs them:
 
     make ci
 
-The full build of both levels of both grades from RTL to GDS and the ECO,
-the sign-off command on all five configurations (in two lanes side by side)
-and the project's own checks (flat timing, the four-state reset run, scan
-shift through every chain, SLVT share, idle power, the window peak and the
-floorplan rules):
+The full build of both levels of both grades and the compact derivative
+from RTL to GDS and the ECO, the sign-off command on all seven
+configurations, in three lanes side by side (850 MHz and ECO, 1 GHz,
+compact) that each run their own checks after their sign-off (flat timing,
+the four-state reset run, scan shift through every chain, SLVT share, idle
+power, the window peak, the floorplan rules and, for the derivative, the
+window proof), and then the derivative's savings:
 
     make signoff
 
 Other targets: `make views` (hand-off views of both levels of both grades
-in build/handoff), `make model` (the Murphi protocol models, outside CI),
+and of the compact derivative in build/handoff), `make model` (the Murphi protocol models, outside CI),
 `make window-peak` (the peak number of valid hazard-window entries in the
 workload and random runs), `make top-flat-timing-placements`,
 `make top-spine-growth`, `make bank-place`, `make top-place` and the other
@@ -281,8 +412,8 @@ The project needs the sign-off command `signoff`, which alone decides what is
 signed off, and the synthesis, place-and-route, simulation and equivalence
 tools named in tools/README.rst, with OpenROAD, KLayout, Verilator and the
 ASAP7 platform of OpenROAD-flow-scripts. The ECO's netlist patch needs the
-Python package python-sat, and `make slot-proof` needs SBY with Yices
-(`make slot-proof-z3` with Z3).
+Python package python-sat, and `make slot-proof` and `make window-proof` need SBY with Yices
+(`make slot-proof-z3` and `make window-proof-z3` with Z3).
 `make model` also needs the Debian package rumur. build/ may be a link to a cache folder; every result is
 rebuilt from committed files.
 
@@ -293,11 +424,11 @@ rebuilt from committed files.
 | rtl/ | SystemVerilog of both levels, one module per file |
 | tb/ | testbench, SRAM models with fault injection, kit cell models for own runs |
 | model/ | Python reference model with its self-test, cycle model of slot allocation, Murphi models |
-| eco/ | ECO patches of the released RTL and bench, their design file and make rules |
+| eco/ | ECO patches of the released RTL and bench (slot allocation, compact derivative), their design file and make rules |
 | doc/ | plan, interface specification, design review, model checking, integration notes |
-| flow/ | constraints by mode, the layout stages of both levels, own layout checks, frozen outlines |
+| flow/ | constraints by mode, the layout stages of both levels, settings of each grade and the derivative, own layout checks, frozen outlines |
 | tools/ | tool make includes, synthesis script and equivalence job |
 | signoff/ | sign-off configurations, locked limits, pending items |
-| tests/ | own checks (four-state run, scan shift, window peak) and their bad cases |
+| tests/ | own checks (four-state run, scan shift, window peak, slot and window proofs) and their bad cases |
 | scripts/ | SLVT share and idle power |
 | runs/ | run table and records |
