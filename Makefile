@@ -35,7 +35,7 @@ help:
 # checks of every landing
 CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test \
   ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
-  ci-scan-1ghz ci-slot-proof ci-eco-synth-timing ci-bench-compact ci-early-bank-compact ci-window-proof
+  ci-scan-1ghz ci-slot-proof ci-eco-synth-timing ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact
 
 ci:
 	@mkdir -p build/ci
@@ -63,6 +63,14 @@ ci-bench-1ghz: eco-sources
 
 ci-bench-compact: compact-sources
 	$(SIGNOFF) run signoff/tce_top_$(COMPACT).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_compact_bench
+
+# the derivative's top chains balanced as placed
+ci-scan-compact:
+	$(MAKE) --no-print-directory tce_bank_$(COMPACT)-abstract
+	$(MAKE) --no-print-directory tce_top_$(COMPACT)-place
+	$(MAKE) --no-print-directory grade-scan-balance \
+	  GRADE_SCAN_NETLISTS="$(COMPACT_TOP_BUILD)/place/tce_top.v $(COMPACT_BANK_BUILD)/place/tce_bank.v" \
+	  GRADE_SCAN_BALANCE_DIR=$(COMPACT_CHECKS_DIR)/scan/balance_placed
 
 # the derivative's window bound and its bad case, and the window fill case
 # failing on a window that misses entries
@@ -231,4 +239,4 @@ views: bank-views top-views doc-tables-check grade-views compact-views
 
 .PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
 .PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing
-.PHONY: ci-bench-1ghz ci-early-bank-1ghz ci-scan-1ghz ci-bench-compact ci-early-bank-compact ci-window-proof
+.PHONY: ci-bench-1ghz ci-early-bank-1ghz ci-scan-1ghz ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact
