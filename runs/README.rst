@@ -52,6 +52,7 @@ CB1     bank C    sign-off, FAIL           +112.5     0       +9.1     0        
 CT1     top C     sign-off, FAIL           +25.7      0       +18.0    0         0      72,328    19,566  compact_02_signoff.rst
 CB2     bank C    sign-off, PASS           +112.5     0       +9.1     0         0      14,734    16,263  compact_02_signoff.rst
 CT2     top C     sign-off, PASS           +25.7      0       +18.0    0         0      72,328    19,566  compact_02_signoff.rst
+R5      all       make signoff, PASS       +18.5      0       +9.1     0         0      78,879    n/a     release_1_3.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -127,4 +128,10 @@ missing rows of runs/signoff.csv (and, at the top, the partition's verdict
 that follows from it). CB2 and CT2 are the derivative's sign-off runs with
 --record, on the same layouts with the derivative's final bench patch, whose
 figures runs/signoff.csv records for tce_bank_compact and tce_top_compact.
+
+R5 is make signoff in a fresh clone of commit 8bc7f9b (tag v1.3) from an
+empty build folder, over the seven configurations in three lanes, which
+repeated every recorded figure; its slack column gives the worst of the
+seven (setup of tce_top_1ghz, hold of tce_bank_compact) and its area the
+largest die.
 

@@ -123,8 +123,8 @@ lists run, checked against the model, which reaches 3 entries; every one of
 the twelve runs peaks at 3 or below (`make compact-window-peak`).
 
 Figures from the sign-off runs CB2 and CT2 (runs/compact_02_signoff.rst),
-made with --record in the main checkout, and the own checks on the same
-layouts:
+made with --record in the main checkout at commit 2c52f49's flow and
+repeated by the release run R5, and the own checks on the same layouts:
 
 | target | limit | tce_bank_compact | tce_top_compact | source |
 |---|---|---|---|---|
@@ -197,6 +197,21 @@ more LVT and SLVT cells (SLVT 4.0% against 2.7%), and the two causes were
 not measured apart.
 
 ## Status
+
+Release 1.3 is commit 8bc7f9b (tag v1.3). Run R5 of `make signoff` in a
+fresh clone of that commit gave SIGNOFF PASS for all seven configurations
+(tce_bank, tce_top, tce_top_eco, tce_bank_1ghz, tce_top_1ghz,
+tce_bank_compact and tce_top_compact), passed every own check on the
+release 1.0, ECO, 1 GHz and compact layouts, and repeated every recorded
+figure, the savings table included (runs/release_1_3.rst). Release 1.3
+adds the compact derivative beside the released grades, which stay as
+released and come out byte for byte as before. The derivative's hand-off is
+its two finished databases and their views; the hand-offs of the 850 MHz
+and 1 GHz grades stay those of releases 1.1 and 1.2. The derivative's top
+chains are also held balanced in CI on the placed netlists
+(ci-scan-compact), added after the release commit. The four-state reset
+run's own bench now takes the period of the configuration that it checks,
+and the z3 run of the slot proof has a limit that decides it.
 
 Release 1.2 is commit f46a3c9 (tag v1.2). Run R4 of `make signoff` in a
 fresh clone of that commit gave SIGNOFF PASS for all five configurations,
