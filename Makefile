@@ -18,6 +18,7 @@ include flow/grade_checks.mk
 include flow/compact_checks.mk
 -include tests/slot_proof/proof.mk
 -include tests/window_proof/proof.mk
+-include tests/power/power.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

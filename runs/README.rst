@@ -53,6 +53,7 @@ CT1     top C     sign-off, FAIL           +25.7      0       +18.0    0        
 CB2     bank C    sign-off, PASS           +112.5     0       +9.1     0         0      14,734    16,263  compact_02_signoff.rst
 CT2     top C     sign-off, PASS           +25.7      0       +18.0    0         0      72,328    19,566  compact_02_signoff.rst
 R5      all       make signoff, PASS       +18.5      0       +9.1     0         0      78,879    n/a     release_1_3.rst
+LP1     both      power by group, PASS     n/a        n/a     n/a      n/a       n/a    n/a       n/a     lp_01_trial.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -134,4 +135,8 @@ empty build folder, over the seven configurations in three lanes, which
 repeated every recorded figure; its slack column gives the worst of the
 seven (setup of tce_top_1ghz, hold of tce_bank_compact) and its area the
 largest die.
+
+LP1 is the workload power of releases 1.0 and 1.1 by unit and by register
+group, with each group's load-enable duty from the RTL workload run, on the
+released layouts at commit 14bb758, before the low-power build.
 
