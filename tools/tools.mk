@@ -87,14 +87,15 @@ synth-top: build/tce_top/synth/tce_top.v
 # The checker refuses paths through links, and build/ is one, so it runs in
 # the real folder.
 LEC_NETLIST ?= build/tce_bank/place/tce_bank.v
-LEC_DIR ?= build/tce_bank/synth/lec
+LEC_SYNTH_DIR ?= build/tce_bank/synth
+LEC_DIR ?= $(LEC_SYNTH_DIR)/lec
 comma := ,
 empty :=
 space := $(empty) $(empty)
 # layout may take cells of any threshold voltage
 LEC_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(call asap7_libraries,RVT LVT SLVT))))
 
-lec-bank: $(LEC_NETLIST) build/tce_bank/synth/tce_bank.v
+lec-bank: $(LEC_NETLIST) $(LEC_SYNTH_DIR)/tce_bank.v
 	@echo "equivalence of $(LEC_NETLIST), log in $(LEC_DIR)/run.log"
 	@rm -rf $(LEC_DIR)
 	@mkdir -p $(LEC_DIR)/in
@@ -103,7 +104,7 @@ lec-bank: $(LEC_NETLIST) build/tce_bank/synth/tce_bank.v
 	  > $(LEC_DIR)/reference.log 2>&1 || { cat $(LEC_DIR)/reference.log; exit 1; }
 	@python3 tools/eqcheck/prepare_netlist.py tce_bank $(LEC_NETLIST) $(LEC_DIR)/in/tce_bank.v \
 	  --remove-port scan_out --drop-cell 'TAPCELL_*' --drop-cell 'FILLER*' --drop-cell 'DECAP*'
-	@cp -r build/tce_bank/synth/stages $(LEC_DIR)/in/stages
+	@cp -r $(LEC_SYNTH_DIR)/stages $(LEC_DIR)/in/stages
 	@sed "s|@LIBERTY_FILES@|$(LEC_LIBERTY)|" tools/eqcheck/tce_bank.yaml.in > $(LEC_DIR)/tce_bank.yaml
 	@cd $$(realpath $(LEC_DIR)) && $(LEC) --config tce_bank.yaml > run.log 2>&1 || { tail -n 30 run.log; exit 1; }
 	@grep -h "Verdict" $(LEC_DIR)/run.log
