@@ -678,11 +678,20 @@ synchronizers of the ring crossings are ungated.
 The gate is open while the reset is asserted, during the initialization
 sweep, while anything is in the pipeline, the window, the list manager or the
 fire queue, while fire-link credits are outstanding, while a ring access waits
-at a crossing, and in the cycle after wake. Because the enable register loads
-from wake at the start of the cycle in which op_valid or fire_credit arrives,
-the gate passes the edge that captures it. Finer gates cover the window
-entries, the list manager and the fire queue under the same rule for reset,
-and the spine gates its queues and pipeline.
+at a crossing, and in the cycle after wake. The enable register loads the OR
+of these conditions and of op_valid, fire_credit and wake at the pins, so
+the gate is open in cycle t + 1 whenever one of them is high in cycle t.
+Because the enable register loads from wake at the start of the cycle in
+which op_valid or fire_credit arrives, the gate passes the edge that
+captures it, and op_valid keeps it open for the lookup in the next cycle.
+In the released design
+(releases 1.0 to 1.3, the grades and the compact derivative) the root gate
+is the partition's only gate, so every core register of a partition is
+clocked in each cycle in which the partition is awake. The spine gates each
+request port, the slot arbiter, the response path and each fire port under
+the same rule for reset. The low-power build adds gates below the root gate
+for the window entries, the fire-queue entries and the list manager's items
+(section Low-power build).
 
 The top tree runs from the die centre in a symmetric trunk to the four
 partition clock pins and balances them against the spine registers. The
@@ -1139,3 +1148,159 @@ under the pads differently, which gives 120 VDD and 96 VSS feed points
 against the released 108 and 96. With less current, the top's drop is
 expected near the released 1.1% against a 2.0% share. These are estimates, and
 sign-off's drop analysis gives the derivative's figures.
+
+Low-power build
+---------------
+
+The low-power build is the 850 MHz block with register clock gates below
+each partition's root gate. It keeps the hazard window at 20 entries, the
+function of release 1.1 (the spine with the slot-allocation patch) and every
+target of the 850 MHz grade, and it is laid out from RTL to GDS in the
+released outlines, partition places, die and pin orders, so that its
+partition abstract and top pins replace the released ones one for one. Its
+levels are tce_bank_lp and tce_top_lp, built by the same flow with a
+settings file for each level. Besides the grade's targets it has two goals
+on sign-off power, at most 29.6 mW for the partition and 123.2 mW for the
+whole design, and the project's own target that the workload
+standard-cell power of all levels, measured by ``make idle-power``'s script
+with the same activity and window, is at least 25% below release 1.1's.
+
+Gated groups
+~~~~~~~~~~~~
+
+At the sustained workload the registers and the clock tree take most of the
+standard-cell power, and in a partition the window alone holds 2,080 of the
+4,280 registers, of which no run holds more than three entries valid. The
+trial record (runs/, record LP1) gives each register group's power and
+load duty on the released netlists. A group gets a gate of its own when the
+RTL already states its load conditions, so that the enable is exactly those
+conditions, when a group of its kind loads in under half of the workload's
+cycles on average, and when it has at least 8 registers. A closed ICGx1
+costs about a third of one always-clocked flop's clock power (0.26 against
+0.77 uW in the partition's sign-off power), so on power alone even one
+register with a low duty would pay. The width of 8 is set by area and the
+tree instead: each gate adds its cell, its enable decode and a branch that
+the tree builder must balance. The smallest group gated here is a window
+entry's tracking group of 12 registers, and no group with load conditions
+in the RTL was left out by the width.
+
+==========================  =====  ==========  ==============================
+group                       gates  registers   load condition
+==========================  =====  ==========  ==============================
+window entry, counter word  20     92 each     write-back into the entry
+window entry, tracking      20     12 each     lookup into the entry
+                                               (allocation or hit), or a
+                                               write landing on it
+fire-queue entry            16     22 each     push into the entry
+list-manager item           4      103 each    shift on retirement, creation,
+                                               or a raise of its highest count
+==========================  =====  ==========  ==============================
+
+In the trial the window's counter words load in 2.5% of the workload's
+cycles, its indices in 0.6%, the fire-queue entries in 3.1% and the items
+not at all, since the workload issues no appends. The counter-loop stages,
+the intake register and the port registers load in every second cycle, as
+each partition takes an increment every second cycle, so a gate could take
+at most half of their clock power. The four gated kinds would save
+16.7 mW of release 1.1's 39.08 mW on paper, before the gates' own power and
+the tree left above them, 11.0 mW of it in the counter words.
+
+The 60 gates hold 2,844 registers of each partition (66.4%). The tracking
+group is the entry's pending count (3 bits) and counter index (9 bits). The
+count rises on each lookup into the entry and falls on each write landing
+on it, and the index loads at allocation, which is a lookup, so one gate
+serves both. An item's registers load only on the three conditions of the
+table, and the reset of the holder's highest count in rule 3 of section
+Holder and hold is carried out by them. Left on the root gate are the counter-loop stages (about 800
+registers, which load in every cycle with no enable in the RTL), the intake
+register, the port and SRAM data registers, the list manager's walk state,
+pointers and counters, the bank registers and the ring node. Gating the
+stages on their valid bits, or the ring node, is the next step if the
+targets are missed. The spine is as released in 1.1 and gets no new gate.
+
+Enables
+~~~~~~~
+
+Each gate is a tce_clock_gate, and its enable is the synchronized core
+reset or the load condition of its registers, formed in the same cycle from
+registers of the partition. The registers below a gate keep their own load
+conditions, so a gate that opened too often would change nothing, and a
+missed load would show as a changed result. The enables start at the
+result, write and intake stages (window), the fire pushes and write pointer
+(fire queue) and the list manager's retirement, the loop's create and raise
+requests and the item's highest count (items).
+
+An enable must meet the ICG's setup at the gate's own clock pin, which the
+tree reaches before the registers below the gate. At SS the ICGx1 setup is
+66 ps, and in the first layout the tree reaches the gates' clock pins 70 to
+165 ps before their registers, so an enable has 135 to 230 ps less than a
+path into the registers themselves. The longest enable is an item's raise,
+which compares the 40-bit count of the result stage with the item's highest
+count. Sign-off times every enable at the ICG's own setup check, with 5%
+OCV, the 35 ps uncertainty and extracted parasitics, the reset term
+included. In the first layout's sign-off (run LB1) the items' enables meet
+it with 68.6 ps to spare at SS, the fire-queue enables with 157 ps, and the
+window enables with more, against the partition's worst setup slack of
+40.9 ps on other paths.
+
+Reset, initialization and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate follows the root gate's rules for reset and test mode, not its
+rules for the sweep and wake. It is open while the synchronized core reset
+is high, so that the pending counts take their synchronous reset
+and no register misses an edge in reset. After reset the enables are low
+until the first access, because the result, write and intake valid bits and
+the list manager's state are reset. The initialization sweep writes the
+SRAMs only and loads no gated group. In test mode the ICG's SE pin, driven
+by test_mode, holds every gate open, so scan shift and capture clock every
+register as before, and the chains are unchanged.
+
+Clock tree and placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer puts each gate by its connections, between its enable logic and
+its group. The tree builder builds a tree behind each gate and balances the
+branches behind gates against the ungated ones. Measured from the root
+gate's clock pin in the first layout, the registers behind the new gates
+see the clock 271 to 296 ps later at SS and the ungated ones of the
+counter loop 259 to 302 ps, and at FF 133 to 157 and 132 to 150 ps, so the
+gated branches sit inside the spread of the rest at both corners. The
+released partition's counter-loop registers sit at 222 to 232 ps (SS) and
+112 to 124 ps (FF), so the deeper tree adds about 40 to 70 ps of insertion
+at SS. The six SRAMs keep clock buffers of their own on the root gate's
+tree, fed from the nearest leaf that is not behind a register gate, and
+see the clock 291 to 326 ps after the root gate at SS (released: 239 to
+255 ps). The constraints set no slew limit of their own on clock paths, so
+the limit is the libraries' maximum transition, which the partition's
+sign-off judges at every pin, the gates' and the SRAMs' clock pins
+included.
+
+The partition's views are written one corner a session, and the build's top
+is balanced against them, so the longer insertion is seen at the top. The
+top's tree is the 850 MHz grade's, and the partition's clock pin sees one
+root gate as before, so the gated branches stay inside the partition. Hold across the
+mirrored copies is judged by flat timing over both levels with all four
+placements (``make lp-flat-timing``).
+
+The top is laid out anew, so its chains are balanced as the 1 GHz grade's
+are: a segment of the spine's core flops runs behind each of the eight
+partition core chains of 2,087 flops, and chain 8 keeps the rest.
+
+Power
+~~~~~
+
+In idle the root gate is closed, so the new gates change nothing there.
+The idle target is a ratio, so it tightens as the workload power falls.
+The first sign-off of the partition (run LB1) gives 28.33 mW against the
+goal of 29.6 mW, of which the six SRAMs take 26.06 mW (the 11.06 mW of
+their Liberty views and the 2.5 mW booked for each) and the standard cells
+2.27 mW, against 5.14 mW released. With the spine of release 1.1 at
+4.74 mW (run E4), the whole design is expected at 4 x 28.33 + 4.74 =
+118.1 mW against the goal of 123.2 mW, and the top's own sign-off gives
+the figure. The workload and idle standard-cell power of all levels come
+from ``make idle-power``'s script on each design's own netlists and
+parasitics, with the activity of its own simulation of the same bench runs
+and window: release 1.1 takes 39.08 mW in the workload and 0.82 mW in idle
+(2.1%), and the first layouts of the build 23.02 and 0.73 mW (3.2%), 41.1%
+less in the workload.
