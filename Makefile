@@ -11,11 +11,13 @@ include flow/top.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/lp.mk
 -include tests/window/compact.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
 include flow/grade_checks.mk
 include flow/compact_checks.mk
+include flow/lp_checks.mk
 -include tests/slot_proof/proof.mk
 -include tests/window_proof/proof.mk
 -include tests/power/power.mk
@@ -25,11 +27,13 @@ SIGNOFF_JOBS ?= 8
 
 help:
 	@echo "make ci               the checks of every landing"
-	@echo "make signoff          both levels from RTL to GDS, the ECO on the routed top, the 1 GHz grade and the"
-	@echo "                      compact derivative, then sign-off and the own checks"
+	@echo "make signoff          both levels from RTL to GDS, the ECO on the routed top, the 1 GHz grade, the"
+	@echo "                      compact derivative and the low-power build, then sign-off and the own checks"
 	@echo "make signoff-1ghz     the 1 GHz grade alone, from RTL to GDS, sign-off and its own checks"
 	@echo "make signoff-compact  the compact derivative alone, from RTL to GDS, sign-off and its own checks"
-	@echo "make views            hand-off views of both levels, in both grades and the compact derivative"
+	@echo "make signoff-lp       the low-power build alone, from RTL to GDS, sign-off and its own checks"
+	@echo "make views            hand-off views of both levels, in both grades, the compact derivative and the"
+	@echo "                      low-power build"
 	@echo "make model            protocol models"
 .PHONY: help
 
@@ -123,6 +127,7 @@ ci-scan-1ghz: top-place
 	  GRADE_SCAN_NETLISTS="$(GRADE_TOP_BUILD)/place/tce_top.v $(GRADE_BANK_BUILD)/place/tce_bank.v"
 	$(MAKE) --no-print-directory grade-scan-balance-bad
 
+
 # every level from RTL to GDS, the sign-off command on each, then the own checks
 SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
   bank-check-floorplan top-check-floorplan top-check-power-sources \
@@ -131,17 +136,19 @@ SIGNOFF_SCRIPTS += eco-flat-timing eco-scan-shift eco-xcheck eco-vt-share eco-id
 # the derivative's savings read the released grade's sign-off and idle power,
 # so they come once every lane has ended
 COMPACT_LANE_CHECKS := $(filter-out compact-savings compact-savings-bad,$(COMPACT_CHECKS))
-SIGNOFF_FINAL_CHECKS := compact-savings-bad compact-savings
+SIGNOFF_FINAL_CHECKS := compact-savings-bad compact-savings lp-power-table-bad lp-power-table
 
-# Three lanes run side by side, each signing off its configurations in order,
+# Four lanes run side by side, each signing off its configurations in order,
 # since a top reads the sign-off report of its partition, and then running its
-# own checks. The 850 MHz lane has three configurations and gets more jobs.
+# own checks. The 850 MHz lane has three configurations and gets more jobs,
+# and the jobs of all lanes add up to about the machine's 15 cores.
 # Each configuration's output goes to its log, and its verdict is printed.
-SIGNOFF_LANE_JOBS_850 ?= 7
-SIGNOFF_LANE_JOBS_GRADE ?= 4
-SIGNOFF_LANE_JOBS_COMPACT ?= 4
+SIGNOFF_LANE_JOBS_850 ?= 6
+SIGNOFF_LANE_JOBS_GRADE ?= 3
+SIGNOFF_LANE_JOBS_COMPACT ?= 3
+SIGNOFF_LANE_JOBS_LP ?= 4
 SIGNOFF_CONFIGURATIONS := tce_bank tce_top tce_top_eco tce_bank_$(GRADE) tce_top_$(GRADE) \
-  tce_bank_$(COMPACT) tce_top_$(COMPACT)
+  tce_bank_$(COMPACT) tce_top_$(COMPACT) tce_bank_$(LP) tce_top_$(LP)
 
 # $(1) configurations in order, $(2) jobs of each run
 define signoff_levels
@@ -173,12 +180,12 @@ define signoff_lane
 endef
 
 signoff_builds := bank-abstract top-gds eco-synth eco-gds tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds \
-  tce_bank_$(COMPACT)-abstract tce_top_$(COMPACT)-gds
+  tce_bank_$(COMPACT)-abstract tce_top_$(COMPACT)-gds tce_bank_$(LP)-abstract tce_top_$(LP)-gds
 
 signoff: $(signoff_builds)
 	@mkdir -p build/signoff
 	@rm -f $(addprefix build/signoff/,$(addsuffix .log,$(SIGNOFF_CONFIGURATIONS))) build/signoff/lane_*.failed
-	@$(MAKE) --no-print-directory eco-sources compact-sources
+	@$(MAKE) --no-print-directory eco-sources compact-sources lp-sources
 	@lanes=""; \
 	$(call signoff_lane,850,tce_bank tce_top tce_top_eco,$(SIGNOFF_LANE_JOBS_850),$(SIGNOFF_SCRIPTS)) \
 	lanes="$$lanes $$!"; \
@@ -186,16 +193,18 @@ signoff: $(signoff_builds)
 	lanes="$$lanes $$!"; \
 	$(call signoff_lane,$(COMPACT),tce_bank_$(COMPACT) tce_top_$(COMPACT),$(SIGNOFF_LANE_JOBS_COMPACT),$(COMPACT_LANE_CHECKS)) \
 	lanes="$$lanes $$!"; \
+	$(call signoff_lane,$(LP),tce_bank_$(LP) tce_top_$(LP),$(SIGNOFF_LANE_JOBS_LP),$(LP_CHECKS)) \
+	lanes="$$lanes $$!"; \
 	wait $$lanes; \
 	failed=""; \
-	for lane in 850 $(GRADE) $(COMPACT); do \
+	for lane in 850 $(GRADE) $(COMPACT) $(LP); do \
 	  test -f build/signoff/lane_$$lane.failed || { failed="$$failed lane-$$lane"; continue; }; \
 	  failed="$$failed $$(cat build/signoff/lane_$$lane.failed)"; \
 	done; \
 	failed=$$(echo $$failed); \
 	$(call signoff_verdicts,,$(SIGNOFF_FINAL_CHECKS)); \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off: $$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS at both levels, the ECO, the 1 GHz grade and the compact derivative, and every own check passed"
+	echo "make signoff: SIGNOFF PASS at both levels, the ECO, the 1 GHz grade, the compact derivative and the low-power build, and every own check passed"
 .PHONY: signoff
 
 signoff-$(GRADE): tce_bank_$(GRADE)-abstract tce_top_$(GRADE)-gds
@@ -218,18 +227,30 @@ signoff-$(COMPACT): tce_bank_$(COMPACT)-abstract tce_top_$(COMPACT)-gds
 	echo "make signoff-$(COMPACT): SIGNOFF PASS at tce_bank_$(COMPACT) and tce_top_$(COMPACT), and every own check of the derivative passed"
 .PHONY: signoff-$(COMPACT)
 
+# The low-power build alone, from RTL to GDS, sign-off and its own checks.
+# Its power table needs the sign-off of releases 1.0 and 1.1 as well (make
+# lp-power-table).
+signoff-$(LP): tce_bank_$(LP)-abstract tce_top_$(LP)-gds
+	@mkdir -p build/signoff
+	@$(call signoff_levels,tce_bank_$(LP) tce_top_$(LP),$(SIGNOFF_JOBS)); \
+	failed=""; \
+	$(call signoff_verdicts,tce_bank_$(LP) tce_top_$(LP),$(LP_CHECKS)); \
+	if [ -n "$$failed" ]; then echo "make signoff-$(LP): not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff-$(LP): SIGNOFF PASS at tce_bank_$(LP) and tce_top_$(LP), and every own check of the build passed"
+.PHONY: signoff-$(LP)
+
 # hand-off views of both levels, each of them present and not empty, and
 # the integration notes' tables those of the same layout. The ECO's views
 # are kept, and make eco-views writes their own checksum list. The 1 GHz
 # grade's views have a checksum list in each of their two folders.
-views: bank-views top-views doc-tables-check grade-views compact-views
+views: bank-views top-views doc-tables-check grade-views compact-views lp-views
 	@missing=0; \
 	for file in $(bank_handoff_files) $(top_handoff_files); do \
 	  test -s $$file || { echo "views: $$file is missing or empty"; missing=1; }; \
 	done; \
 	test $$missing -eq 0
 	@for file in $$(find $(HANDOFF) -type f ! -name SHA256SUMS); do \
-	  case " $(bank_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(grade_handoff_files) $(compact_handoff_files) " in \
+	  case " $(bank_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(grade_handoff_files) $(compact_handoff_files) $(lp_handoff_files) " in \
 	    *" $$file "*) ;; \
 	    *) echo "views: $$file is no view, removed"; rm -f $$file ;; \
 	  esac; \
@@ -237,7 +258,6 @@ views: bank-views top-views doc-tables-check grade-views compact-views
 	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(bank_handoff_files) $(top_handoff_files)) > SHA256SUMS
 	@ls -l $(bank_handoff_files) $(top_handoff_files)
 .PHONY: views
-
 .PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
 .PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing
 .PHONY: ci-bench-1ghz ci-early-bank-1ghz ci-scan-1ghz ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact

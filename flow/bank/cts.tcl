@@ -30,7 +30,33 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 # Each memory gets a clock buffer of its own, fed from the net ahead of the
 # nearest leaf buffer, so that it switches with the flops next to it. Its
-# clock pin loads 25 fF, which a shared leaf would drive late.
+# clock pin loads 25 fF, which a shared leaf would drive late. Leaves below
+# a register clock gate are passed over, since the memories run on the root
+# gate's clock.
+proc below_register_gate {leaf} {
+  if {[string match ICG* [[$leaf getMaster] getName]]} {
+    return [expr {[$leaf getName] ne $::memory_clock_gate}]
+  }
+  set inst $leaf
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [expr {[$inst getName] ne $::memory_clock_gate}]
+    }
+  }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
@@ -38,7 +64,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set driver [[$clock getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
+  if {$driver ne "NULL" && ![below_register_gate [$driver getInst]]} {
     dict set leaves [[$driver getInst] getName] [$driver getInst]
   }
 }

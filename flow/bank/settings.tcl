@@ -77,6 +77,7 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_wire_layer M5
 set memory_clock_buffer BUFx8_ASAP7_75t_R
+set memory_clock_gate u_root_gate.u_icg
 set hold_margin 20
 
 # routing
