@@ -37,96 +37,7 @@ help:
 	@echo "make model            protocol models"
 .PHONY: help
 
-# checks of every landing
-CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test \
-  ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
-  ci-scan-1ghz ci-slot-proof ci-eco-synth-timing ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact
-
-ci:
-	@mkdir -p build/ci
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-.PHONY: ci
-
-ci-bench-top:
-	$(SIGNOFF) run signoff/tce_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/top_bench
-
-ci-bench-bank:
-	$(SIGNOFF) run signoff/tce_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bank_bench
-
-ci-bench-eco: eco-sources
-	$(SIGNOFF) run signoff/tce_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/eco_bench
-
-ci-bench-1ghz: eco-sources
-	$(SIGNOFF) run signoff/tce_top_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_1ghz_bench
-
-ci-bench-compact: compact-sources
-	$(SIGNOFF) run signoff/tce_top_$(COMPACT).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/top_compact_bench
-
-# the derivative's top chains balanced as placed
-ci-scan-compact:
-	$(MAKE) --no-print-directory tce_bank_$(COMPACT)-abstract
-	$(MAKE) --no-print-directory tce_top_$(COMPACT)-place
-	$(MAKE) --no-print-directory grade-scan-balance \
-	  GRADE_SCAN_NETLISTS="$(COMPACT_TOP_BUILD)/place/tce_top.v $(COMPACT_BANK_BUILD)/place/tce_bank.v" \
-	  GRADE_SCAN_BALANCE_DIR=$(COMPACT_CHECKS_DIR)/scan/balance_placed
-
-# the derivative's window bound and its bad case, and the window fill case
-# failing on a window that misses entries
-ci-window-proof: window-proof window-proof-bad compact-window-case-bad
-
-ci-early-bank-compact: tce_bank_$(COMPACT)-place
-	$(SIGNOFF) run signoff/tce_bank_$(COMPACT).toml --early $(COMPACT_BANK_BUILD)/place/tce_bank.def --out build/ci/bank_compact_early
-
-# the wait bound of the patched slot arbiter, and the same check failing on a
-# limit below the age, and the directed allocation cases failing on changed arbiters
-ci-slot-proof: slot-proof slot-proof-bad slot-cases-bad
-
-# the patched top's synthesis netlist in the layout's timing before any
-# layout, and the same check failing on a margin that no path keeps
-ci-eco-synth-timing: eco-synth-timing eco-synth-timing-bad
-
-ci-model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model
-
-ci-flow: bank-place bank-abstract top-place
-
-ci-lec: bank-place
-	$(MAKE) --no-print-directory lec-bank LEC_NETLIST=$(BANK_BUILD)/place/tce_bank.v
-
-ci-early-bank: bank-place
-	$(SIGNOFF) run signoff/tce_bank.toml --early $(BANK_BUILD)/place/tce_bank.def --out build/ci/bank_early
-
-ci-early-top: top-place
-	$(SIGNOFF) run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def --out build/ci/top_early
-
-ci-early-bank-1ghz: tce_bank_1ghz-place
-	$(SIGNOFF) run signoff/tce_bank_1ghz.toml --early $(GRADE_BANK_BUILD)/place/tce_bank.def --out build/ci/bank_1ghz_early
-
-ci-floorplan: bank-check-floorplan top-check-floorplan
-
-ci-floorplan-bad: bank-check-floorplan-bad bank-check-floorplan-frozen-bad top-check-floorplan-bad
-
-ci-stage-bad: bank-check-stage-bad
-
-ci-scan: bank-place
-	$(MAKE) --no-print-directory scan-shift-tce_bank
-	$(MAKE) --no-print-directory scan-shift-sram-bad
-
-# the grade's top chains balanced as placed, and the released top's failing
-ci-scan-1ghz: top-place
-	$(MAKE) --no-print-directory tce_bank_1ghz-abstract
-	$(MAKE) --no-print-directory tce_top_1ghz-place
-	$(MAKE) --no-print-directory grade-scan-balance \
-	  GRADE_SCAN_NETLISTS="$(GRADE_TOP_BUILD)/place/tce_top.v $(GRADE_BANK_BUILD)/place/tce_bank.v"
-	$(MAKE) --no-print-directory grade-scan-balance-bad
-
+include tests/ci.mk
 
 # every level from RTL to GDS, the sign-off command on each, then the own checks
 SIGNOFF_SCRIPTS := top-flat-timing xcheck scan-shift vt-share idle-power window-peak \
@@ -258,6 +169,3 @@ views: bank-views top-views doc-tables-check grade-views compact-views lp-views
 	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(bank_handoff_files) $(top_handoff_files)) > SHA256SUMS
 	@ls -l $(bank_handoff_files) $(top_handoff_files)
 .PHONY: views
-.PHONY: ci-bench-top ci-bench-bank ci-bench-eco ci-model-test ci-flow ci-lec
-.PHONY: ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan ci-slot-proof ci-eco-synth-timing
-.PHONY: ci-bench-1ghz ci-early-bank-1ghz ci-scan-1ghz ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact
