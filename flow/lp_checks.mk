@@ -27,7 +27,8 @@ lp_patched_sources = CHECKS_DIR=$(LP_CHECKS_DIR) RTL_FILES="$(LP_RTL_FILES)" \
   CHECK_BENCH_DIR=$(LP_DIR)/tb
 
 LP_CHECKS := lp-lec lp-flat-timing lp-flat-timing-bad lp-scan-shift lp-xcheck lp-vt-share lp-idle-power \
-  lp-window-peak lp-check-floorplan lp-check-power-sources lp-gate-checks lp-gate-checks-bad
+  lp-window-peak lp-window-proof lp-window-proof-bad lp-check-floorplan lp-check-power-sources lp-gate-checks \
+  lp-gate-checks-bad
 
 .PHONY: $(filter-out lp-gate-checks lp-gate-checks-bad,$(LP_CHECKS)) lp-checks
 
