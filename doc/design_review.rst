@@ -15,7 +15,10 @@ built. R39 to R47 are the review of its third form, worked the same way, and
 R48 to R58 the review of the 1 GHz grade, worked from the requirements, the
 plan and the grade's limits alone, and R59 to R70 the review of the compact
 derivative's plan section, worked from the requirements, the plan, the
-interface specification and the derivative's limits alone. The
+interface specification and the derivative's limits alone. R71 to R81 are
+the review of the low-power build's plan section and the corrected section
+Clocking, worked from the requirements, the plan and the build's limits
+alone. The
 third form has no registered hold, so the fixes of R31, R32, R34, R36, R37
 and R38 that name it are superseded by R39, R41 and R44. Bench runs are
 named by their +test argument.
@@ -721,3 +724,107 @@ notes.
      - The module keeps the name tce_bank; the derivative's views are kept
        apart by their build folders and are read only by its own top.
      - sign-off levels of tce_top_compact
+   * - R71
+     - Low-power build: the tracking group's load condition was given as a
+       lookup or the entry's retirement, which reads as the last write
+       landing only. A gate opened on that condition would lose every
+       earlier decrement of the pending count, which would wrap after eight
+       operations and free an entry with writes in flight.
+     - high
+     - The table gives a lookup into the entry or a write landing on it.
+       The enable is the count's own load condition, which takes each
+       landed write, since the write stage retires one write a cycle.
+     - workload, random and lists runs on the build's RTL, and the gate
+       checks of its bench (make lp-gate-checks)
+   * - R72
+     - Low-power build: the item enable's 53 ps was flow timing without
+       derating, so its margin under 5% OCV, the 35 ps uncertainty and the
+       earlier clock at the gate was not shown, nor that of the reset term.
+     - high
+     - Sign-off times each enable at the ICG's setup check, reset term
+       included. The section quotes its slack from the first sign-off:
+       +68.6 ps for the items, +157 ps for the fire queue, against a worst
+       setup slack of +40.9 ps elsewhere. A registered enable was not
+       needed.
+     - sign-off slack of tce_bank_lp at SS
+   * - R73
+     - Low-power build: idle power is a ratio to the workload's, which falls
+       by some 40%, and no idle figure was recomputed.
+     - medium
+     - The section gives both releases' and the build's idle and workload
+       standard-cell power from the same script.
+     - make lp-idle-power
+   * - R74
+     - Low-power build: a gate that opens too often changes no result, so
+       nothing showed that a gate is closed when its group is idle, and the
+       gates of window entries 3 to 19 open only in reset.
+     - medium
+     - The build's bench checks every gate in every cycle: its enable is
+       low when its group holds no work and loads nothing, and each gated
+       group holds the value that the ungated RTL would give it. Each gate
+       kind counts its checked cycles, open and closed. Entries 3 to 19
+       are not reached by any run, since at most three entries are ever
+       valid, and stay a listed weakness.
+     - make lp-gate-checks and lp-gate-checks-bad, sign-off mutants
+   * - R75
+     - Clocking: read literally, the root gate's conditions are all low in
+       the cycle of op_valid, so the lookup of the first access after idle
+       would miss its edge and the latency would grow by a cycle.
+     - medium
+     - The section names the enable register's inputs, op_valid,
+       fire_credit and wake at the pins among them, and the cycle in which
+       each opens the gate.
+     - latency run (10 cycles in all 16 pairs) and idle run on the build
+   * - R76
+     - Low-power build: the clock slew was judged at register clock pins
+       only, leaving out the new gates, the buffers behind them and the
+       SRAM clock pins.
+     - medium
+     - The constraints set no slew limit of their own on clock paths, so
+       the limit is the libraries' maximum transition, which sign-off
+       judges at every pin. The section says so.
+     - sign-off electrical of tce_bank_lp and tce_top_lp
+   * - R77
+     - Low-power build: the reset of the holder's highest count in rule 3
+       was not among an item's load conditions.
+     - low
+     - An item's registers load only on a shift, a creation or a raise, and
+       rule 3's reset is carried out by them. The bench compares each item
+       with its ungated value in every cycle.
+     - lists run with the gate checks
+   * - R78
+     - Low-power build: the width of 8 registers did not follow from the
+       figures given, and the rule's "one condition" and "under half of
+       the cycles" did not fit the table.
+     - low
+     - The rule asks for load conditions that the RTL states, a mean duty
+       under half for the group's kind, and 8 registers for area and tree
+       reasons, and names the smallest group gated.
+     - trial record LP1
+   * - R79
+     - Low-power build: rules stated twice, differently: every gate was
+       said to follow the root gate's rules, which also cover the sweep
+       and wake; releases not named; the spine at 4.74 mW against 4.75 in
+       the limits' comment.
+     - low
+     - The gates follow the root gate's rules for reset and test mode only;
+       the released design is named; 4.74 mW is run E4's sign-off figure.
+     - document
+   * - R80
+     - Low-power build: the partition's 26.06 mW beyond its standard cells
+       was not attributed, the whole design's figure was only expected, and
+       the workload target had no figure from its own script.
+     - low
+     - The section attributes the 26.06 mW to the SRAMs (Liberty and the
+       2.5 mW booked for each), takes the top's own sign-off figure, and
+       gives the script's figures and where their activity comes from.
+     - sign-off power of tce_top_lp, make lp-idle-power and lp-power-table
+   * - R81
+     - Low-power build: the reference of the clock arrival figures, the
+       SRAMs' clock arrival and the top's balance against the new partition
+       were not stated.
+     - low
+     - Arrivals are given from the root gate's clock pin, for the released
+       and the new partition and for the SRAMs, and the top is balanced
+       against the build's own partition views.
+     - make lp-flat-timing, sign-off slack of tce_top_lp
