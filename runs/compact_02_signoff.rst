@@ -88,5 +88,6 @@ compact-check-floorplan            outline, 590 pins and 4 partitions as frozen
 compact-check-power-sources        feed points are the pdn stage's bump plan
 =================================  ===================================================
 
-The savings against release 1.0 (``make compact-savings``) are in the
-README. The release run gives every figure above again from a fresh clone.
+The savings against release 1.0 (``make compact-savings``) are in
+Esashi-TCE releases, section Savings. The release run gives every figure
+above again from a fresh clone.
