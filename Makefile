@@ -13,6 +13,7 @@ include flow/grade.mk
 include flow/compact.mk
 include flow/lp.mk
 -include tests/window/compact.mk
+-include tests/gates/gates.mk
 -include model/slot.mk
 -include flow/eco_checks.mk
 include flow/grade_checks.mk
