@@ -437,6 +437,100 @@ Open points
 Low-power build
 ---------------
 
-The low-power build, configurations tce_bank_lp and tce_top_lp, is the
-850 MHz block with register clock gating in the released outlines. Its
-figures will be given here with its sign-off.
+The low-power build is the 850 MHz block with register clock gates below
+each partition's root gate, laid out from RTL to GDS in the released
+outlines, partition places, die and pin orders, so that its partition
+abstract and top pins replace the released ones one for one. Its
+configurations are tce_bank_lp and tce_top_lp. It keeps the window at 20
+entries and every target of the 850 MHz grade, with goals on sign-off power
+of at most 29.6 mW for the partition and 123.2 mW for the whole design, and
+the project's own target of a workload standard-cell power at least 25%
+below release 1.1's.
+
+The partition is rtl/ with the gating patch (eco/lp/rtl.patch): 60 gates
+behind the clock-gate wrapper, one for each window entry's counter word, one
+for each entry's pending count and index, one for each fire-queue entry and
+one for each list-manager item, each enabled by its registers' load
+conditions and held open in reset and test mode. They hold 2,844 of the
+4,280 registers of a partition (66.4%). The spine is rtl/ with the
+slot-allocation patch of release 1.1, and the bench the released one with
+the ECO's bench patch and the build's own (eco/lp/tb.patch), whose checkers
+judge every gate in every cycle of the twelve runs (``make
+lp-gate-checks``). The build uses the same flow with a settings file per
+level (``flow/*/settings_lp.tcl``) and the build folders build/tce_bank_lp
+and build/tce_top_lp; its top chains are balanced as the 1 GHz grade's. The
+plan, section Low-power build, gives the groups, enables, rules, tree and
+power, the trial record LP1 the released design's power by register group,
+and the design review's rows R71 to R81 its review.
+
+The build is not signed off. Runs LB2 and LT2 (``--record`` in the main
+checkout, commit a55a5c4) passed every check but the mutant bars, which
+both levels miss on window entries 3 to 19 that no input within the port
+rules reaches (``make lp-window-proof``); the top's levels check follows the
+partition. The items stand in signoff/pending, with the survivors in the
+run record of LB2 and LT2.
+
+=====================================  ======================  ====================  ==============================  ==================================
+target                                 limit                   tce_bank_lp           tce_top_lp                      source
+=====================================  ======================  ====================  ==============================  ==================================
+core clock                             1.176 ns (850 MHz)      met                   met                             sign-off slack
+setup slack, SS with 5% OCV and 35 ps  >= 0                    +40.9 ps              +93.9 ps                        sign-off slack
+hold slack, FF                         >= 0                    +16.4 ps              +19.2 ps                        sign-off slack
+flat timing                            >= 0                                          setup +35.3 ps, hold +16.7 ps   make lp-flat-timing
+                                                                                     (FF)
+sign-off power at TT                   29.6 / 123.2 mW         28.31 mW              117.91 mW                       sign-off power
+workload standard-cell power           >= 25% below 1.1        n/a                   23.02 mW, 41.1% below 39.08     make lp-power-table
+idle standard-cell power               <= 15% of workload                            3.2% (0.73 of 23.02 mW)         make lp-idle-power
+sustained workload                     >= 1,700 per us         1,700.68              1,700.68                        bench, +test=workload
+fetch-and-add latency                  <= 12 cycles, equal     10                    10 in all 16 pairs              bench, +test=latency
+                                       for every bank
+random updates a cycle                 >= 1.68                 1.686                 1.686                           bench, +test=random
+static IR drop                         1.0% / 2.0%             0.25% VDD, 0.49% VSS  1.03% VDD, 1.00% VSS            sign-off ir
+SLVT share                             <= 35%                                        0.9%                            make lp-vt-share
+window peak                            below 20                3                     3                               make lp-window-peak
+cells as placed                                                23,604                19,507 (113,923 all levels)     sign-off placement
+clock gates                                                    61                    252 all levels                  make lp-power-table
+scan chains                            longest <= 10% over                           2,290 (0 to 8), 519 (9),        make lp-scan-shift
+                                       the mean                                      +8.4% over the mean
+coverage, lines and branches           >= 90%                  96.2%, 95.5%          96.9%, 96.5%                    sign-off coverage
+mutants, all and control               >= 85%, 70%             76.7%, 65%            76.7%, pass                     sign-off mutants (open)
+=====================================  ======================  ====================  ==============================  ==================================
+
+Power against releases 1.0 and 1.1, from the same scripts and activity
+(``make lp-power-table`` on runs LB2, LT2 and the own checks):
+
+==========================================  ==========  ==========  ==========
+figure                                             1.0         1.1   low-power
+==========================================  ==========  ==========  ==========
+sign-off power, partition (mW)                   31.19       31.19       28.31
+sign-off power, whole design (mW)               129.34      129.51      117.91
+workload clock tree (mW)                         10.95       11.02        6.64
+workload registers (mW)                          21.94       22.02       10.23
+workload logic (mW)                               5.80        6.04        6.15
+workload standard cells (mW)                     38.68       39.08       23.02
+idle standard cells (mW)                          0.81        0.82        0.73
+leakage at TT, all levels (uW)                   3,153       3,158       3,139
+cells as placed, all levels                    102,856     104,628     113,923
+clock gates, all levels                             12          12         252
+registers behind a gate below the root (%)           0           0        66.4
+clock tree buffers, all levels                   1,208       1,208       1,943
+==========================================  ==========  ==========  ==========
+
+Open points
+~~~~~~~~~~~
+
+- The mutant bars are missed at both levels. Window entries 3 to 19 are
+  never allocated, so their per-entry gates and registers carry survivors
+  that no bench run can reach, and some survivors change loads only while
+  their gate is closed. Two reachable survivors (an entry's index load, the
+  fourth item's raise) have no directed case.
+- The gate checkers run in the build's own bench runs only, since the
+  sign-off bench must not reach inside the design.
+- Each partition places 2,365 more cells than released, 1,964 of them hold
+  buffers on paths into the gated registers, which see the clock up to
+  25 ps later than their ungated sources at FF; all levels come to 113,923
+  cells.
+- The partition's setup slack falls from +59.8 to +40.9 ps and the flat
+  setup from +43.8 to +35.3 ps.
+- The counter-loop stages, the intake register and the spine's port queues
+  stay ungated; the trial gives the spine's queues 3.7 mW at a 6% load duty.

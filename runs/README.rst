@@ -54,6 +54,10 @@ CB2     bank C    sign-off, PASS           +112.5     0       +9.1     0        
 CT2     top C     sign-off, PASS           +25.7      0       +18.0    0         0      72,328    19,566  compact_02_signoff.rst
 R5      all       make signoff, PASS       +18.5      0       +9.1     0         0      78,879    n/a     release_1_3.rst
 LP1     both      power by group, PASS     n/a        n/a     n/a      n/a       n/a    n/a       n/a     lp_01_trial.rst
+LB1     bank L    sign-off, FAIL           +40.9      0       +16.4    0         0      16,226    23,604  lp_02_signoff.rst
+LT1     top L     sign-off, FAIL           +93.9      0       +19.2    0         0      78,879    19,507  lp_02_signoff.rst
+LB2     bank L    sign-off, FAIL           +40.9      0       +16.4    0         0      16,226    23,604  lp_02_signoff.rst
+LT2     top L     sign-off, FAIL           +93.9      0       +19.2    0         0      78,879    19,507  lp_02_signoff.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -140,3 +144,8 @@ LP1 is the workload power of releases 1.0 and 1.1 by unit and by register
 group, with each group's load-enable duty from the RTL workload run, on the
 released layouts at commit 14bb758, before the low-power build.
 
+LB1 and LT1 are the first sign-off of the low-power build's layouts (L),
+LB2 and LT2 the same layouts with the build's gate checks in its bench,
+run with --record; runs/signoff.csv holds LB2's and LT2's figures. All four
+miss the mutant bars on window entries that no input within the port rules
+reaches, and LT1 and LT2 fail levels, which follows the partition.

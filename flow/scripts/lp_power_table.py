@@ -5,8 +5,9 @@ Reads each design's sign-off reports at both levels, its idle power report
 (make idle-power's script, the same activity and window for all three), its
 finished DEFs and its flat timing summaries, and writes a table in
 reStructuredText. Any missing file, figure or report line stops it with an
-error. The workload saving against release 1.1 is then held to the project's
-target.
+error. The table is written whatever the sign-off verdicts, which it names,
+and the run fails unless every report is signed off and the workload saving
+against release 1.1 meets the project's target.
 """
 
 import argparse
@@ -27,14 +28,18 @@ def fail(message):
     sys.exit(1)
 
 
+VERDICTS = {}
+
+
 def read_report(path):
     try:
         with open(path) as handle:
             report = json.load(handle)
     except (OSError, ValueError) as error:
         fail(f"cannot read {path}: {error}")
-    if report.get("verdict") != "PASS":
-        fail(f"{path} is not signed off ({report.get('verdict')})")
+    VERDICTS[path] = report.get("verdict")
+    if "figures" not in report:
+        fail(f"{path} has no figures")
     return report["figures"]
 
 
@@ -156,7 +161,11 @@ def design(args, name):
     flat_setup, flat_hold = read_flat(getattr(args, f"flat_setup_{key}"), getattr(args, f"flat_hold_{key}"))
     values = {}
     values["sign-off power, partition (mW)"] = figure(bank, "power_mw", bank_report)
-    values["sign-off power, whole design (mW)"] = figure(top, "power_mw", top_report)
+    # A top whose partitions are booked apart (the ECO's) gives the spine's power alone.
+    whole = figure(top, "power_mw", top_report)
+    if figure(top, "macro_power_mw", top_report) == 0:
+        whole += 4 * figure(bank, "power_mw", bank_report)
+    values["sign-off power, whole design (mW)"] = whole
     values["sign-off standard cells, partition (mW)"] = (figure(bank, "power_mw", bank_report)
                                                         - figure(bank, "macro_power_mw", bank_report))
     for group in ("clock tree", "registers", "logic", "standard cells"):
@@ -194,13 +203,13 @@ def main():
 
     values = {name: design(args, name) for name in DESIGNS}
     width = max(len(row) for row in values["lp"])
-    rule = f"{'=' * width}  ==========  ==========  ==========  ========  ========"
+    rule = f"{'=' * width}  ==========  ==========  ==========  =========  ========="
     lines = [
         ".. written by flow/scripts/lp_power_table.py (make lp-power-table) from the sign-off",
         "   reports, idle power reports, finished layouts and flat timing of the three designs",
         "",
         rule,
-        f"{'figure':<{width}}  {'1.0':>10}  {'1.1':>10}  {'low-power':>10}  {'vs 1.1':>8}  {'vs 1.0':>8}",
+        f"{'figure':<{width}}  {'1.0':>10}  {'1.1':>10}  {'low-power':>10}  {'vs 1.1':>9}  {'vs 1.0':>9}",
         rule,
     ]
     for row, lp_value in values["lp"].items():
@@ -209,22 +218,31 @@ def main():
         digits = 0 if max(abs(old), abs(eco), abs(lp_value)) >= 1000 else 2
         change = []
         for reference in (eco, old):
-            change.append(f"{100.0 * (lp_value - reference) / reference:+.1f}%" if reference else "n/a")
+            if row.endswith("(ps)"):
+                change.append(f"{lp_value - reference:+.1f} ps")
+            elif row.startswith("clock gates") or row.endswith("(%)") or not reference:
+                change.append("n/a")
+            else:
+                change.append(f"{100.0 * (lp_value - reference) / reference:+.1f}%")
         lines.append(f"{row:<{width}}  {old:>10,.{digits}f}  {eco:>10,.{digits}f}  {lp_value:>10,.{digits}f}"
-                     f"  {change[0]:>8}  {change[1]:>8}")
+                     f"  {change[0]:>9}  {change[1]:>9}")
     lines.append(rule)
 
     reference = values["1.1"]["workload standard cells (mW)"]
     saving = 100.0 * (reference - values["lp"]["workload standard cells (mW)"]) / reference
     verdict = "PASS" if saving >= args.target_percent else "FAIL"
+    open_reports = [f"{path} ({state})" for path, state in VERDICTS.items() if state != "PASS"]
     lines.append("")
+    lines.append("sign-off verdicts: " + ("all PASS" if not open_reports else "not signed off: " + ", ".join(open_reports)))
     lines.append(f"workload standard-cell power {saving:.1f}% below release 1.1, target {args.target_percent:.0f}%")
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as handle:
         handle.write(text)
     print(text, end="")
+    if open_reports:
+        verdict = "FAIL"
     print(f"LP POWER {verdict}: workload standard-cell power {saving:.1f}% below release 1.1, "
-          f"target {args.target_percent:.0f}%")
+          f"target {args.target_percent:.0f}%" + (", and a report is not signed off" if open_reports else ""))
     if verdict != "PASS":
         sys.exit(1)
 

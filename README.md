@@ -10,8 +10,9 @@ exactly once. The design is built in ASAP7 at 850 MHz as a spine top level
 in R0 west of the spine and two mirrored east of it, with 24 SRAMs and
 102,856 placed cells in all, as a 1 GHz grade in the same outlines and
 pin orders, and as a compact derivative with a hazard window of 8 entries
-on narrower outlines, while a low-power build with register clock gating
-is being prepared.
+on narrower outlines. A low-power build with register clock gates below
+each partition's root gate, in the released outlines, is built and signed
+off apart from its mutant bars.
 
 ![tce_top layout](doc/images/tce_top_small.png)
 
@@ -67,7 +68,7 @@ table and records are in runs/.
 | 1.1 | tce_top_eco | v1.1, c551185 | ECO of the spine's slot allocation on the routed release 1.0 top | SIGNOFF PASS for tce_bank, tce_top and tce_top_eco, every own check passed | R3 (E4) | build/handoff/tce_top_eco, with release 1.0's partition |
 | 1.2 | tce_bank_1ghz, tce_top_1ghz | v1.2, f46a3c9 | 1 GHz grade in the released outlines and pin orders | SIGNOFF PASS for all five configurations, every own check passed | R4 (GB2, GT2) | build/handoff/tce_bank_1ghz, build/handoff/tce_top_1ghz |
 | 1.3 | tce_bank_compact, tce_top_compact | v1.3, 8bc7f9b | compact derivative, hazard window of 8 entries on narrower outlines | SIGNOFF PASS for all seven configurations, every own check passed | R5 (CB2, CT2) | build/handoff/tce_bank_compact, build/handoff/tce_top_compact |
-| 1.4 | tce_bank_lp, tce_top_lp | not yet released | low-power build, the 850 MHz block with register clock gating | not yet signed off | none yet | none yet |
+| (1.4) | tce_bank_lp, tce_top_lp | not released | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: every check passed but the mutant bars (SIGNOFF OPEN with signoff/pending) | LB2, LT2 | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make views) |
 
 The 850 MHz grade is handed off as the ECO database of release 1.1 with the
 partition of release 1.0, and the 1 GHz grade as in release 1.2.
@@ -106,6 +107,9 @@ Esashi-TCE releases:
 - The compact partition keeps +9.1 ps of hold at FF on its scan input into chain 0, timed with a zero minimum input delay.
 - The compact partition's mutant draws leave five survivors, each of a kind that the mutant record gives with its test and reason.
 - The compact derivative's leakage is 0.5% and its idle power 1.8% higher, and its larger spine and extra LVT and SLVT cells were not measured apart as causes.
+- The low-power build misses the mutant bars at both levels (76.7% of 30, and 65% of 20 in control logic in the partition), on window entries 3 to 19 that no legal input reaches and on loads that a closed gate masks; it is not released.
+- The low-power build's gate checks run in its own bench runs only, since the sign-off bench must not reach inside the design.
+- The low-power partition places 2,365 more cells than released, 1,964 of them hold buffers (113,923 cells all levels), and keeps +40.9 ps of setup against +59.8.
 
 ## Use
 
@@ -113,13 +117,14 @@ The checks of every landing, as CI runs them:
 
     make ci
 
-The full build of both levels of both grades and the compact derivative
-from RTL to GDS and the ECO, the sign-off command on all seven
-configurations in three lanes side by side (850 MHz and ECO, 1 GHz,
-compact), each lane's own checks after its sign-off (flat timing, the
-four-state reset run, scan shift through every chain, SLVT share, idle
-power, the window peak, the floorplan rules and, for the derivative, the
-window proof), and then the derivative's savings:
+The full build of both levels of both grades, the compact derivative and
+the low-power build from RTL to GDS and the ECO, the sign-off command on
+all nine configurations in four lanes side by side (850 MHz and ECO, 1 GHz,
+compact, low-power), each lane's own checks after its sign-off (flat
+timing, the four-state reset run, scan shift through every chain, SLVT
+share, idle power, the window peak, the floorplan rules and, for the
+derivative and the low-power build, the window proof and the gate checks),
+and then the derivative's savings and the low-power build's power table:
 
     make signoff
 
@@ -129,12 +134,14 @@ them):
 
     make views
 
-`make signoff-1ghz` and `make signoff-compact` sign off the 1 GHz grade or
-the compact derivative alone, with its own checks. The levels are built
+`make signoff-1ghz`, `make signoff-compact` and `make signoff-lp` sign off
+the 1 GHz grade, the compact derivative or the low-power build alone, with
+its own checks. The levels are built
 stage by stage by `make bank-place`, `make top-place` and the other stages
 of flow/bank.mk and flow/top.mk, and by `make tce_bank_1ghz-STAGE`,
 `make tce_top_1ghz-STAGE`, `make tce_bank_compact-STAGE` and
-`make tce_top_compact-STAGE` for the grade and the derivative. The ECO is
+`make tce_top_compact-STAGE`, `make tce_bank_lp-STAGE` and
+`make tce_top_lp-STAGE` for the grade and the builds. The ECO is
 built by `make eco-sources`, `eco-synth`, `eco-reference`, `eco-patch`,
 `eco-layout`, `eco-gds` and `eco-views`. The own checks of each release
 are listed under it in Esashi-TCE releases. Other targets are `make model` (the Murphi
