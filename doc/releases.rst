@@ -522,8 +522,10 @@ Open points
 - The mutant bars are missed at both levels. Window entries 3 to 19 are
   never allocated, so their per-entry gates and registers carry survivors
   that no bench run can reach, and some survivors change loads only while
-  their gate is closed. Two reachable survivors (an entry's index load, the
-  fourth item's raise) have no directed case.
+  their gate is closed. The fourth item's raise is not reached within the
+  port rules, by argument and simulation, not by proof. A directed case in
+  the lists run reaches the one other survivor of the partition's draw that
+  legal traffic can reach.
 - The gate checkers run in the build's own bench runs only, since the
   sign-off bench must not reach inside the design.
 - Each partition places 2,365 more cells than released, 1,964 of them hold

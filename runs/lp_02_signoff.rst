@@ -93,14 +93,25 @@ kinds:
   changes a register's load condition only in cycles in which its gate is
   closed or in reset, so the simulation with gates shows no difference,
   while the mutant proof leaves the clock gates aside.
-- Reachable but not reached (partition 15, 18; top 0, 95, 97) and the kinds
-  that the mutant record of release 1.0 gives (partition 0, 90, 93, 98, 99).
-  15 needs a write of entry 1's counter to land in the cycle of a lookup
-  that misses while entry 1 has another write pending, and 18 four items
-  queued with a raise of the fourth; no directed case for them exists yet.
+- Partition 15 needs a write of entry 1's counter to land in the cycle of
+  a lookup that misses while entry 1 has another write pending. A directed
+  case at the end of the lists run now reaches it (counters in entries 0
+  and 1 of bank 2, the missing counter's grant held back by 0 to 7 cycles,
+  condition seen in the round held back by 5), and a run of the mutant
+  check on the partition alone (--only mutants, after LB2) caught it in the
+  lists run, giving 24 of 30. The same change by hand fails the lists run
+  with a wrong fetch-and-add result (make lp-gate-checks-bad).
+- Partition 18 (the fourth item's raise) is not reached by traffic within
+  the port rules: hold stops the grants from the cycle after the first item
+  is created, so at most four operations reach the result stage in one
+  burst, and a fourth item with a raise of it needs five. Twelve runs and
+  a directed attempt (four appends and an add) never raised slot 3. This
+  rests on that argument and on simulation, not on a proof.
+- The rest (top 0, 95, 97; partition 0, 90, 93, 98, 99) are reachable but
+  not reached, or of the kinds that the mutant record of release 1.0 gives.
 
-Killing the reachable ones would give the partition 25 of 30 and 13 of 20
-and the top 24 of 30, still short of the bars. The items stand in
+The partition's best is then 24 of 30 and 13 of 20, and the top's 24 of 30,
+short of the bars. The items stand in
 signoff/pending, so the build's verdict is SIGNOFF OPEN. The design and the
 draw were not changed. A second attempt would have to reach entries 3 to 19
 from legal traffic, which the window bound rules out at a depth of 20.

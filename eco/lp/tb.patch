@@ -289,7 +289,69 @@
    // a core reset loses responses in flight and every count
    always @(negedge rst_n) begin
      for (int p = 0; p < PORTS; p++) begin
-@@ -3474,6 +3479,66 @@
+@@ -2008,6 +2013,61 @@
+     end
+     wait_quiet();
+     ring_expect(2, 8'h18, 32'(model.free_entries(1)));
++
++    // the bench is held to twelve runs, so this run also takes the retire lookup case
++    retire_lookup_case();
++  endtask
++
++  // window retire beside a missed lookup
++
++  localparam int RETIRE_BANK   = 2;
++  localparam int RETIRE_PORT   = 1;
++  localparam int RETIRE_DELAYS = 8;
++
++  // The resident counter takes window entry 1 with two adds in flight. The
++  // add of the missing counter, whose lookup takes a free entry, is held
++  // back one more cycle in each round, so that one round meets the retire
++  // of the first resident add in the cycle of that lookup. The resident add
++  // behind it comes while the second write-back is pending and must hit
++  // entry 1. The two counters sit in different macros, because a read of
++  // the same macro would hold the retire back a cycle.
++  task automatic retire_lookup_case();
++    int    first;
++    int    waited;
++    int    leader;
++    int    resident;
++    int    missing;
++    int    errors_before;
++    string name;
++    name          = $sformatf("retire_lookup bank %0d", RETIRE_BANK);
++    errors_before = error_count;
++    leader        = counter_number(RETIRE_BANK, 20);
++    resident      = counter_number(RETIRE_BANK, 21);
++    missing       = counter_number(RETIRE_BANK, 22);
++    wait_quiet();
++    $display("%s: starts in cycle %0d", name, cycle);
++
++    // entry 0 for the leader, entry 1 for the resident counter
++    for (int delay = 0; delay < RETIRE_DELAYS; delay++) begin
++      void'(issue(RETIRE_PORT, OP_FETCH_ADD, leader, 40'(random_range(1, 9))));
++      first = issue(RETIRE_PORT, OP_FETCH_ADD, resident, 40'(random_range(1, 9)));
++      void'(issue(RETIRE_PORT, OP_FETCH_ADD, resident, 40'(random_range(1, 9))));
++      waited = 0;
++      while (!operations[first].accepted && waited < 200) begin
++        @(negedge clk);
++        waited++;
++      end
++      if (!operations[first].accepted) begin
++        fail($sformatf("%s: resident add not accepted", name));
++        break;
++      end
++      void'(issue(RETIRE_PORT, OP_FETCH_ADD, missing, 40'(random_range(1, 9)), '0, CHECK_EXACT,
++                  operations[first].accept_cycle + delay));
++      void'(issue(RETIRE_PORT, OP_FETCH_ADD, resident, 40'(random_range(1, 9))));
++      void'(issue(RETIRE_PORT, OP_FETCH_ADD, missing, 40'(random_range(1, 9))));
++      wait_quiet();
++    end
++    case_verdict(name, errors_before);
+   endtask
+ 
+   // locate the first entry that the free list hands out, one address bit per reset, through pop parity
+@@ -3474,6 +3534,66 @@
      test_reset_grants();
    endtask
  
@@ -356,7 +418,12 @@
    // main
  
    initial begin
-@@ -3583,6 +3648,8 @@
+@@ -3579,10 +3699,13 @@
+       "allocation": test_allocation();
+       "hold_fall": test_hold_fall();
+       "reset_grants": test_reset_grants();
++      "retire_lookup": retire_lookup_case();
+       default:    fail($sformatf("unknown test %s", test_name));
      endcase
      wait_quiet();
      check_registers();

@@ -82,13 +82,16 @@ lp-gate-runs:
 # which the bench must fail, and every checker unbound, which only the
 # missing figures here can show. The two gating faults are run on the
 # released bench too, for the record of which runs catch them without the
-# gate checks.
+# gate checks. Window entry 1 loading its index on any missed lookup while
+# its tracking gate is open is a fault that no gate check sees, so the lists
+# run, which holds the retire lookup case, must fail it on a response.
 GATES_BAD_DIR := $(GATES_DIR)/bad
-GATES_BAD_CASES := gate_open_fire_queue gate_missed_raise gate_unbound_list gate_unbound_all
+GATES_BAD_CASES := gate_open_fire_queue gate_missed_raise gate_unbound_list gate_unbound_all window_index_load
 gates_bad_open := ^lp gates: [a-z_]*:[0-9]* fails: .*gate check: idle gate closed: fire_queue entry
 gates_bad_raise := ^lp gates: [a-z_]*:[0-9]* fails: .*gate check: closed gate holds: list_item entry
 gates_bad_unbound_list := ^lp gates: [a-z_]*:[0-9]* fails: .*gate checks: no list_item gate bound
 gates_bad_unbound_all := ^lp gates: [a-z_]*:[0-9]* judged no gate idle, closed and open of kind intake_track
+gates_bad_index_load := ^lp gates: lists:[0-9]* fails: ERROR cycle [0-9]*: rsp[0-9] opcode
 
 lp-gate-checks-bad: lp-sources
 	@$(MAKE) --no-print-directory lp-gate-bad-cases
@@ -117,6 +120,9 @@ lp-gate-bad-cases:
 	$(call expect_failure,lp gates none bound,$(GATES_BAD_DIR)/gate_unbound_all.log,$(gates_bad_unbound_all), \
 	  $(MAKE) --no-print-directory lp-gate-runs GATES_SOURCES=$(GATES_BAD_DIR)/gate_unbound_all \
 	  GATES_LOGS=$(GATES_BAD_DIR)/gate_unbound_all/runs GATES_TESTS="$$($(gates_runs) | cut -d ' ' -f 1)")
+	$(call expect_failure,lp window index load,$(GATES_BAD_DIR)/window_index_load.log,$(gates_bad_index_load), \
+	  $(MAKE) --no-print-directory lp-gate-runs GATES_SOURCES=$(GATES_BAD_DIR)/window_index_load \
+	  GATES_LOGS=$(GATES_BAD_DIR)/window_index_load/runs GATES_TESTS="$$($(gates_runs) | tr ' ' '\n' | grep '^lists:')")
 	@runs=$$($(gates_runs) | wc -w); \
 	for case in gate_open_fire_queue gate_missed_raise; do \
 	  caught=$$(grep -c ' fails: .*gate check:' $(GATES_BAD_DIR)/$$case.log); \
