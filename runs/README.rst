@@ -58,6 +58,7 @@ LB1     bank L    sign-off, FAIL           +40.9      0       +16.4    0        
 LT1     top L     sign-off, FAIL           +93.9      0       +19.2    0         0      78,879    19,507  lp_02_signoff.rst
 LB2     bank L    sign-off, FAIL           +40.9      0       +16.4    0         0      16,226    23,604  lp_02_signoff.rst
 LT2     top L     sign-off, FAIL           +93.9      0       +19.2    0         0      78,879    19,507  lp_02_signoff.rst
+R6      all       make signoff, FAIL       +18.5      0       +9.1     0         0      78,879    n/a     lp_03_release_run.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -149,3 +150,7 @@ LB2 and LT2 the same layouts with the build's gate checks in its bench,
 run with --record; runs/signoff.csv holds LB2's and LT2's figures. All four
 miss the mutant bars on window entries that no input within the port rules
 reaches, and LT1 and LT2 fail levels, which follows the partition.
+
+R6 is make signoff on all nine configurations in a fresh clone of 7ef3aa5:
+the seven released ones pass and repeat their records, and the low-power
+build's two stay open on their mutant bars.

@@ -68,7 +68,7 @@ table and records are in runs/.
 | 1.1 | tce_top_eco | v1.1, c551185 | ECO of the spine's slot allocation on the routed release 1.0 top | SIGNOFF PASS for tce_bank, tce_top and tce_top_eco, every own check passed | R3 (E4) | build/handoff/tce_top_eco, with release 1.0's partition |
 | 1.2 | tce_bank_1ghz, tce_top_1ghz | v1.2, f46a3c9 | 1 GHz grade in the released outlines and pin orders | SIGNOFF PASS for all five configurations, every own check passed | R4 (GB2, GT2) | build/handoff/tce_bank_1ghz, build/handoff/tce_top_1ghz |
 | 1.3 | tce_bank_compact, tce_top_compact | v1.3, 8bc7f9b | compact derivative, hazard window of 8 entries on narrower outlines | SIGNOFF PASS for all seven configurations, every own check passed | R5 (CB2, CT2) | build/handoff/tce_bank_compact, build/handoff/tce_top_compact |
-| (1.4) | tce_bank_lp, tce_top_lp | not released | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: every check passed but the mutant bars (SIGNOFF OPEN with signoff/pending) | LB2, LT2 | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make views) |
+| (1.4) | tce_bank_lp, tce_top_lp | not released | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: every check passed but the mutant bars (SIGNOFF OPEN with signoff/pending) | R6 (LB2, LT2) | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make views) |
 
 The 850 MHz grade is handed off as the ECO database of release 1.1 with the
 partition of release 1.0, and the 1 GHz grade as in release 1.2.
@@ -78,7 +78,11 @@ partition of release 1.0, and the 1 GHz grade as in release 1.2.
 Release 1.3 is the latest release. Run R5 of `make signoff` in a fresh clone of its
 commit gave SIGNOFF PASS for all seven configurations, passed every own
 check on the release 1.0, ECO, 1 GHz and compact layouts, and repeated
-every recorded figure, the savings table included. RTL freeze is declared
+every recorded figure, the savings table included. Run R6 of `make signoff` on commit 7ef3aa5, with
+the low-power build added, repeated all seven byte for byte and left the
+low-power build's two configurations at SIGNOFF OPEN on their mutant bars,
+with every other check of theirs passed (runs/lp_03_release_run.rst), so
+release 1.4 is not cut. RTL freeze is declared
 at commit 9f96d24, and later changes to rtl/ need a reason from a report, a
 review finding or a failing test.
 
