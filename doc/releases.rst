@@ -468,7 +468,10 @@ checkout, commit a55a5c4) passed every check but the mutant bars, which
 both levels miss on window entries 3 to 19 that no input within the port
 rules reaches (``make lp-window-proof``); the top's levels check follows the
 partition. The items stand in signoff/pending, with the survivors in the
-run record of LB2 and LT2.
+run record of LB2 and LT2. Release run R6 on commit 7ef3aa5 repeated the
+seven released configurations byte for byte and left these two open, the
+partition's draw then catching 24 of 30 with the directed case added to the
+lists run, so release 1.4 is not cut.
 
 =====================================  ======================  ====================  ==============================  ==================================
 target                                 limit                   tce_bank_lp           tce_top_lp                      source
@@ -493,7 +496,7 @@ clock gates                                                    61               
 scan chains                            longest <= 10% over                           2,290 (0 to 8), 519 (9),        make lp-scan-shift
                                        the mean                                      +8.4% over the mean
 coverage, lines and branches           >= 90%                  96.2%, 95.5%          96.9%, 96.5%                    sign-off coverage
-mutants, all and control               >= 85%, 70%             76.7%, 65%            76.7%, pass                     sign-off mutants (open)
+mutants, all and control               >= 85%, 70%             80.0%, 65% (R6)       76.7%, pass                     sign-off mutants (open)
 =====================================  ======================  ====================  ==============================  ==================================
 
 Power against releases 1.0 and 1.1, from the same scripts and activity
