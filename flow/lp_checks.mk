@@ -27,8 +27,10 @@ lp_patched_sources = CHECKS_DIR=$(LP_CHECKS_DIR) RTL_FILES="$(LP_RTL_FILES)" \
   CHECK_BENCH_DIR=$(LP_DIR)/tb
 
 LP_CHECKS := lp-lec lp-flat-timing lp-flat-timing-bad lp-scan-shift lp-xcheck lp-vt-share lp-idle-power \
-  lp-window-peak lp-window-proof lp-window-proof-bad lp-check-floorplan lp-check-power-sources lp-gate-checks \
-  lp-gate-checks-bad
+  lp-window-peak lp-window-proof lp-window-proof-bad lp-raise-proof lp-raise-proof-bad lp-check-floorplan \
+  lp-check-power-sources lp-gate-checks lp-gate-checks-bad
+
+include tests/window_proof/raise_proof.mk
 
 .PHONY: $(filter-out lp-gate-checks lp-gate-checks-bad,$(LP_CHECKS)) lp-checks
 

@@ -77,8 +77,8 @@ ci-bench-top:
 	$(SIGNOFF) run signoff/tce_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/top_bench
 
 # the low-power build's gate checks on its twelve bench runs, each seen to
-# fail on a changed gate, and its window bound
-ci-gates-lp: lp-gate-checks lp-gate-checks-bad lp-window-proof lp-window-proof-bad
+# fail on a changed gate, its window bound and the fourth item's raise
+ci-gates-lp: lp-gate-checks lp-gate-checks-bad lp-window-proof lp-window-proof-bad lp-raise-proof lp-raise-proof-bad
 
 ci-bench-bank:
 	$(SIGNOFF) run signoff/tce_bank.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bank_bench
