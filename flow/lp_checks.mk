@@ -128,3 +128,17 @@ lp-power-table-bad:
 	@grep -h "^LP POWER FAIL" $(LP_CHECKS_DIR)/bad/power_target.log
 	@echo "lp power table: fails without a report and on a target of 95%, as it must"
 .PHONY: lp-power-table lp-power-table-bad
+
+# clock latency of gated and ungated sinks at SS and FF after the tree, and
+# the shift hops by clock gate after placement, of the build's partition
+lp-clock-report: tce_bank_$(LP)-cts
+	@for corner in SS FF; do \
+	  BANK_BUILD=$(LP_BANK_BUILD) FLOW_GRADE=$(LP) LATENCY_STAGE=cts LATENCY_CORNER=$$corner \
+	    $(PNR) -exit flow/scripts/gate_latency.tcl > $(LP_BANK_BUILD)/cts/gate_latency_$$corner.log 2>&1 \
+	    || { tail -n 5 $(LP_BANK_BUILD)/cts/gate_latency_$$corner.log; exit 1; }; \
+	  sed -n 2,5p $(LP_BANK_BUILD)/cts/gate_latency_$$corner.txt; \
+	done
+	@BANK_BUILD=$(LP_BANK_BUILD) FLOW_GRADE=$(LP) HOPS_STAGE=place $(PNR) -exit flow/scripts/scan_hops.tcl \
+	  > $(LP_BANK_BUILD)/place/scan_hops.log 2>&1 || { tail -n 5 $(LP_BANK_BUILD)/place/scan_hops.log; exit 1; }
+	@cat $(LP_BANK_BUILD)/place/scan_hops.txt
+.PHONY: lp-clock-report

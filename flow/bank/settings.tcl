@@ -58,6 +58,7 @@ set scan_domains {
 }
 set sync_first_stage_pattern {*first_stage$*}
 set scan_band_height 4.32
+set scan_group_by_clock_gate 0
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

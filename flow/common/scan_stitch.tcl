@@ -92,6 +92,36 @@ dict for {number members} $chains {
     set eastward [expr {!$eastward}]
   }
 
+  # Where registers sit behind their own clock gates, the flops of one gate
+  # are kept together in the chain, groups in the order of their mean place
+  # along the serpentine. A shift hop between two gates' subtrees carries
+  # their skew and derate, and most such hops needed a hold buffer.
+  if {$scan_group_by_clock_gate} {
+    set groups [dict create]
+    set rank 0
+    foreach inst $order {
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      set gate [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+      dict lappend groups $gate [list $inst $rank]
+      incr rank
+    }
+    set keyed {}
+    dict for {gate members} $groups {
+      set total 0
+      foreach member $members {
+        incr total [lindex $member 1]
+      }
+      lappend keyed [list [expr {double($total) / [llength $members]}] $members]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach member [lindex $group 1] {
+        lappend order [lindex $member 0]
+      }
+    }
+    puts "scan chain $number: [dict size $groups] clock gate groups"
+  }
+
   # a chain never ends on a synchronizer's first stage, which would time a
   # crossing to the scan output
   set turns 0
