@@ -114,8 +114,9 @@ lp-power-table:
 	@mkdir -p $(dir $(LP_POWER_TABLE))
 	$(PYTHON) flow/scripts/lp_power_table.py $(lp_power_table_inputs) -o $(LP_POWER_TABLE)
 
-# the same table from a partition report that is not there must fail, and a
-# target that the build cannot meet must fail too
+# the same table from a partition report that is not there must fail, and so
+# must a target that the build cannot meet and a partition report whose power
+# goal is marked missed
 lp-power-table-bad:
 	@mkdir -p $(LP_CHECKS_DIR)/bad
 	@if $(PYTHON) flow/scripts/lp_power_table.py $(lp_power_table_inputs) \
@@ -126,7 +127,14 @@ lp-power-table-bad:
 	  -o $(LP_CHECKS_DIR)/bad/power_table.rst > $(LP_CHECKS_DIR)/bad/power_target.log 2>&1; then \
 	  echo "lp power table: passes a target of 95%"; exit 1; fi
 	@grep -h "^LP POWER FAIL" $(LP_CHECKS_DIR)/bad/power_target.log
-	@echo "lp power table: fails without a report and on a target of 95%, as it must"
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  [item.update(status="fail") for item in report["checks"]["goals"]["items"] if item["name"] == "power_mw"]; \
+	  json.dump(report, open(sys.argv[2], "w"))' build/signoff/tce_bank_$(LP)/report.json $(LP_CHECKS_DIR)/bad/goal_missed.json
+	@if $(PYTHON) flow/scripts/lp_power_table.py $(lp_power_table_inputs) \
+	  --bank-report-lp $(LP_CHECKS_DIR)/bad/goal_missed.json -o $(LP_CHECKS_DIR)/bad/power_table.rst \
+	  > $(LP_CHECKS_DIR)/bad/power_goal.log 2>&1; then echo "lp power table: passes a missed power goal"; exit 1; fi
+	@grep -h "^LP POWER FAIL" $(LP_CHECKS_DIR)/bad/power_goal.log
+	@echo "lp power table: fails without a report, on a target of 95% and on a missed power goal, as it must"
 .PHONY: lp-power-table lp-power-table-bad
 
 # clock latency of gated and ungated sinks at SS and FF after the tree, and
