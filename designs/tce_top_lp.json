@@ -64,7 +64,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=1",
       "+test=idle +seed=1",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +capture",
       "+test=gaps +seed=2",
       "+test=lists +seed=3",
       "+test=errors +seed=4",

@@ -237,6 +237,15 @@ While test_mode and scan_en are both high, the SRAMs ignore every access,
 so no counter word, list or free-list entry changes, whatever the logic in
 front of them does. Normal operation needs a core reset after test mode.
 
+With test_mode high and scan_en low, the state of a scan capture cycle, the
+engine operates normally. Every clock gate is held open, so each register
+is clocked on every edge and loads only under its own load condition, and
+the SRAMs accept accesses. Responses, fires, latencies and register
+contents are those of normal operation, and only the power saved by clock
+gating is lost. The reset synchronizers are bypassed in test mode, so
+rst_n and ring_rst_n act on the first edge of their clock after they
+change, and both must change clear of those edges.
+
 A core reset empties the port queues and clears the slot arbiter's pointers,
 port orders and head ages. Operations that were accepted or granted before the reset get
 no response and leave no effect after the sweep. A core reset alone leaves the ring nodes and their scratch registers as they

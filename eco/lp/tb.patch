@@ -351,7 +351,107 @@
    endtask
  
    // locate the first entry that the free list hands out, one address bit per reset, through pop parity
-@@ -3474,6 +3534,66 @@
+@@ -2362,6 +2422,99 @@
+       void'(issue(b, OP_INCREMENT, counter_number(b, 30), 40'd4));
+     end
+     wait_quiet();
++
++    // pending appends
++    stranded_append_case();
++    walk_parity_flood(first_entry);
++  endtask
++
++  // An append that waits behind the pops of another counter finds its own word
++  // poisoned when its turn comes. Its action fires with error set, and the one
++  // append counts one uncorrectable error.
++  task automatic stranded_append_case();
++    int          popping;
++    int          waiting;
++    int          pops;
++    int          first;
++    int          second;
++    int          status;
++    logic [31:0] ded_before;
++    logic [31:0] ded_after;
++    pops    = 12;
++    popping = counter_number(0, 36);
++    waiting = counter_number(0, 37);
++    for (int k = 1; k <= pops; k++) begin
++      void'(append(0, popping, 40'(k)));
++    end
++    wait_quiet();
++    ring_read(1, 8'h12, ded_before, status);
++    captured[waiting] = 1'b1;
++    captured_fires.delete();
++
++    // the append must reach the bank before the first pop raises hold
++    first  = issue(0, OP_INCREMENT, popping, 40'(pops), 12'h0, CHECK_EXACT, cycle + 4);
++    second = issue(1, OP_APPEND, waiting, 40'd100, 12'he37, CHECK_NONE, cycle + 6);
++    wait_done(second);
++    if (operations[second].accept_cycle != operations[first].accept_cycle + 2) begin
++      fail($sformatf("stranded append taken %0d cycles after the increment, expected 2",
++                     operations[second].accept_cycle - operations[first].accept_cycle));
++    end
++    if (operations[second].response_error || operations[second].response_count != 0) begin
++      fail("append behind the pops was answered with error or a wrong count");
++    end
++    cycles(8);
++    corrupt_counter(waiting, (128'h1 << 9) | (128'h1 << 70));
++    model.poisoned[waiting] = 1'b1;
++    wait_quiet();
++    wait_captured(1);
++    cycles(100);
++    if (captured_fires.size() != 1 || captured_fires[0].action != 12'he37 || !captured_fires[0].error) begin
++      fail($sformatf("stranded append gave %0d fires, expected action 0xe37 with error set",
++                     captured_fires.size()));
++    end
++    ring_read(1, 8'h12, ded_after, status);
++    if (ded_after != ded_before + 32'd1) begin
++      fail($sformatf("ded_count went from %0d to %0d for one poisoned append", ded_before, ded_after));
++    end
++    captured[waiting] = 1'b0;
++    void'(issue(1, OP_SET, waiting, 40'd0));
++    wait_quiet();
++  endtask
++
++  localparam int WALK_EVENTS = 32768 + 64;
++
++  // Every append walks into the same corrupt entry, enough of them to carry the
++  // walk parity count past bit 15.
++  task automatic walk_parity_flood(input int first_entry);
++    int counter;
++    int clean;
++    counter = counter_number(0, 38);
++    core_reset();
++    wait_ready();
++    void'(append(0, counter, 40'd10));
++    wait_quiet();
++    keep_awake(0, 3, 150);
++    cycles(12);
++    corrupt_entry(0, first_entry);
++    model.lose_list(counter);
++    captured[counter] = 1'b1;
++    captured_fires.delete();
++    cycles(12);
++    for (int n = 0; n < WALK_EVENTS; n++) begin
++      void'(issue(n % PORTS, OP_APPEND, counter, 40'd20, 12'(n), CHECK_NONE));
++    end
++    wait_quiet(40 * WALK_EVENTS);
++    wait_captured(WALK_EVENTS);
++    clean = 0;
++    foreach (captured_fires[i]) begin
++      clean += !captured_fires[i].error;
++    end
++    if (captured_fires.size() != WALK_EVENTS || clean != 0) begin
++      fail($sformatf("%0d walks into a corrupt entry gave %0d fires, %0d without error", WALK_EVENTS,
++                     captured_fires.size(), clean));
++    end
++    ring_expect(1, 8'h14, 32'(WALK_EVENTS));
++    captured[counter] = 1'b0;
+   endtask
+ 
+   // Every append finds a poisoned word, so it counts an uncorrectable error and
+@@ -3474,6 +3627,66 @@
      test_reset_grants();
    endtask
  
@@ -418,7 +518,21 @@
    // main
  
    initial begin
-@@ -3579,10 +3699,13 @@
+@@ -3563,6 +3776,13 @@
+     trace = $test$plusargs("trace");
+     $display("test %s seed %0d clock period %0.3f ns", test_name, seed, clk_period_ns);
+ 
++    // scan capture state for the whole run
++    if ($test$plusargs("capture")) begin
++      force test_mode = 1'b1;
++      force scan_en   = 1'b0;
++      $display("scan capture state: test_mode high, scan_en low");
++    end
++
+     start_run();
+     case (test_name)
+       "workload": test_workload();
+@@ -3579,10 +3799,17 @@
        "allocation": test_allocation();
        "hold_fall": test_hold_fall();
        "reset_grants": test_reset_grants();
@@ -428,7 +542,11 @@
      wait_quiet();
      check_registers();
 +    exercise_gates();
-+    report_gate_checks();
++    // Test mode holds every gate open through its SE pin, and the checkers
++    // judge no gate there, so their counts would fail for want of any.
++    if (!$test$plusargs("capture")) begin
++      report_gate_checks();
++    end
  
      if (error_count == 0) begin
        $display("BENCH PASS");

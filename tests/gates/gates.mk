@@ -15,10 +15,12 @@ gates_bench = $(addprefix $(GATES_SOURCES)/tb/,tce_sram_fault_pkg.sv fakeram_256
   $(sort $(wildcard $(GATES_SOURCES)/tb/cells/*.sv)) \
   $(addprefix $(GATES_SOURCES)/tb/,tce_tb_pkg.sv tce_gate_checks.sv tce_tb.sv)
 
-# The design's plusargs as test:seed words. A plusarg other than a test and
-# a seed fails here, because the runs would not pass it on.
+# The design's plusargs as test:seed words. The capture run goes in mission
+# mode here, since test mode holds every gate open and nothing is judged. Any
+# other plusarg than a test and a seed fails, because the runs would not pass
+# it on.
 gates_runs = $(PYTHON3) -c 'import json, re, sys; \
-  runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  runs = [re.sub(r" \+capture$$", "", r) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]]; \
   odd = [r for r in runs if not re.fullmatch(r"\+test=\w+ \+seed=\d+", r)]; \
   sys.exit("lp gates: plusargs other than a test and a seed: %s" % odd) if odd else None; \
   print(" ".join(r.replace("+test=", "").replace(" +seed=", ":") for r in runs))' $(GATES_DESIGN)
