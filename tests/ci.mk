@@ -2,7 +2,7 @@
 CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test \
   ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
   ci-scan-1ghz ci-slot-proof ci-eco-synth-timing ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact \
-  ci-bench-lp ci-early-bank-lp ci-gates-lp
+  ci-bench-lp ci-early-bank-lp ci-gates-lp ci-survivors-lp
 
 # Three lanes run side by side, each its steps in order. Every layout and
 # every step that reads one stay in the layout lane, because two makes that
@@ -10,7 +10,8 @@ CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test 
 # models that several lanes read are made before any lane starts.
 CI_LANES := top bank layout
 CI_LANE_top := ci-bench-top ci-bench-eco ci-bench-lp
-CI_LANE_bank := ci-model-test ci-slot-proof ci-window-proof ci-gates-lp ci-bench-bank ci-bench-1ghz ci-bench-compact
+CI_LANE_bank := ci-model-test ci-slot-proof ci-window-proof ci-gates-lp ci-survivors-lp ci-bench-bank ci-bench-1ghz \
+  ci-bench-compact
 CI_LANE_layout := ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
   ci-eco-synth-timing ci-early-bank-1ghz ci-scan-1ghz ci-early-bank-compact ci-scan-compact ci-early-bank-lp
 
@@ -79,6 +80,12 @@ ci-bench-top:
 # the low-power build's gate checks on its twelve bench runs, each seen to
 # fail on a changed gate, its window bound and the fourth item's raise
 ci-gates-lp: lp-gate-checks lp-gate-checks-bad lp-window-proof lp-window-proof-bad lp-raise-proof lp-raise-proof-bad
+
+# the evidence for the low-power build's surviving mutants, each part seen to
+# fail on its bad case; the crossing reset proof itself (4 to 7 minutes) is
+# left to the build's own checks
+ci-survivors-lp: lp-idle-gate-proof lp-idle-gate-proof-bad lp-crossing-reset-sim lp-crossing-reset-sim-bad \
+  lp-crossing-reset-proof-bad
 
 ci-bench-bank:
 	$(SIGNOFF) run signoff/tce_bank.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bank_bench
