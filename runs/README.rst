@@ -59,6 +59,9 @@ LT1     top L     sign-off, FAIL           +93.9      0       +19.2    0        
 LB2     bank L    sign-off, FAIL           +40.9      0       +16.4    0         0      16,226    23,604  lp_02_signoff.rst
 LT2     top L     sign-off, FAIL           +93.9      0       +19.2    0         0      78,879    19,507  lp_02_signoff.rst
 R6      all       make signoff, FAIL       +18.5      0       +9.1     0         0      78,879    n/a     lp_03_release_run.rst
+LB3     bank L    sign-off, OPEN           +46.6      0       +17.7    0         0      16,226    21,563  lp_04_second_attempt.rst
+LT3     top L     sign-off, FAIL           +56.7      0       +12.0    0         0      78,879    19,599  lp_04_second_attempt.rst
+LT4     top L     sign-off, OPEN           +56.7      0       +12.0    0         0      78,879    19,599  lp_04_second_attempt.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -154,3 +157,11 @@ reaches, and LT1 and LT2 fail levels, which follows the partition.
 R6 is make signoff on all nine configurations in a fresh clone of 7ef3aa5:
 the seven released ones pass and repeat their records, and the low-power
 build's two stay open on their mutant bars.
+
+LB3 and LT4 are the sign-off runs, with --record, of the low-power build's
+second layouts, whose scan chains keep each register gate's flops together,
+with the bench that reaches every reachable survivor; runs/signoff.csv
+holds their figures. Both stay open on the mutant bars alone, and LT4's
+levels check follows the partition. LT3 ran beside LB3 and failed power
+and IR drop, because LB3 emptied the partition report that those checks
+read.

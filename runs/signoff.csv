@@ -143,19 +143,19 @@ tce_bank_lp,bench_random_mixed_per_cycle,0.455
 tce_bank_lp,bench_random_updates_per_cycle,1.686
 tce_bank_lp,bench_workload_end_ns,15083.4
 tce_bank_lp,bench_workload_start_ns,12825.5
-tce_bank_lp,cell_area_um2,3432.18
+tce_bank_lp,cell_area_um2,3272.42
 tce_bank_lp,core_area_um2,16226.1
 tce_bank_lp,die_area_um2,16226.1
 tce_bank_lp,excepted_endpoints,1622
 tce_bank_lp,exceptions,9
-tce_bank_lp,hold_slack_ns,0.01643
+tce_bank_lp,hold_slack_ns,0.017693
 tce_bank_lp,max_delays_ns,19.176
 tce_bank_lp,period_ns,1.176
-tce_bank_lp,power_mw,28.3127
-tce_bank_lp,setup_slack_ns,0.040941
+tce_bank_lp,power_mw,28.3425
+tce_bank_lp,setup_slack_ns,0.046612
 tce_bank_lp,synth_cells,18389
 tce_bank_lp,timed_endpoints,18554
-tce_bank_lp,wire_length_um,185702
+tce_bank_lp,wire_length_um,183177
 tce_top,bench_fadd_latency_cycles,10
 tce_top,bench_fadd_latency_port0_bank0,10
 tce_top,bench_fadd_latency_port0_bank1,10
@@ -340,16 +340,16 @@ tce_top_lp,bench_random_mixed_per_cycle,0.455
 tce_top_lp,bench_random_updates_per_cycle,1.686
 tce_top_lp,bench_workload_end_ns,15083.4
 tce_top_lp,bench_workload_start_ns,12825.5
-tce_top_lp,cell_area_um2,3045.48
+tce_top_lp,cell_area_um2,3046.94
 tce_top_lp,core_area_um2,78879
 tce_top_lp,die_area_um2,78879
 tce_top_lp,excepted_endpoints,2626
 tce_top_lp,exceptions,11
-tce_top_lp,hold_slack_ns,0.019164
+tce_top_lp,hold_slack_ns,0.012017
 tce_top_lp,max_delays_ns,19.176
 tce_top_lp,period_ns,1.176
-tce_top_lp,power_mw,117.906
-tce_top_lp,setup_slack_ns,0.093933
+tce_top_lp,power_mw,117.992
+tce_top_lp,setup_slack_ns,0.05666
 tce_top_lp,synth_cells,15194
 tce_top_lp,timed_endpoints,17384
-tce_top_lp,wire_length_um,245461
+tce_top_lp,wire_length_um,246618
