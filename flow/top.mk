@@ -26,14 +26,17 @@ top_settings := flow/top/settings.tcl flow/common/platform.tcl \
 top_inputs_floorplan := flow/top/floorplan.tcl flow/top/pins.tcl flow/common/scan_swap.tcl \
   $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) $(BANK_LIB_SS)
 top_inputs_pdn := flow/top/pdn.tcl $(TOP_BUILD)/floorplan/tce_top.odb
-top_inputs_place := flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(TOP_BUILD)/pdn/tce_top.odb
-top_inputs_cts := flow/top/cts.tcl $(TOP_SDC) $(BANK_LIB_FF) $(TOP_BUILD)/place/tce_top.odb
-top_inputs_route := flow/top/route.tcl $(TOP_SDC) $(TOP_BUILD)/cts/tce_top.odb
+# Each stage lists the partition views that it reads, so that a new
+# partition redoes every stage that times against it.
+top_inputs_place := flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(BANK_LIB_SS) $(TOP_BUILD)/pdn/tce_top.odb
+top_inputs_cts := flow/top/cts.tcl $(TOP_SDC) $(BANK_LIB_SS) $(BANK_LIB_FF) $(TOP_BUILD)/place/tce_top.odb
+top_inputs_route := flow/top/route.tcl $(TOP_SDC) $(BANK_LIB_SS) $(BANK_LIB_FF) $(TOP_BUILD)/cts/tce_top.odb
 # A grade may put a closure stage between routing and finish.
 TOP_FINISH_SOURCE ?= route
 export TOP_FINISH_SOURCE
-top_inputs_closure := flow/top/closure.tcl $(TOP_SDC) $(TOP_BUILD)/route/tce_top.odb
-top_inputs_finish := flow/top/finish.tcl $(TOP_SDC) $(BANK_LIB_TT) $(TOP_BUILD)/$(TOP_FINISH_SOURCE)/tce_top.odb
+top_inputs_closure := flow/top/closure.tcl $(TOP_SDC) $(BANK_LIB_SS) $(BANK_LIB_FF) $(TOP_BUILD)/route/tce_top.odb
+top_inputs_finish := flow/top/finish.tcl $(TOP_SDC) $(BANK_LIB_SS) $(BANK_LIB_FF) $(BANK_LIB_TT) \
+  $(TOP_BUILD)/$(TOP_FINISH_SOURCE)/tce_top.odb
 
 .PHONY: top-floorplan top-pdn top-place top-cts top-route top-closure top-finish
 .PHONY: top-gds top-check-floorplan top-pictures top-flat-timing top-early top-inputs

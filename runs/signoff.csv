@@ -340,16 +340,16 @@ tce_top_lp,bench_random_mixed_per_cycle,0.455
 tce_top_lp,bench_random_updates_per_cycle,1.686
 tce_top_lp,bench_workload_end_ns,15083.4
 tce_top_lp,bench_workload_start_ns,12825.5
-tce_top_lp,cell_area_um2,3046.94
+tce_top_lp,cell_area_um2,3158.09
 tce_top_lp,core_area_um2,78879
 tce_top_lp,die_area_um2,78879
 tce_top_lp,excepted_endpoints,2626
 tce_top_lp,exceptions,11
-tce_top_lp,hold_slack_ns,0.012017
+tce_top_lp,hold_slack_ns,0.008153
 tce_top_lp,max_delays_ns,19.176
 tce_top_lp,period_ns,1.176
-tce_top_lp,power_mw,117.992
-tce_top_lp,setup_slack_ns,0.05666
+tce_top_lp,power_mw,118.02
+tce_top_lp,setup_slack_ns,0.086413
 tce_top_lp,synth_cells,15194
 tce_top_lp,timed_endpoints,17384
-tce_top_lp,wire_length_um,246618
+tce_top_lp,wire_length_um,244606
