@@ -1254,7 +1254,9 @@ until the first access, because the result, write and intake valid bits and
 the list manager's state are reset. The initialization sweep writes the
 SRAMs only and loads no gated group. In test mode the ICG's SE pin, driven
 by test_mode, holds every gate open, so scan shift and capture clock every
-register as before, and the chains are unchanged.
+register as before. With scan_en low the same state is a capture cycle, in
+which the engine operates normally and each register loads under its own
+load condition alone (interface specification, section Behaviour in reset).
 
 Clock tree and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1286,6 +1288,18 @@ placements (``make lp-flat-timing``).
 The top is laid out anew, so its chains are balanced as the 1 GHz grade's
 are: a segment of the spine's core flops runs behind each of the eight
 partition core chains of 2,087 flops, and chain 8 keeps the rest.
+
+The partition's chains hold the released flops in the released lengths
+(2,087, 2,087 and 102), stitched by location as released, but the flops
+of each register gate follow each other, the groups in the order of their
+mean place along the chain. A shift hop from a flop below one gate to a
+flop below another carries the skew between the two subtrees and the
+derate on the clock path that they do not share, which leave about 1 ps of
+hold at zero skew after the uncertainty and the repair margin. Stitched by
+location alone, 2,550 of the 4,276 hops crossed between gates, and hold
+repair put 3,172 buffers in the partition against the released 1,208.
+Grouped, 86 hops cross and 974 buffers remain (the low-power build's
+second attempt record).
 
 Power
 ~~~~~

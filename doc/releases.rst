@@ -11,6 +11,9 @@ compares every figure with runs/signoff.csv. A release is accepted when
 every configuration gives SIGNOFF PASS, every own check passes and every
 recorded figure is repeated, so each release run also rebuilds the
 configurations of the earlier releases exactly.
+Release 1.4 is the one exception. It is cut with its two configurations
+open on a mutant bar that no legal input can meet, with the cause given, as
+the requirements allow for a miss, and it is not signed off.
 
 Every figure below names the run that made it, and the run table in runs/
 gives the record of each run. The targets and results of release 1.0 and
@@ -456,86 +459,121 @@ conditions and held open in reset and test mode. They hold 2,844 of the
 slot-allocation patch of release 1.1, and the bench the released one with
 the ECO's bench patch and the build's own (eco/lp/tb.patch), whose checkers
 judge every gate in every cycle of the twelve runs (``make
-lp-gate-checks``). The build uses the same flow with a settings file per
-level (``flow/*/settings_lp.tcl``) and the build folders build/tce_bank_lp
-and build/tce_top_lp; its top chains are balanced as the 1 GHz grade's. The
+lp-gate-checks``), and whose random run goes in the scan capture state,
+with every gate held open. The build uses the same flow with a settings
+file per level (``flow/*/settings_lp.tcl``) and the build folders
+build/tce_bank_lp and build/tce_top_lp. Its top chains are balanced as the
+1 GHz grade's, and the partition's chains keep each gate's flops together. The
 plan, section Low-power build, gives the groups, enables, rules, tree and
 power, the trial record LP1 the released design's power by register group,
 and the design review's rows R71 to R81 its review.
 
-The build is not signed off. Runs LB2 and LT2 (``--record`` in the main
-checkout, commit a55a5c4) passed every check but the mutant bars, which
-both levels miss on window entries 3 to 19 that no input within the port
-rules reaches (``make lp-window-proof``); the top's levels check follows the
-partition. The items stand in signoff/pending, with the survivors in the
-run record of LB2 and LT2. Release run R6 on commit 7ef3aa5 repeated the
-seven released configurations byte for byte and left these two open, the
-partition's draw then catching 24 of 30 with the directed case added to the
-lists run, so release 1.4 is not cut.
+Release 1.4 is this build, tagged v1.4 on commit 2988ae5, and it is not
+signed off. Runs LB3 and LT5 (``--record`` in the main checkout) and
+release run R8 in a fresh clone of 2988ae5 give SIGNOFF OPEN at both
+levels, with every check passed but the mutant bar over all modules, which
+both levels miss at 24 of 30 against 26; the control draws pass (16 and 18
+of 20), and the top's levels check follows the partition. Every survivor
+that legal traffic can reach is caught, and each one left is shown
+unreachable or without effect at the ports:
+
+- window entries 3 to 19 (partition 3, 7, 27, 28, 94, 107; top 1, 5, 20,
+  27, 28, 30), never allocated, since at most 3 of the 20 entries are valid
+  under the bank's port rules (``make lp-window-proof``),
+- the fourth list item's raise (partition 18), which no port operation
+  reaches (``make lp-raise-proof``),
+- the core reset dropped from the ring half of the register crossing
+  (partition 0), which changes no port while init_done falls with a core
+  reset (``make lp-crossing-reset-proof``),
+- busy stuck at 1 (partition 99, top 97), which changes only the root
+  gate's enable (``make lp-idle-gate-proof``),
+- the core access repeated while acknowledge is high (partition 93), whose
+  read value stays inside the service window that the specification
+  leaves open, and an extra trigger memory read that no output uses (top
+  95).
+
+The items stand in signoff/pending with these figures and causes. The
+signed-off 850 MHz hand-off stays release 1.1's. The second attempt's run
+record gives each survivor's verdict and evidence and the hold-buffer fix.
 
 =====================================  ======================  ====================  ==============================  ==================================
 target                                 limit                   tce_bank_lp           tce_top_lp                      source
 =====================================  ======================  ====================  ==============================  ==================================
 core clock                             1.176 ns (850 MHz)      met                   met                             sign-off slack
-setup slack, SS with 5% OCV and 35 ps  >= 0                    +40.9 ps              +93.9 ps                        sign-off slack
-hold slack, FF                         >= 0                    +16.4 ps              +19.2 ps                        sign-off slack
-flat timing                            >= 0                                          setup +35.3 ps, hold +16.7 ps   make lp-flat-timing
+setup slack, SS with 5% OCV and 35 ps  >= 0                    +46.6 ps              +86.4 ps                        sign-off slack
+hold slack, FF                         >= 0                    +17.7 ps              +8.2 ps                         sign-off slack
+flat timing                            >= 0                                          setup +34.8 ps, hold +9.6 ps    make lp-flat-timing
                                                                                      (FF)
-sign-off power at TT                   29.6 / 123.2 mW         28.31 mW              117.91 mW                       sign-off power
-workload standard-cell power           >= 25% below 1.1        n/a                   23.02 mW, 41.1% below 39.08     make lp-power-table
-idle standard-cell power               <= 15% of workload                            3.2% (0.73 of 23.02 mW)         make lp-idle-power
+sign-off power at TT                   29.6 / 123.2 mW         28.34 mW              118.02 mW                       sign-off power
+workload standard-cell power           >= 25% below 1.1        n/a                   23.27 mW, 40.4% below 39.08     make lp-power-table
+idle standard-cell power               <= 15% of workload                            3.2% (0.74 of 23.27 mW)         make lp-idle-power
 sustained workload                     >= 1,700 per us         1,700.68              1,700.68                        bench, +test=workload
 fetch-and-add latency                  <= 12 cycles, equal     10                    10 in all 16 pairs              bench, +test=latency
                                        for every bank
 random updates a cycle                 >= 1.68                 1.686                 1.686                           bench, +test=random
-static IR drop                         1.0% / 2.0%             0.25% VDD, 0.49% VSS  1.03% VDD, 1.00% VSS            sign-off ir
-SLVT share                             <= 35%                                        0.9%                            make lp-vt-share
+static IR drop                         1.0% / 2.0%             0.68%                 1.03%                           sign-off ir
+SLVT share                             <= 35%                                        1.4%                            make lp-vt-share
 window peak                            below 20                3                     3                               make lp-window-peak
-cells as placed                                                23,604                19,507 (113,923 all levels)     sign-off placement
+cells as placed                                                21,563                20,748 (107,000 all levels)     sign-off placement
+hold buffers                                                   974 (released 1,208)                                  finished DEF
 clock gates                                                    61                    252 all levels                  make lp-power-table
 scan chains                            longest <= 10% over                           2,290 (0 to 8), 519 (9),        make lp-scan-shift
                                        the mean                                      +8.4% over the mean
-coverage, lines and branches           >= 90%                  96.2%, 95.5%          96.9%, 96.5%                    sign-off coverage
-mutants, all and control               >= 85%, 70%             80.0%, 65% (R6)       76.7%, pass                     sign-off mutants (open)
+coverage, lines and branches           >= 90%                  96.7%, 96.2%          97.2%, 97.0%                    sign-off coverage
+mutants, all and control               >= 85%, 70%             80.0%, 80%            80.0%, 90%                      sign-off mutants (open)
 =====================================  ======================  ====================  ==============================  ==================================
 
 Power against releases 1.0 and 1.1, from the same scripts and activity
-(``make lp-power-table`` on runs LB2, LT2 and the own checks):
+(``make lp-power-table`` in release run R8):
 
 ==========================================  ==========  ==========  ==========
 figure                                             1.0         1.1   low-power
 ==========================================  ==========  ==========  ==========
-sign-off power, partition (mW)                   31.19       31.19       28.31
-sign-off power, whole design (mW)               129.34      129.51      117.91
-workload clock tree (mW)                         10.95       11.02        6.64
-workload registers (mW)                          21.94       22.02       10.23
-workload logic (mW)                               5.80        6.04        6.15
-workload standard cells (mW)                     38.68       39.08       23.02
-idle standard cells (mW)                          0.81        0.82        0.73
-leakage at TT, all levels (uW)                   3,153       3,158       3,139
-cells as placed, all levels                    102,856     104,628     113,923
+sign-off power, partition (mW)                   31.19       31.19       28.34
+sign-off power, whole design (mW)               129.34      129.51      118.02
+workload clock tree (mW)                         10.95       11.02        6.85
+workload registers (mW)                          21.94       22.02       10.19
+workload logic (mW)                               5.80        6.04        6.23
+workload standard cells (mW)                     38.68       39.08       23.27
+idle standard cells (mW)                          0.81        0.82        0.74
+leakage at TT, all levels (uW)                   3,153       3,158       3,146
+cells as placed, all levels                    102,856     104,628     107,000
 clock gates, all levels                             12          12         252
-registers behind a gate below the root (%)           0           0        66.4
-clock tree buffers, all levels                   1,208       1,208       1,943
+registers behind a gate below the root (%)           0           0        66.5
+clock tree buffers, all levels                   1,208       1,208       1,820
 ==========================================  ==========  ==========  ==========
+
+Runs LB2 and LT2 of the first layouts (commit a55a5c4) and release run R6
+on commit 7ef3aa5 had left the build open on the same bar, at 24 and 23 of
+30 and 13 of 20 in the partition's control draw, with 3,172 hold buffers a
+partition and 113,923 cells all levels.
 
 Open points
 ~~~~~~~~~~~
 
-- The mutant bars are missed at both levels. Window entries 3 to 19 are
-  never allocated, so their per-entry gates and registers carry survivors
-  that no bench run can reach, and some survivors change loads only while
-  their gate is closed. The fourth item's raise is not reached within the
-  port rules, by argument and simulation, not by proof. A directed case in
-  the lists run reaches the one other survivor of the partition's draw that
-  legal traffic can reach.
+- The mutant bar over all modules is missed at both levels, at 24 of 30.
+  Window entries 3 to 19 are never allocated, so their per-entry gates and
+  registers carry survivors that no bench run can reach; the fourth item's
+  raise is unreachable too, and the crossing reset changes no port.
+- The crossing reset proof assumes that init_done falls by the second clk
+  edge of a core reset and rises only well after it, as the RTL has it,
+  without a proof on the partition. Top survivor 95 rests on a case
+  analysis, and partition survivor 93 on a trace, outside the repository.
+- Partition survivor 93 would load the response register while the ring
+  side samples it. No check sees it, since RTL simulation cannot show the
+  hazard and the specification gives no rule on when a node samples a core
+  register.
 - The gate checkers run in the build's own bench runs only, since the
-  sign-off bench must not reach inside the design.
-- Each partition places 2,365 more cells than released, 1,964 of them hold
-  buffers on paths into the gated registers, which see the clock up to
-  25 ps later than their ungated sources at FF; all levels come to 113,923
-  cells.
-- The partition's setup slack falls from +59.8 to +40.9 ps and the flat
-  setup from +43.8 to +35.3 ps.
+  sign-off bench must not reach inside the design, and the capture run is
+  judged by the bench's own checks alone.
+- The top's hold slack is +8.2 ps at FF (flat +9.6 ps) against LT2's
+  +19.2, on a spine shift hop between the two fire-port gates' subtrees;
+  the top's chains are not grouped by gate, and the top places 20,748
+  cells against LT2's 19,507.
+- The partition's setup slack is +46.6 ps against the released +59.8, and
+  the flat setup +34.8 ps against +43.8. The partition places 324 more
+  cells than released: 285 more from synthesis, the gates and their
+  enables among them, and 148 more clock buffers, against 234 fewer hold
+  buffers.
 - The counter-loop stages, the intake register and the spine's port queues
   stay ungated; the trial gives the spine's queues 3.7 mW at a 6% load duty.

@@ -62,6 +62,9 @@ R6      all       make signoff, FAIL       +18.5      0       +9.1     0        
 LB3     bank L    sign-off, OPEN           +46.6      0       +17.7    0         0      16,226    21,563  lp_04_second_attempt.rst
 LT3     top L     sign-off, FAIL           +56.7      0       +12.0    0         0      78,879    19,599  lp_04_second_attempt.rst
 LT4     top L     sign-off, OPEN           +56.7      0       +12.0    0         0      78,879    19,599  lp_04_second_attempt.rst
+R7      all       make signoff, FAIL       +18.5      0       +8.2     0         0      78,879    n/a     lp_05_release_run.rst
+LT5     top L     sign-off part, n/a       +86.4      0       +8.2     0         0      78,879    20,748  lp_04_second_attempt.rst
+R8      all       make signoff, OPEN       +18.5      0       +8.2     0         0      78,879    n/a     lp_05_release_run.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -164,4 +167,10 @@ with the bench that reaches every reachable survivor; runs/signoff.csv
 holds their figures. Both stay open on the mutant bars alone, and LT4's
 levels check follows the partition. LT3 ran beside LB3 and failed power
 and IR drop, because LB3 emptied the partition report that those checks
-read.
+read. LT4 judged a top whose placement had not been redone for the new
+partition views; R7, make signoff in a fresh clone of 5677560, rebuilt it
+from empty and failed tce_top_lp's record on cell area and setup. LT5 ran
+the placement, routing, parasitics, slack, power and IR drop checks with
+--record on the top rebuilt after the fix to the top's stage inputs, which
+equals R7's byte for byte. R8 is make signoff in a fresh clone of 2988ae5,
+the commit of release 1.4.

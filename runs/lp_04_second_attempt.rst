@@ -5,7 +5,8 @@ The second attempt answers every mutant survivor of runs LB2 and LT2 that
 legal traffic can reach, decides the fourth list item's raise by proof, and
 removes the hold buffers that the gated partition had added. The RTL of the
 build, the released layouts and the mutant draw are unchanged. Runs LB3 and
-LT4 sign off the new layouts with --record.
+LT4 sign off the new layouts with --record, and LT5 renews the top's rows
+after release run R7 had rebuilt the top from empty.
 
 Mutant survivors
 ----------------
@@ -116,7 +117,7 @@ stay as they were (2,087, 2,087 and 102). The released, 1 GHz and compact
 placements came out byte for byte as before.
 
 ========================================  ==========  ==========  ==========
-figure                                    released    LB2, LT2    LB3, LT4
+figure                                    released    LB2, LT2    LB3, R7
 ========================================  ==========  ==========  ==========
 shift hops between two gates (of 4,276)   24          2,550       86
 gated minus ungated mean latency, SS      n/a         +5.7 ps     +3.6 ps
@@ -126,38 +127,48 @@ ungated sink spread, SS / FF              14.6 /      28.0 /      17.8 /
 hold buffers, partition                   1,208       3,172       974
 clock buffers, partition                  240         423         388
 cells, partition                          21,239      23,604      21,563
-cells, top                                17,900      19,507      19,599
-cells, all levels                         102,856     113,923     105,851
+cells, top                                17,900      19,507      20,748
+cells, all levels                         102,856     113,923     107,000
 setup, partition (SS)                     +59.8 ps    +40.9 ps    +46.6 ps
 hold, partition (FF)                      +18.2 ps    +16.4 ps    +17.7 ps
-setup, top (SS)                           +96.9 ps    +93.9 ps    +56.7 ps
-hold, top (FF)                            +19.4 ps    +19.2 ps    +12.0 ps
+setup, top (SS)                           +96.9 ps    +93.9 ps    +86.4 ps
+hold, top (FF)                            +19.4 ps    +19.2 ps    +8.2 ps
 sign-off power, partition                 31.19 mW    28.31 mW    28.34 mW
-sign-off power, top                       129.5 mW    117.91 mW   117.99 mW
+sign-off power, top                       129.5 mW    117.91 mW   118.02 mW
 IR drop, partition                        0.53%       0.49%       0.68%
 ========================================  ==========  ==========  ==========
 
 Latency is make lp-clock-report's at the tree stage; cells, slack, power
 and drop are sign-off's (LB2 and LT2 of lp_02_signoff.rst, B7 and T6 of
-release 1.0, LB3 and LT4 here). The released top's power is release 1.1's.
+release 1.0, LB3 and R7's tce_top_lp here). The released top's power is
+release 1.1's.
 
-The top's setup fell from +93.9 to +56.7 ps, and its hold from +19.2 to
-+12.0 ps. Its placement is the same
-as LT2's (the DEF after placement is byte for byte equal), and the change
-comes at the tree and routing stages from the new partition views. The
-worst path runs from u_bank0's hold output through the spine's allocation
-into a port's order count. The partition's hold output is 8 ps later than
-at LB2 (527 against 520 ps at SS), and the rest is the spine's own logic
-and wiring. The top's worst hold is a shift hop in the spine between two
-port gates (u_spine.g_port[1] into g_port[2]), the same kind that the
-partition no longer has; the top's chains were not regrouped.
+The top's placement stage listed the partition's LEF but not its timing
+views among its inputs. The new partition kept its outline and pins, so in
+the main checkout the floorplan came out unchanged, placement was not
+redone, and LT4 judged a top placed against the first partition's views:
+setup +56.7 ps and hold +12.0 ps, 19,599 cells. Release run R7 built the
+top from empty and gave setup +86.4 ps and hold +8.2 ps with 20,748 cells,
+so its record check failed on cell area and setup. Every top stage now
+lists the partition views that it reads; the main checkout's top then
+came out byte for byte as R7's, and the released, 1 GHz and compact tops
+as before. LT5 ran sign-off's placement, routing, parasitics, slack, power
+and IR drop checks with --record on that top to renew its rows; the rest of
+its checks are R7's on the same layout.
+
+The top's worst hold, +8.2 ps at FF, is a shift hop in the spine from a
+flop below one fire-port gate to one below the other (u_spine.g_fire[0]
+into g_fire[1]), whose subtrees differ by 49 ps; a hold buffer stands on
+it. The partition no longer has such hops, but the top's chains were not
+grouped by gate. Flat timing gives setup +34.8 ps and hold +9.6 ps (R7).
 
 Sign-off
 --------
 
 LB3 is the partition's sign-off with --record. LT3 ran beside it and
 failed power and IR drop, whose checks read the partition's report, which
-LB3 had emptied at its start; LT4 repeated it after LB3 had ended::
+LB3 had emptied at its start; LT4 repeated it after LB3 had ended, on the
+stale top placement described above::
 
   SIGNOFF OPEN tce_bank_lp (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF OPEN tce_top_lp (not signed off): 27 passed; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
@@ -170,14 +181,14 @@ port (make lp-crossing-reset-proof). The top catches 24 of 30 (80%), its six sur
 entries 3 to 19, and 18 of 20 in control logic (90%). The
 pending rows (signoff/pending) give these figures and causes.
 
-The build's own checks on the new layouts (make lp-checks) passed, among
-them flat timing (setup +34.8 ps at SS, hold +13.6 ps at FF), scan shift,
-the floorplan and supply checks, equivalence, the gate checks and both
-proofs.
+The build's own checks on the new layouts (make lp-checks, in R7) passed,
+among them flat timing (setup +34.8 ps at SS, hold +9.6 ps at FF), scan
+shift, the floorplan and supply checks, equivalence, the gate checks and
+every proof.
 
 What was not checked: the crossing reset proof of mutant 0 assumes
 init_done's behaviour from the RTL without proving it on the partition; top
 95 rests on a case analysis; the read sampling of mutant 93 is a
 hazard that RTL simulation cannot show, since the response register would
 change while the ring side samples it. The top's scan chains were not
-regrouped by gate.
+grouped by gate.

@@ -11,8 +11,8 @@ in R0 west of the spine and two mirrored east of it, with 24 SRAMs and
 102,856 placed cells in all, as a 1 GHz grade in the same outlines and
 pin orders, and as a compact derivative with a hazard window of 8 entries
 on narrower outlines. A low-power build with register clock gates below
-each partition's root gate, in the released outlines, is built and signed
-off apart from its mutant bars.
+each partition's root gate, in the released outlines, is release 1.4,
+signed off apart from its mutant bars.
 
 ![tce_top layout](doc/images/tce_top_small.png)
 
@@ -68,21 +68,25 @@ table and records are in runs/.
 | 1.1 | tce_top_eco | v1.1, c551185 | ECO of the spine's slot allocation on the routed release 1.0 top | SIGNOFF PASS for tce_bank, tce_top and tce_top_eco, every own check passed | R3 (E4) | build/handoff/tce_top_eco, with release 1.0's partition |
 | 1.2 | tce_bank_1ghz, tce_top_1ghz | v1.2, f46a3c9 | 1 GHz grade in the released outlines and pin orders | SIGNOFF PASS for all five configurations, every own check passed | R4 (GB2, GT2) | build/handoff/tce_bank_1ghz, build/handoff/tce_top_1ghz |
 | 1.3 | tce_bank_compact, tce_top_compact | v1.3, 8bc7f9b | compact derivative, hazard window of 8 entries on narrower outlines | SIGNOFF PASS for all seven configurations, every own check passed | R5 (CB2, CT2) | build/handoff/tce_bank_compact, build/handoff/tce_top_compact |
-| (1.4) | tce_bank_lp, tce_top_lp | not released | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: every check passed but the mutant bars (SIGNOFF OPEN with signoff/pending) | R6 (LB2, LT2) | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make views) |
+| 1.4 | tce_bank_lp, tce_top_lp | v1.4, 2988ae5 | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: SIGNOFF OPEN at both levels on the mutant bars alone (24 of 30 over all modules against 26), every other check and every own check passed | R8 (LB3, LT5) | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make lp-views) |
 
 The 850 MHz grade is handed off as the ECO database of release 1.1 with the
-partition of release 1.0, and the 1 GHz grade as in release 1.2.
+partition of release 1.0, and the 1 GHz grade as in release 1.2. Release
+1.4 is not signed off, so the signed-off 850 MHz hand-off stays release
+1.1's.
 
 ## Status
 
-Release 1.3 is the latest release. Run R5 of `make signoff` in a fresh clone of its
-commit gave SIGNOFF PASS for all seven configurations, passed every own
-check on the release 1.0, ECO, 1 GHz and compact layouts, and repeated
-every recorded figure, the savings table included. Run R6 of `make signoff` on commit 7ef3aa5, with
-the low-power build added, repeated all seven byte for byte and left the
-low-power build's two configurations at SIGNOFF OPEN on their mutant bars,
-with every other check of theirs passed (runs/lp_03_release_run.rst), so
-release 1.4 is not cut. RTL freeze is declared
+Release 1.4, the low-power build, is the latest release and is not signed
+off. Run R8 of `make signoff` in a fresh clone of its commit 2988ae5 gave
+SIGNOFF PASS for the seven configurations of releases 1.0 to 1.3, repeated
+their layouts byte for byte and every recorded figure, and left tce_bank_lp
+and tce_top_lp at SIGNOFF OPEN on the mutant bar over all modules alone
+(24 of 30 at both levels against 26), with every other check and every own
+check passed, the power table included (runs/lp_05_release_run.rst). Each
+survivor left is proved unreachable by legal traffic or shown to change no
+port, and signoff/pending gives the figures and causes. The signed-off
+850 MHz hand-off stays release 1.1's. RTL freeze is declared
 at commit 9f96d24, and later changes to rtl/ need a reason from a report, a
 review finding or a failing test.
 
@@ -111,9 +115,10 @@ Esashi-TCE releases:
 - The compact partition keeps +9.1 ps of hold at FF on its scan input into chain 0, timed with a zero minimum input delay.
 - The compact partition's mutant draws leave five survivors, each of a kind that the mutant record gives with its test and reason.
 - The compact derivative's leakage is 0.5% and its idle power 1.8% higher, and its larger spine and extra LVT and SLVT cells were not measured apart as causes.
-- The low-power build misses the mutant bars at both levels (76.7% of 30, and 65% of 20 in control logic in the partition), on window entries 3 to 19 that no legal input reaches and on loads that a closed gate masks; it is not released.
+- The low-power build misses the mutant bar over all modules at both levels (24 of 30 against 26), on window entries 3 to 19 that no legal input reaches, the fourth list item's raise, which no port operation reaches, and a crossing reset that changes no port; release 1.4 is not signed off.
 - The low-power build's gate checks run in its own bench runs only, since the sign-off bench must not reach inside the design.
-- The low-power partition places 2,365 more cells than released, 1,964 of them hold buffers (113,923 cells all levels), and keeps +40.9 ps of setup against +59.8.
+- The crossing reset proof of the low-power build assumes init_done's behaviour from the RTL; its partition survivor 93 (a core register read repeated while acknowledge is high) and top survivor 95 rest on a trace and a case analysis made outside the repository.
+- The low-power partition keeps +46.6 ps of setup against +59.8 and places 324 more cells than released, and the low-power top places 20,748 (107,000 all levels); the top keeps +8.2 ps of hold (flat +9.6 ps), its worst on a spine shift hop between two fire-port gates, since the top's chains are not grouped by gate.
 
 ## Use
 
@@ -127,7 +132,8 @@ all nine configurations in four lanes side by side (850 MHz and ECO, 1 GHz,
 compact, low-power), each lane's own checks after its sign-off (flat
 timing, the four-state reset run, scan shift through every chain, SLVT
 share, idle power, the window peak, the floorplan rules and, for the
-derivative and the low-power build, the window proof and the gate checks),
+derivative and the low-power build, the window proof and the gate checks,
+and for the low-power build the raise, idle gate and crossing reset proofs),
 and then the derivative's savings and the low-power build's power table:
 
     make signoff
@@ -151,7 +157,9 @@ built by `make eco-sources`, `eco-synth`, `eco-reference`, `eco-patch`,
 are listed under it in Esashi-TCE releases. Other targets are `make model` (the Murphi
 protocol models, outside CI), `make window-peak` (the peak number of valid
 hazard-window entries in the workload and random runs),
-`make top-flat-timing-placements` and `make top-spine-growth`.
+`make top-flat-timing-placements`, `make top-spine-growth` and
+`make lp-clock-report` (the low-power partition's clock latency of gated
+and ungated sinks, and its shift hops by clock gate).
 
 The project needs the sign-off command `signoff`, which alone decides what
 is signed off, and the synthesis, place-and-route, simulation and
@@ -159,7 +167,8 @@ equivalence tools named in tools/README.rst, with OpenROAD, KLayout,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts. The ECO's
 netlist patch needs the Python package python-sat, and `make slot-proof`
 and `make window-proof` need SBY with Yices (`make slot-proof-z3` and
-`make window-proof-z3` with Z3). `make model` also needs the Debian package
+`make window-proof-z3` with Z3), as does `make lp-raise-proof`, and
+`make lp-crossing-reset-proof` needs SBY with ABC. `make model` also needs the Debian package
 rumur. build/ may be a link to a cache folder, since every result is
 rebuilt from committed files.
 
@@ -175,6 +184,6 @@ rebuilt from committed files.
 | flow/ | constraints by mode, the layout stages of both levels, settings of each grade and the derivative, own layout checks, frozen outlines |
 | tools/ | tool make includes, synthesis script and equivalence job |
 | signoff/ | sign-off configurations, locked limits, pending items |
-| tests/ | own checks (four-state run, scan shift, window peak, slot and window proofs) and their bad cases |
+| tests/ | own checks (four-state run, scan shift, window peak, gate checks, slot, window and raise proofs, the low-power survivors' proofs) and their bad cases |
 | scripts/ | SLVT share and idle power |
 | runs/ | run table and records |
