@@ -18,7 +18,7 @@ bank_sdc := $(sort $(BANK_SDC) flow/constraints/tce_bank.sdc)
 bank_inputs_floorplan := flow/bank/floorplan.tcl flow/common/scan_swap.tcl $(bank_sdc) \
   $(BANK_BUILD)/synth/tce_bank.v
 bank_inputs_pdn := flow/bank/pdn.tcl $(BANK_BUILD)/floorplan/tce_bank.odb
-bank_inputs_place := flow/bank/place.tcl flow/common/scan_stitch.tcl $(bank_sdc) \
+bank_inputs_place := flow/bank/place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl $(bank_sdc) \
   $(BANK_BUILD)/pdn/tce_bank.odb
 bank_inputs_cts := flow/bank/cts.tcl $(bank_sdc) $(BANK_BUILD)/place/tce_bank.odb
 bank_inputs_route := flow/bank/route.tcl $(bank_sdc) $(BANK_BUILD)/cts/tce_bank.odb

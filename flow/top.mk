@@ -28,7 +28,7 @@ top_inputs_floorplan := flow/top/floorplan.tcl flow/top/pins.tcl flow/common/sca
 top_inputs_pdn := flow/top/pdn.tcl $(TOP_BUILD)/floorplan/tce_top.odb
 # Each stage lists the partition views that it reads, so that a new
 # partition redoes every stage that times against it.
-top_inputs_place := flow/top/place.tcl flow/top/scan.tcl $(TOP_SDC) $(BANK_LIB_SS) $(TOP_BUILD)/pdn/tce_top.odb
+top_inputs_place := flow/top/place.tcl flow/top/scan.tcl flow/common/spare_cells.tcl $(TOP_SDC) $(BANK_LIB_SS) $(TOP_BUILD)/pdn/tce_top.odb
 top_inputs_cts := flow/top/cts.tcl $(TOP_SDC) $(BANK_LIB_SS) $(BANK_LIB_FF) $(TOP_BUILD)/place/tce_top.odb
 top_inputs_route := flow/top/route.tcl $(TOP_SDC) $(BANK_LIB_SS) $(BANK_LIB_FF) $(TOP_BUILD)/cts/tce_top.odb
 # A grade may put a closure stage between routing and finish.

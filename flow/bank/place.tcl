@@ -15,6 +15,9 @@ source flow/common/scan_stitch.tcl
 # a buffer at every port, so that the top drives a known load
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_placement -timing_driven -incremental -density $place_density
+if {[info exists spare_mix]} {
+  source flow/common/spare_cells.tcl
+}
 estimate_parasitics -placement
 
 # the SDC sets no fanout limit: this one gives scan_en and the resets their buffer trees

@@ -17,8 +17,27 @@ if {[llength $unconnected] > 0} {
 }
 
 # clocks and endpoints
-if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
-  error "check_setup found unclocked registers, loops or clock faults"
+if {![check_setup -verbose -multiple_clock -loops -generated_clocks]} {
+  error "check_setup found loops or clock faults"
+}
+
+# spare flops take a tie on their clock pins, so only they may stand unclocked
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set listing [sta::redirect_string_end]
+set unclocked {}
+foreach line [split $listing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name]} {
+    continue
+  }
+  if {[info exists spare_prefix] && [string match "${spare_prefix}*" $name]} {
+    continue
+  }
+  lappend unclocked $name
+}
+if {[llength $unclocked] > 0} {
+  error "[llength $unclocked] unclocked register pins: [lrange $unclocked 0 9]"
 }
 
 # check_setup also lists endpoints that only a set_max_delay bounds, such as

@@ -11,6 +11,9 @@ source flow/top/scan.tcl
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -density $place_density
+if {[info exists spare_mix]} {
+  source flow/common/spare_cells.tcl
+}
 estimate_parasitics -placement
 
 # repair
