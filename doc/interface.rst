@@ -356,6 +356,70 @@ Event counters saturate. Registers at 0x10 and above are core state, on node
 read of an address that is not listed, or a write to a read-only register,
 returns status 2.
 
+Clearing writes (metal ECO build)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal ECO build (tce_bank_metal_eco and tce_top_metal_eco) adds one
+register kind to the maps above. In every other build a write to a
+read-only register answers status 2, as stated above.
+
+====  ==============================================================
+kind  meaning
+====  ==============================================================
+ro    read-only; a write answers status 2 and changes nothing
+wc    read-only counter or flag; a write of any data clears it and
+      answers status 0
+====  ==============================================================
+
+In the metal ECO build the bank registers 0x11 to 0x17 (sec_count,
+ded_count, pop_parity, walk_parity, free_parity, append_errors and
+fire_count) are of kind wc: a write sets that counter to zero and leaves
+the other six alone. On node 0, fire0_credit and fire1_credit are ro in bits
+[3:0] and wc in bit [4]: a write clears that port's overflow flag and leaves
+its credit count and the other port's flag as they are. id, core_status,
+the banks' status and free_count stay ro, and a write to any of them still
+answers status 2. scratch is rw as before.
+
+A served access to core state acts in one clk cycle of the node's core
+side, the access cycle, which lies after the frame's last byte has entered
+the node and before the node sends the frame's first byte on. A clearing
+write acts at the end of its access cycle:
+
+- An event that the counter would count in the access cycle is lost, and
+  an event in the next cycle is counted: after the write the counter holds
+  the number of events found after its access cycle, saturating as before.
+  A counter at its saturated value clears like any other.
+- A credit that arrives while the port's count is 8 sets the overflow flag
+  when it is taken in. One taken in the access cycle of a clear leaves the
+  flag clear; one in the next cycle sets it again. The credit count goes on
+  counting returned credits and sent words in the access cycle as in any
+  other, and is never changed by the write.
+- Seen at the ports, an event that the bank finds before the write
+  frame's first byte enters ring_in is cleared, and one found after the
+  frame's first byte returns on ring_out is counted. Events in between fall
+  on either side of one access cycle, the same for every bit of the
+  counter.
+- A credit pulse on fireN_credit is taken in one cycle after it. One that
+  finds the count at 8 is not counted and sets the flag, also in a cycle
+  that sends a word.
+- A read of the register in a later frame returns the value after the
+  clear and the events since; no frame sees a value that is partly
+  cleared. The write's own frame returns with status 0 and its data bytes
+  as sent.
+- During a core reset or the initialization sweep that follows it, a
+  clearing write is answered with status 1 and changes nothing, as any
+  access to core state then is. The first access served after the sweep
+  clears normally. An access in flight when a core reset arrives is either
+  served, and clears, before the reset, or answered with status 1 and
+  changes nothing; the reset clears the register in either case.
+- A ring reset while a clearing write is in flight (in mid-frame, or with
+  the request crossing to the core side) either leaves the register as it
+  was or clears it whole, and clears no other register. A ring reset leaves
+  the write flag and address of the frame in hand as they are, so an
+  access that the core side still serves acts on the register that it was
+  sent for. No later frame clears a register unless it is a clearing write
+  itself. After the ring reset the master sends the write again.
+
 Partition ports
 ---------------
 
