@@ -70,11 +70,10 @@
       "+test=lists +seed=3",
       "+test=errors +seed=4",
       "+test=resets +seed=5",
-      "+test=ring +seed=6",
+      "+test=ring +seed=6 +clears",
       "+test=turns +seed=7",
       "+test=saturate +seed=8",
-      "+test=allocation +seed=9",
-      "+test=clears +seed=10"
+      "+test=allocation +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
