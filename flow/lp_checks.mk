@@ -29,7 +29,8 @@ lp_patched_sources = CHECKS_DIR=$(LP_CHECKS_DIR) RTL_FILES="$(LP_RTL_FILES)" \
 LP_CHECKS := lp-lec lp-flat-timing lp-flat-timing-bad lp-scan-shift lp-xcheck lp-vt-share lp-idle-power \
   lp-window-peak lp-window-proof lp-window-proof-bad lp-raise-proof lp-raise-proof-bad lp-check-floorplan \
   lp-check-power-sources lp-gate-checks lp-gate-checks-bad lp-idle-gate-proof lp-idle-gate-proof-bad \
-  lp-crossing-reset-sim lp-crossing-reset-sim-bad lp-crossing-reset-proof lp-crossing-reset-proof-bad
+  lp-crossing-reset-sim lp-crossing-reset-sim-bad lp-crossing-reset-proof lp-crossing-reset-proof-bad \
+  lp-survivor93-trace lp-survivor93-trace-bad lp-survivor95-sim lp-survivor95-sim-bad
 
 include tests/window_proof/raise_proof.mk
 include tests/survivors/survivors.mk

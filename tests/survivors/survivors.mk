@@ -6,7 +6,8 @@ VERILATOR ?= verilator
 PYTHON ?= python3
 
 survivors_sources := tests/survivors/cell_boxes.v tests/survivors/add_hold_check.py \
-  tests/survivors/idle_gate_hold.ys tests/survivors/crossing_reset_diff.sv tests/survivors/survivors.mk
+  tests/survivors/idle_gate_hold.ys tests/survivors/crossing_reset_diff.sv tests/survivors/bank_port_driver.sv \
+  tests/survivors/ring_read_trace.sv tests/survivors/list_access_diff.sv tests/survivors/survivors.mk
 
 # $(1) source, $(2) copy, $(3) sed script, $(4) lines the edit must change
 define survivors_edit
@@ -185,3 +186,135 @@ lp-crossing-reset-proof-bad: lp-sources $(crossing_reset_sync) $(crossing_reset_
 	  && test -s $(crossing_proof_dir)/run_bad/engine_0/trace.vcd \
 	  || { echo "crossing reset proof: the bad node ends without a trace"; exit 1; }
 	@echo "crossing reset proof: the bad node fails with a trace, as it must"
+
+# $(1) bench binary, $(2) folder, $(3) seeds, $(4) plusargs, $(5) tag of the summary line;
+# one summary line a seed in $(2)/runs.log
+define survivors_seeds
+	@rm -f $(2)/runs.log $(2)/seed_*.log
+	@start=$$(date +%s); \
+	for seed in $$(seq 1 $(3)); do \
+	  timeout 60 $(1) +seed=$$seed $(4) > $(2)/seed_$$seed.log 2>&1; \
+	  echo "exit $$?" >> $(2)/seed_$$seed.log; \
+	  grep -h '^$(5) seed ' $(2)/seed_$$seed.log >> $(2)/runs.log || echo "seed $$seed: no summary" >> $(2)/runs.log; \
+	done; \
+	echo "$(notdir $(1)): $(3) seeds ran $$(( $$(date +%s) - start )) s"
+endef
+
+# response reloads of the ring node
+
+RING_READ_SEEDS ?= 20
+RING_READ_FRAMES ?= 400
+ring_read_dir := $(SURVIVORS_DIR)/ring_read
+
+# partition mutant 93: the response loads while acknowledge is high
+$(ring_read_dir)/mutant/tce_ring_node_mutant.sv: $(LP_DIR)/applied $(survivors_sources)
+	$(call survivors_edit,$(LP_DIR)/rtl/tce_ring_node.sv,$@,-e 's/^module tce_ring_node /module tce_ring_node_mutant /' \
+	  -e 's/request_seen && !acknowledge/request_seen \&\& acknowledge/',2)
+
+# a node that never loads the response once the core is ready, so a read
+# returns the previous access's answer
+$(ring_read_dir)/bad/tce_ring_node_mutant.sv: $(LP_DIR)/applied $(survivors_sources)
+	$(call survivors_edit,$(LP_DIR)/rtl/tce_ring_node.sv,$@,-e 's/^module tce_ring_node /module tce_ring_node_mutant /' \
+	  -e 's/!acknowledge && core_ready;/!acknowledge \&\& !core_ready;/',2)
+
+$(ring_read_dir)/%/tce_bank_mutant.sv: $(LP_DIR)/applied $(survivors_sources)
+	$(call survivors_edit,$(LP_DIR)/rtl/tce_bank.sv,$@,-e 's/^module tce_bank$$/module tce_bank_mutant/' \
+	  -e 's/tce_ring_node #/tce_ring_node_mutant #/',2)
+
+# $(1) bench, $(2) folder, $(3) mutated module; the bank copy places it
+define survivors_bank_build
+$(2)/obj/V$(1): $(2)/$(3).sv $(2)/tce_bank_mutant.sv tests/survivors/bank_port_driver.sv tests/survivors/$(1).sv
+	@rm -rf $$(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $$(@D) \
+	  --top-module $(1) $(LP_DIR)/tb/cells/AO22x1_ASAP7_75t_R.sv $(LP_DIR)/tb/cells/ICGx1_ASAP7_75t_R.sv \
+	  $(LP_DIR)/tb/tce_sram_fault_pkg.sv $(LP_DIR)/tb/fakeram_256x128.sv $(LP_DIR)/tb/fakeram_256x64.sv \
+	  $(filter %_pkg.sv,$(LP_RTL_FILES)) $(filter-out %_pkg.sv,$(LP_RTL_FILES)) $$^ \
+	  > $(2)/build.log 2>&1 || { tail -n 20 $(2)/build.log; exit 1; }
+endef
+$(eval $(call survivors_bank_build,ring_read_trace,$(ring_read_dir)/mutant,tce_ring_node_mutant))
+$(eval $(call survivors_bank_build,ring_read_trace,$(ring_read_dir)/bad,tce_ring_node_mutant))
+
+.PHONY: lp-survivor93-trace lp-survivor93-trace-bad
+
+# Partition mutant 93 against the build's bank under ring reads of steady
+# core registers. Every output must be equal over every seed, and the mutant
+# must reload the response while acknowledge is high, which the released
+# node never does. Seed 1 prints the trace of its first two reads of
+# fire_count or free_count.
+lp-survivor93-trace: lp-sources $(ring_read_dir)/mutant/obj/Vring_read_trace
+	$(call survivors_seeds,$(ring_read_dir)/mutant/obj/Vring_read_trace,$(ring_read_dir)/mutant,$(RING_READ_SEEDS),+frames=$(RING_READ_FRAMES) +trace=2,RING)
+	@grep -h '^TRACE' $(ring_read_dir)/mutant/seed_1.log || true
+	@awk -v seeds=$(RING_READ_SEEDS) -v frames=$(RING_READ_FRAMES) ' \
+	  /^RING seed / { runs++; total += $$5; reads += $$7; samples += $$9; reloaded += $$11; hazard += $$13; \
+	    released += $$15; mutant += $$17; if ($$5 < frames || $$19 != 0) bad++ } \
+	  /no summary/ { bad++ } \
+	  END { printf "survivor 93: %d seeds, %d frames, %d core reads, %d responses taken, %d after a reload, %d reloaded within one clk period\n", \
+	      runs, total, reads, samples, reloaded, hazard; \
+	    printf "survivor 93: loads with acknowledge high, released %d, mutant %d, %d seeds with differences\n", released, mutant, bad; \
+	    exit !(runs == seeds && bad == 0 && released == 0 && mutant > 0 && reloaded > 0) }' $(ring_read_dir)/mutant/runs.log \
+	  || { echo "survivor 93: the outputs differ or no reload was seen, see $(ring_read_dir)/mutant"; exit 1; }
+	@test "$$(grep -h '^exit' $(ring_read_dir)/mutant/seed_*.log | sort -u)" = "exit 0" \
+	  || { echo "survivor 93: a seed did not end cleanly"; exit 1; }
+	@echo "survivor 93: the mutant reloads the response while acknowledge is high, with the released bank's outputs"
+
+# A node that keeps its old response must show differences with seed 1 and
+# no reload, so both halves of the check can fail.
+lp-survivor93-trace-bad: lp-sources $(ring_read_dir)/bad/obj/Vring_read_trace
+	$(call survivors_seeds,$(ring_read_dir)/bad/obj/Vring_read_trace,$(ring_read_dir)/bad,1,+frames=$(RING_READ_FRAMES),RING)
+	@awk '/^RING seed 1 / { print "survivor 93: bad node, " $$21 " frames with other data, " $$19 " differences, " $$17 " reloads"; \
+	    if ($$19 > 0 && $$17 == 0) found = 1 } \
+	  END { exit !found }' $(ring_read_dir)/bad/runs.log \
+	  || { echo "survivor 93: the bad node passes, so the check is void"; exit 1; }
+
+# extra trigger reads of the list manager
+
+LIST_ACCESS_SEEDS ?= 20
+LIST_ACCESS_CYCLES ?= 200000
+list_access_dir := $(SURVIVORS_DIR)/list_access
+
+# top mutant 95: access_valid high in every state that does not drive it
+$(list_access_dir)/mutant/tce_list_manager_mutant.sv: $(LP_DIR)/applied $(survivors_sources)
+	$(call survivors_edit,$(LP_DIR)/rtl/tce_list_manager.sv,$@,-e 's/^module tce_list_manager$$/module tce_list_manager_mutant/' \
+	  -e "s/^    access_valid       = 1'b0;/    access_valid       = 1'b1;/",2)
+
+# the predecessor write made a read, so an entry appended behind the head is lost
+$(list_access_dir)/bad/tce_list_manager_mutant.sv: $(LP_DIR)/applied $(survivors_sources)
+	$(call survivors_edit,$(LP_DIR)/rtl/tce_list_manager.sv,$@,-e 's/^module tce_list_manager$$/module tce_list_manager_mutant/' \
+	  -e "/STATE_WRITE_PREDECESSOR: begin/{n;n;s/access_write = 1'b1;/access_write = 1'b0;/}",2)
+
+$(list_access_dir)/%/tce_bank_mutant.sv: $(LP_DIR)/applied $(survivors_sources)
+	$(call survivors_edit,$(LP_DIR)/rtl/tce_bank.sv,$@,-e 's/^module tce_bank$$/module tce_bank_mutant/' \
+	  -e 's/tce_list_manager u_list_manager/tce_list_manager_mutant u_list_manager/',2)
+
+$(eval $(call survivors_bank_build,list_access_diff,$(list_access_dir)/mutant,tce_list_manager_mutant))
+$(eval $(call survivors_bank_build,list_access_diff,$(list_access_dir)/bad,tce_list_manager_mutant))
+
+.PHONY: lp-survivor95-sim lp-survivor95-sim-bad
+
+# Top mutant 95's list manager in a bank against the build's bank under
+# random appends, list walks and fires, with every output compared at every
+# edge. The mutant's extra trigger reads must be seen in every seed.
+lp-survivor95-sim: lp-sources $(list_access_dir)/mutant/obj/Vlist_access_diff
+	$(call survivors_seeds,$(list_access_dir)/mutant/obj/Vlist_access_diff,$(list_access_dir)/mutant,$(LIST_ACCESS_SEEDS),+cycles=$(LIST_ACCESS_CYCLES),LIST)
+	@grep -h '^seed 1: ' $(list_access_dir)/mutant/seed_1.log || true
+	@awk -v seeds=$(LIST_ACCESS_SEEDS) -v cycles=$(LIST_ACCESS_CYCLES) ' \
+	  /^LIST seed / { runs++; total += $$5; operations += $$7; appends += $$9; walks += $$11; fires += $$13; \
+	    extra += $$15; episode += $$17; if ($$5 < cycles || $$15 == 0 || $$19 != 0) bad++ } \
+	  /no summary/ { bad++ } \
+	  END { printf "survivor 95: %d seeds, %d cycles, %d operations, %d appends, %d walk reads, %d fires\n", \
+	      runs, total, operations, appends, walks, fires; \
+	    printf "survivor 95: %d extra reads, %d inside an episode, %d seeds with differences or no extra read\n", extra, episode, bad; \
+	    exit !(runs == seeds && bad == 0) }' $(list_access_dir)/mutant/runs.log \
+	  || { echo "survivor 95: the outputs differ or the extra read was not seen, see $(list_access_dir)/mutant"; exit 1; }
+	@test "$$(grep -h '^exit' $(list_access_dir)/mutant/seed_*.log | sort -u)" = "exit 0" \
+	  || { echo "survivor 95: a seed did not end cleanly"; exit 1; }
+	@echo "survivor 95: the extra trigger reads leave every output of the bank as it is"
+
+# A list manager that reads instead of writing the predecessor entry must
+# show differences with seed 1.
+lp-survivor95-sim-bad: lp-sources $(list_access_dir)/bad/obj/Vlist_access_diff
+	$(call survivors_seeds,$(list_access_dir)/bad/obj/Vlist_access_diff,$(list_access_dir)/bad,1,+cycles=$(LIST_ACCESS_CYCLES),LIST)
+	@grep -h '^MISMATCH' $(list_access_dir)/bad/seed_1.log | head -n 3 || true
+	@awk '/^LIST seed 1 / && $$19 > 0 { found = 1; print "survivor 95: bad list manager, first difference in cycle " $$21 } \
+	  END { exit !found }' $(list_access_dir)/bad/runs.log \
+	  || { echo "survivor 95: the bad list manager shows no difference, so the check is void"; exit 1; }
