@@ -2,18 +2,19 @@
 CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test \
   ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
   ci-scan-1ghz ci-slot-proof ci-eco-synth-timing ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact \
-  ci-bench-lp ci-early-bank-lp ci-gates-lp ci-survivors-lp
+  ci-bench-lp ci-early-bank-lp ci-gates-lp ci-survivors-lp ci-bench-metal-eco ci-metal-eco
 
 # Three lanes run side by side, each its steps in order. Every layout and
 # every step that reads one stay in the layout lane, because two makes that
 # build the same folder at once race on its files. The sources and cell
 # models that several lanes read are made before any lane starts.
 CI_LANES := top bank layout
-CI_LANE_top := ci-bench-top ci-bench-eco ci-bench-lp
+CI_LANE_top := ci-bench-top ci-bench-eco ci-bench-lp ci-bench-metal-eco
 CI_LANE_bank := ci-model-test ci-slot-proof ci-window-proof ci-gates-lp ci-survivors-lp ci-bench-bank ci-bench-1ghz \
   ci-bench-compact
 CI_LANE_layout := ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
-  ci-eco-synth-timing ci-early-bank-1ghz ci-scan-1ghz ci-early-bank-compact ci-scan-compact ci-early-bank-lp
+  ci-eco-synth-timing ci-early-bank-1ghz ci-scan-1ghz ci-early-bank-compact ci-scan-compact ci-early-bank-lp \
+  ci-metal-eco
 
 # Cores of each lane, 15 in all. A lane's sign-off runs take its count as
 # -j, and the layout stages and the simulator run 4 threads.
@@ -24,7 +25,7 @@ CI_JOBS ?= $(SIGNOFF_JOBS)
 
 # A failure here is not counted, because every step that needs one of these
 # makes it again and fails itself.
-CI_SOURCES := eco-sources compact-sources lp-sources $(CELL_MODELS_STAMP)
+CI_SOURCES := eco-sources compact-sources lp-sources metal-eco-sources $(CELL_MODELS_STAMP)
 CI_LOGS := build/ci/logs
 
 # A step that is in no lane, or whose lane ended before it, has no result
@@ -85,7 +86,7 @@ ci-gates-lp: lp-gate-checks lp-gate-checks-bad lp-window-proof lp-window-proof-b
 # fail on its bad case; the crossing reset proof itself (4 to 7 minutes) is
 # left to the build's own checks
 ci-survivors-lp: lp-idle-gate-proof lp-idle-gate-proof-bad lp-crossing-reset-sim lp-crossing-reset-sim-bad \
-  lp-crossing-reset-proof-bad
+  lp-crossing-reset-proof-bad lp-survivor93-trace lp-survivor93-trace-bad lp-survivor95-sim lp-survivor95-sim-bad
 
 ci-bench-bank:
 	$(SIGNOFF) run signoff/tce_bank.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bank_bench
@@ -101,6 +102,19 @@ ci-bench-compact: compact-sources
 
 ci-bench-lp: lp-sources
 	$(SIGNOFF) run signoff/tce_top_lp.toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/top_lp_bench
+
+ci-bench-metal-eco: metal-eco-sources
+	$(SIGNOFF) run signoff/tce_top_$(METAL).toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/top_metal_eco_bench
+
+# the partition's spare-cell base and the metal-only change on it, judged for
+# what it keeps and proved equal to the patched RTL's synthesis, and the ECO
+# stage's own checks on their bad cases
+ci-metal-eco: bank-abstract metal-eco-sources
+	$(MAKE) --no-print-directory tce_bank_$(SPARE)-finish
+	$(MAKE) --no-print-directory tce_bank_$(METAL)-synth
+	$(MAKE) --no-print-directory $(METAL_BANK_BUILD)/finish/tce_bank.odb
+	$(SIGNOFF) run signoff/tce_bank_$(METAL).toml -j $(CI_JOBS) --only frozen,equiv --out build/ci/bank_metal_eco
+	$(MAKE) --no-print-directory metal-eco-plan-bad metal-eco-report-bad
 
 # the derivative's top chains balanced as placed
 ci-scan-compact:
