@@ -18,7 +18,9 @@ derivative's plan section, worked from the requirements, the plan, the
 interface specification and the derivative's limits alone. R71 to R81 are
 the review of the low-power build's plan section and the corrected section
 Clocking, worked from the requirements, the plan and the build's limits
-alone. The
+alone. R82 to R95 are the review of the spare-cell base and metal-only
+change's plan section, worked from the requirements, the plan and the
+interface specification alone. The
 third form has no registered hold, so the fixes of R31, R32, R34, R36, R37
 and R38 that name it are superseded by R39, R41 and R44. Bench runs are
 named by their +test argument.
@@ -828,3 +830,255 @@ notes.
        and the new partition and for the SRAMs, and the top is balanced
        against the build's own partition views.
      - make lp-flat-timing, sign-off slack of tce_top_lp
+   * - R82
+     - Metal ECO: the outcome of a clear is given relative to the access
+       cycle, which no port shows. Node 1 takes a write to fire_count while
+       bank 0 sends a fire every second cycle. The access cycle lies between
+       the frame's last byte entering node 1 and its first byte leaving it,
+       up to 40 ring_clk cycles (320 ns, about 272 clk cycles and 136
+       fires), so a bench written from the specification cannot say what
+       the next read must return. For the flags, a credit "taken in" is not
+       tied to the cycle in which fireN_credit is high, and a credit that
+       arrives at 8 in a cycle in which a word also leaves is not said to
+       set the flag or not.
+     - medium
+     - The specification now states the outcome at the ports: an event
+       found before the write frame's first byte enters ring_in is
+       cleared, one after its first byte returns on ring_out is counted,
+       and those in between fall on one side of a single access cycle for
+       every bit; a credit pulse is taken in one cycle after it, and one at
+       8 sets the flag also in a cycle that sends a word.
+     - +test=ring +clears (offset sweeps, one step from lost to counted), document
+   * - R83
+     - Metal ECO: node 2 (u_bank1) takes a write to fire_count (0x17).
+       request_seen rises in clk cycle t, and ring_rst_n falls so that the
+       ring side's synchronous reset zeroes frame_header[7] and
+       frame_address at a ring_clk edge inside the access cycle. The core
+       half keeps request_seen high until the ring reset reaches it about
+       two clk cycles later, so the decode sees the address fall from 0x17
+       to 0x00 one bit at a time. With bits 0 and 1 falling first it reads
+       0x16, 0x15 or 0x14 at the closing edge, and append_errors,
+       free_parity or walk_parity is cleared in place of fire_count, or only
+       part of fire_count's reset pins take the clear. On node 0 a write to
+       fire1_credit passes through 0x10 and clears fire0's flag. The base
+       had no such hazard, because it refused every write to core state.
+     - high
+     - The write flag and address keep their value through a ring reset
+       (RTL patch, and at the gates their reset pins tied to the released
+       level from a tie cell or a free inverter), so an access in flight
+       decodes the register it was sent for. The specification says so in
+       section Clearing writes.
+     - sign-off equiv and rtl of tce_bank_metal_eco and tce_top_metal_eco,
+       +test=ring +clears (ring reset in mid-frame)
+   * - R84
+     - Metal ECO: the section says that the new paths start at registers of
+       the ring node and end in the same clock. frame_header[7] and
+       frame_address[7:0] hold ring bytes loaded on ring_clk, so their
+       paths into the 128 counter registers and response[32] of each
+       partition, and into both flags, response[32] and the two gate
+       enables of the spine, cross from ring_clk to clk. If the base bounds
+       the handshake's data by a delay limit that lists its own endpoints,
+       the new ones fall under the asynchronous clock groups untimed, and
+       the crossing check sees unsynchronized data entering reset logic.
+     - medium
+     - The section names the ring bytes as held data of the handshake.
+       The qualified crossing of both ECO levels lists the counters, the
+       flags and the fire gates as its new endpoints, under the crossing's
+       bound of one core period.
+     - sign-off crossings and constrained of tce_bank_metal_eco and
+       tce_top_metal_eco
+   * - R85
+     - Metal ECO: request_seen is taken to be the core-side synchronizer of
+       the ring request, which section Clocking leaves ahead of the root
+       gate, while the counters and response[32] sit behind it. At FF the
+       registers behind the root gate see the clock 112 to 124 ps after the
+       gate's clock pin, so a path from request_seen through the decode into a
+       counter's reset gate has about 110 ps of skew against it. With the
+       8 ps uncertainty it needs about 120 ps of data delay, and four gates
+       at roughly the 12 ps that the plan gives a hold buffer at FF make
+       about 50 ps, plus the clock to output. A gate count therefore shows
+       no hold margin, and none of the base's hold buffers sit on the new
+       paths. Node 0 is ungated and drives flags behind g_fire_gate[f],
+       whose LVT branch moves against the RVT tree between corners. A
+       cluster holds one BUFx4 to repair with.
+     - high
+     - request_seen and acknowledge are ungated, as the reviewer took
+       them. Hold on the new paths is judged at FF by sign-off and by flat
+       timing in all four placements; the ECO stage reports the worst hold
+       of the routed change. Hold buffers were not added to the mix: no new
+       path needs one (see the metal ECO record).
+     - sign-off hold slack of tce_bank_metal_eco and tce_top_metal_eco,
+       make metal-eco-flat-timing
+   * - R86
+     - Metal ECO: fire0 has been idle with 8 credits and its flag set, so
+       g_fire_gate[0] is closed, and a write to fire0_credit arrives. The
+       section puts the OR2 "in front of the enable" without saying whether
+       that is the ICG's E pin or the input of an enable register like the
+       one ahead of the partition's root gate. Ahead of a register the gate
+       opens in the cycle after the access cycle, when acknowledge is high
+       and the clear low, so the flag stays set while the frame answers
+       status 0. An opened gate also gives every register below it an edge,
+       which changes nothing only where each register keeps its own load
+       condition. The plan states that for the low-power build's gates, not
+       for the spine's.
+     - high
+     - The OR2 drives the ENA pin of g_fire_gate[f]'s ICG, which has no
+       enable register. The gate's enable covers every cycle in which a
+       register below it changes, so the extra edge changes nothing else;
+       equivalence proves this against the RTL with the same enable.
+     - +test=ring +clears (clears with the port idle and busy), sign-off equiv and
+       gating slack of tce_top_metal_eco
+   * - R87
+     - Metal ECO: 7 OR2 and 7 NOR2 take over 152 reset pins of 128
+       registers from the reset buffer tree, about 11 pins a gate and at
+       least 32 on fire_count's pair. Half of those on a NOR2x1, spread over
+       a 32-bit counter, is a fan-out net that the section's single-wire
+       rule does not cover, and its rising slew at SS is not estimated. Each
+       NOR2 needs the active-high reset as a net near its group, which
+       synthesis may not have built. The section gives no fallback when the
+       ECO stage's check fails, for example on a reset term that
+       fire0_credit's count and its flag share.
+     - medium
+     - A combining gate that drives more than 12 pins does so through the
+       cluster's BUFx4 (six in the partition), and each takes the reset net
+       nearest its group. The plan tool fails on a reset gate shared outside
+       its group rather than fall back.
+     - sign-off electrical of tce_bank_metal_eco and tce_top_metal_eco, make
+       metal-eco-plan-bad
+   * - R88
+     - Metal ECO: with the section's own formula, 0.54 L + 0.0035 L^2 is
+       46.4 + 25.9 = 72.3 ps at 86 um (6.1% of the period), and 60 ps is
+       reached at about 75 um, so half of it is about 37 um, not 43. One
+       drive of 3.2 kOhm is taken for kinds from INVx2 and BUFx4 to NOR2x1,
+       XOR2x1 and AOI21x1, whose stacked pull-ups are weaker, and the load
+       pins are left out. At the top the ECO stage reports 53 um, over the
+       43 um bound and over twice the pitch (22.2 um in the text, 22 um in
+       the table), and the section draws no conclusion from it. The spine's
+       change sits in ring node 0 and the fire arbiter in the south band,
+       which gets no cluster, and its 7 AND2 at two a cluster come from the
+       four southmost clusters of the column.
+     - medium
+     - Figures corrected: 60 ps reaches about 75 um, so no point may lie
+       more than about 37 um from a cluster, with the drive of the weakest
+       kind in use. The 53 um at the top is the distance from the centre
+       of a gate's neighbours, not a wire; the pitch is given once. Clusters
+       stay out of the south band, which is a pin band.
+     - sign-off setup slack and maximum transition of tce_top_metal_eco,
+       ECO stage report
+   * - R89
+     - Metal ECO: the partition keeps clusters out of the 3 um memory halos
+       but not out of the pin channels of about 8 um in front of the next
+       memory column, which hold that column's hold buffers and the wires to
+       the 1,090 SRAM pins. A grid point on the 2 um left between two halos
+       gets a 17-cell cluster that legalization pushes into the channel. The
+       pin band's width and the size of the fill window are not given, so
+       the 23 and 13 clusters cannot be recomputed, and "every point within
+       one pitch" fails beside each excluded area. If the band is the 20 um
+       east strip, a cell at the east edge lies about 20 + 9 = 29 um from a
+       cluster against the 18 um pitch.
+     - low
+     - The 3 um memory halo takes in the pin channels between the columns;
+       the section gives the pin band (3.25 um) and the fill window (one
+       pitch square) and the grid points kept (23 of 56, 13 of 14).
+     - make spare-check-floorplan, document
+   * - R90
+     - Metal ECO: the spare flop is a DFFHQNx1 with its clock tied low. A
+       later fix that uses it adds a register that no chain reaches, unknown
+       in every capture, and its clock pin must join a leaf of the tree by
+       metal, which changes that leaf's load and skew. No step is planned
+       for either. In capture (test_mode high, scan_en low, both clocks at
+       10 ns) the new paths run from chain 9's frame registers on ring_clk
+       into core flops of chains 0 to 8, and the section does not say
+       whether the shift mode times the two clocks as related, which would
+       put new endpoints under hold across two unbalanced trees at FF. Shift
+       itself is unaffected, since the clears reach only D pins and
+       g_fire_gate's E pin, which the scan mux and the ICG's SE override,
+       but the section does not say so.
+     - low
+     - The section states how a fix would clock the spare flop and that
+       it adds an unscanned register, and that shift is unchanged since the
+       clears reach only D pins, reset terms and the ICG's enable.
+     - make metal-eco-scan-shift, sign-off hold slack in shift mode
+   * - R91
+     - Metal ECO: the section names no reference for the ECO netlists and
+       no proof for the base. The change has no RTL in eco/, so equivalence
+       can only compare tce_bank_metal_eco with release 1.1's RTL, in which
+       every write to 0x11 to 0x17 answers status 2 and clears nothing, and
+       the proof fails or is not run. The base differs from release 1.1's
+       netlists by 1,680 spares and 105 ties, and at the top by chains that
+       carry spine segments behind the partition chains, so scan_out
+       differs whenever scan_en is high. The ECO stage's check that "the
+       reset forces every register of the group to zero" also passes where
+       only the whole reset forces zero, not the group's own pins with the
+       rest of the design running.
+     - high
+     - The change is an RTL patch (eco/metal_eco/rtl.patch) applied by make
+       to a copy; sign-off's equiv and rtl prove each ECO level equal to the
+       patched design's synthesis and RTL, and each base level equal to
+       release 1.1's synthesis with scan held low. The plan tool checks the
+       reset's forcing on the group's own pins with all other inputs free.
+     - sign-off equiv and rtl of tce_bank_spare, tce_top_spare,
+       tce_bank_metal_eco and tce_top_metal_eco, make spare-lec and
+       metal-eco-lec
+   * - R92
+     - Metal ECO: no bench run covers the change. Where the ring run writes
+       the read-only registers and expects status 2, it fails on the ECO
+       build at 0x11 of node 1. Nothing checks an event in the access cycle
+       and the next, a clear during the sweep and just after it, a core
+       reset in each phase of the handshake, a ring reset in mid-frame, a
+       credit at 8 with a clear, or the clear of a counter held at 65,535.
+     - medium
+     - The clears (test_clears, run after the ring run as +test=ring
+       +seed=6 +clears, since the sign-off bench takes twelve runs) cover
+       those cases but a saturated counter's clear, and the ring run expects
+       status 0 for writes to the new wc registers (bank 0x11 to 0x17, node
+       0's 0x10 and 0x11) in the ECO build only. The resets and saturate
+       runs are unchanged.
+     - +test=ring +clears, +test=ring
+   * - R93
+     - Metal ECO: the section does not state which layers may change. It
+       holds "the layers that it leaves unchanged", taken from the record of
+       the change, so the frozen check cannot fail on a layer that should
+       not have moved. "Front end and M1 are held" leaves V1 unstated,
+       although every spare output joined and every input freed is an M1
+       pin, and it holds only while the base routes no signal on M1. At the
+       top the partition copies are the changed partition, which the top's
+       frozen table does not name.
+     - medium
+     - The section states before the change which layers it may add to
+       (V1 to V3, M2 to M4) and that nets routed anew lose wire above. The
+       partition's frozen table holds M6 and V5; at the top no layer is
+       held, since the clock gate enables ran up to M7. The top's [[macro]]
+       names the ECO partition's views and report.
+     - sign-off frozen of tce_bank_metal_eco and tce_top_metal_eco, make
+       metal-eco-report-bad
+   * - R94
+     - Metal ECO: the section counts 1,680 spares but not the 105 TIELO
+       cells (23 in each partition and 13 in the spine), which the
+       placement check counts. The levels then place 4 x 21,574 + 19,455 =
+       105,751 cells against the requirements' about 103,000 and release
+       1.0's 102,856, and the section does not say whether the size target
+       applies to the base. Their leakage is left to sign-off with no
+       estimate, and the idle ratio and IR drop, which the base must meet
+       again, are not said to be measured on it.
+     - low
+     - The section counts 1,785 spare and tie cells and 105,751 cells of
+       all levels against release 1.1's 104,628; sign-off power gives the
+       leakage, and the idle ratio and IR drop are measured on both builds.
+     - make spare-cell-count, sign-off power and IR drop of tce_bank_spare
+       and tce_top_spare, make spare-idle-power and metal-eco-idle-power
+   * - R95
+     - Metal ECO: the partition's gate list adds up to 40 (9 + 14 + 14 + 3),
+       not the 41 stated. The access cycle is defined as the cycle in which
+       request_seen is high, acknowledge low and ready high. If the root
+       gate is closed when request_seen rises in cycle t, that holds in t
+       and t + 1, and the clear acts only at the end of t + 1, with
+       acknowledge. The ready register is not named as the one whose state
+       gives status 1, so a clear one cycle apart from the status decision
+       in the first access after the sweep is not excluded.
+     - low
+     - The partition's list adds up to 41 with base_high among the NOR2;
+       with the six buffers it is 47 gates and a tie-high inverter. The
+       access cycle is the cycle whose closing edge loads acknowledge, and
+       the served term is built from the same three registers.
+     - document, +test=ring +clears (first access after the sweep)

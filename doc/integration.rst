@@ -301,6 +301,17 @@ rectilinear distance between them.
 
 .. include:: tables/ring_path.rst
 
+From release 1.5 the block is handed off as its metal ECO build
+(tce_top_metal_eco with tce_bank_metal_eco), whose ring map differs in the
+register kinds only: bank registers 0x11 to 0x17 are of kind wc, so a
+write of any data clears that event counter and answers status 0, and bit
+4 of node 0's fire0_credit (0x10) and fire1_credit (0x11) is of kind wc, so
+a write clears that port's overflow flag and leaves its credit count. The
+interface specification, section Clearing writes, gives what happens in the
+cycles around a clear. Every other register answers as in the tables
+above, and the ring order, places and path are those of the spare-cell
+base, which keeps the released pins and partition places.
+
 Power
 -----
 
@@ -450,6 +461,13 @@ tce_bank.spef           tce_bank  SS, FF, TT      finish stage extraction, read 
 tce_bank_func.sdc       tce_bank  func            constraints resolved on the finished layout
 tce_bank_shift.sdc      tce_bank  shift           the same
 ======================  ========  ==============  ================================================
+
+Release 1.5's views are written the same way by ``make metal-eco-views``
+into build/handoff/tce_bank_metal_eco and build/handoff/tce_top_metal_eco,
+each folder with a SHA256SUMS file. Their layouts are the spare-cell base's
+with the metal-only change, so each partition and the spine hold spare cells
+(named spare_*) whose inputs are tied low. A later metal fix can use the
+free ones.
 
 The check of the top's GDS finds one top cell, one instance for each DEF
 component, the four partition copies at the places and orientations of the

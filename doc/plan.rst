@@ -1318,3 +1318,188 @@ parasitics, with the activity of its own simulation of the same bench runs
 and window: release 1.1 takes 39.08 mW in the workload and 0.82 mW in idle
 (2.1%), and the first layouts of the build 23.02 and 0.73 mW (3.2%), 41.1%
 less in the workload.
+
+Spare cells and metal-only change
+---------------------------------
+
+A late fix to a released block is made in the metal layers alone, with
+every cell left where it stands. The released layouts hold no spare cells,
+so release 1.5 lays out a spare-cell base of the 850 MHz design at both
+levels and makes one functional change on the routed base with spares and
+wires only. The base is the release 1.1 design (the released partition and
+the spine with the slot-allocation patch) with release 1.1's own synthesis
+netlists, laid out anew in the released outlines, pin orders, partition
+places and feed points with the same flow and a settings file for each
+level. It keeps every limit and target of the 850 MHz grade, die areas
+included. Its levels are tce_bank_spare and tce_top_spare, and the change
+on them is tce_bank_metal_eco and tce_top_metal_eco.
+
+Spare cells
+~~~~~~~~~~~
+
+The kinds follow the gates that small fixes need. A missed inversion or a
+weak net takes an inverter or a buffer. Most logic fixes are one or two
+levels of two-input gates: NAND2 and NOR2 are the fastest, and AND2 and OR2
+join an enable or a reset without an inverter. XOR2 serves a parity or a
+compare. ASAP7 has no multiplexer cell, so an AO22 with one of the
+cluster's inverters on its select stands in for one. AOI21 and OAI21 make a
+gated term in a single stage, and a flip-flop gives a missing register
+stage. The most used kinds come twice to a cluster:
+
+=========  =======  ===========================================
+kind       count    cell
+=========  =======  ===========================================
+inverter   2        INVx2
+buffer     1        BUFx4
+NAND2      2        NAND2x1
+NOR2       2        NOR2x1
+AND2       2        AND2x2
+OR2        2        OR2x2
+XOR2       1        XOR2x1
+mux        1        AO22x1 (with an inverter)
+AOI21      1        AOI21x1
+OAI21      1        OAI21x1
+flip-flop  1        DFFHQNx1
+=========  =======  ===========================================
+
+Each cluster holds these 16 cells and one TIELO cell, which ties every
+spare input low, so the spares are static and a fix frees only the inputs
+that it uses. A free spare inverter, its input still tied, gives a fix a
+high level. A spare flop also takes the tie on its clock pin, which keeps
+it out of the clock tree, and the chains are stitched before the spares
+exist, so it is on no chain. A fix that uses it takes its clock from the
+nearest leaf buffer by metal, within the tree's skew at sign-off, and adds
+a register that no chain reaches. Spares and their tie nets are
+dont_touch, so repair neither sizes nor removes them.
+
+The weakest kinds in use (NOR2x1 and the x1 gates) drive with about
+3.2 kOhm at the slow corner (the slope of their delay tables between 23
+and 46 fF). On M2 and M3 (about 41 Ohm and 0.17 fF per um in the kit's RC)
+a spare driving L um of wire takes about 0.54 L + 0.0035 L^2 ps, so 60 ps,
+5% of the period, reaches about 75 um. A spare that goes between a driver
+and its load needs both wires, so no point may lie more than about 37 um
+from a cluster. The count sets a closer grid: clusters are spread on a
+grid of at most 18 um over the partition's standard-cell area and of
+22.2 um along the spine column. A grid point gets no cluster in the memory
+halos (3 um beyond each memory, which takes in the pin channels between the
+columns), in the partitions' halos (1.5 um), in the pin band along the
+partition's east edge (the last 3.25 um), in the top's north and south
+bands, in the middle channel, or where less than a fifth of the
+surrounding pitch square is filled with cells (the partition's north-west
+corner beside the memory columns). The partition keeps 23 of its 56 grid
+points and the top 13 of 14.
+
+=========  ========  =======  ===============  ======  =====
+level      clusters  pitch    spares and ties  cells   share
+=========  ========  =======  ===============  ======  =====
+partition  23        18 um    368 + 23         21,574  1.7%
+top        13        22.2 um  208 + 13         19,455  1.1%
+=========  ========  =======  ===============  ======  =====
+
+The spares are inserted after global placement and legalized with the rest
+(the place stage's log line "spare cells"). All levels hold 1,680 spares
+and 105 tie cells, and place 105,751 cells against release 1.1's 104,628
+(make spare-cell-count). The top's chains are balanced as the 1 GHz grade's
+are, a segment of the spine's core flops behind each of the eight
+partition core chains of 2,087 flops, which closes the open point of the
+850 MHz grade's long chain 8.
+
+The change as gates
+~~~~~~~~~~~~~~~~~~~
+
+The change is first an RTL patch on release 1.1 (eco/metal_eco/rtl.patch),
+which make applies to a copy. It clears the addressed counter or flag in
+the cycle in which the ring node's core side serves a write, makes the
+write answer status 0, opens the fire port's clock gate for the clear, and
+keeps the frame's write flag and address through a ring reset. The patched
+copy is synthesized as the release was, only as the reference that the ECO
+netlists are proved equal to.
+
+A served access to core state is the cycle whose closing edge loads the
+node's acknowledge: request_seen is high, acknowledge low and core ready
+high. Each gate takes register outputs, the QN pins of request_seen,
+acknowledge and the ready register on clk and of frame_header[7] and
+frame_address[7:0] on ring_clk, and no other net of the base, so the
+change does not depend on how synthesis shaped the logic. The ring bytes
+are data of the request and acknowledge handshake, held while the request
+is high, so their new paths are part of the crossing's qualified data and
+fall under its bound of one core period. Each cleared register group is
+cleared through its own reset: every gate inside the group's input cone
+that reads the synchronized core reset gets the reset and the clear
+combined in its place, an OR2 where the pin is high in reset and a NOR2
+from the reset's other polarity where it is low, each from the reset net
+nearest the group. A combining gate that drives more than 12 pins does so
+through the cluster's BUFx4. flow/metal_eco/plan.py finds those pins in the
+base netlist and fails unless each such gate feeds the group alone and the
+reset forces every register of the group to zero (make metal-eco-plan-bad
+shows a shared gate refused). The write flag and address are kept through a
+ring reset in the same way: their reset pins take the level of a released
+reset, from a tie cell or a free inverter.
+
+In the partition (47 gates and a tie-high inverter):
+
+- the served write to 0x10 to 0x17 from request_seen, ready, acknowledge,
+  the write flag and address bits 7 to 3: 3 NOR2, 3 AND2, 2 NAND2, 1 OR2;
+- the low address bits decoded into the seven clears: 2 inverters, 4 NOR2,
+  2 AND2 and 7 AND2 (clear_11 to clear_17);
+- the reset of each counter combined with its clear: 7 OR2 and 7 NOR2, six
+  of them behind a BUFx4, in front of 152 reset pins of the 128 counter
+  registers;
+- the response's address flag: a NAND2 and an AND2 give "served write to a
+  counter", and an OR2 in front of the D pin of response[32] adds it to the
+  old flag;
+- the 4 reset pins of the write flag and address tied to the released
+  level.
+
+In the spine (18 gates and a tie-high inverter):
+
+- the served write to 0x10 or 0x11 from the same registers: 3 NOR2, 5 AND2,
+  2 NAND2, and an inverter with 2 AND2 for the two clears;
+- each overflow flag's reset combined with its clear: 2 OR2;
+- each fire port's clock gate opens for its clear: an OR2 in front of the
+  ENA pin of g_fire_gate[f]'s ICG, which has no enable register, so the
+  gate passes the edge that ends the access cycle. The gate's enable covers
+  every cycle in which a register below it changes, so the extra edge
+  changes nothing else, and equivalence proves the netlist against the RTL
+  with the same enable;
+- the response's address flag: an OR2 in front of response[32]'s D pin;
+- the 4 reset pins of the write flag and address tied to the released
+  level.
+
+The ECO stage gives each gate the nearest free spare of its kind from the
+centre of its known neighbours, and its report lists each gate, its spare
+and that distance. The longest is 34 um in the partition and 53 um at the
+top, whose spine change lies in the ring node and fire arbiters at the
+column's south end, where the clusters of the column are the nearest. The
+timing of every new path is read from sign-off.
+
+Masks and timing risk
+~~~~~~~~~~~~~~~~~~~~~
+
+Every front-end layer, V0 and M1 is held by construction: no cell is
+placed, moved, resized or removed. The new nets, the nets that gain or lose
+pins (the register outputs, the reset nets whose pins move, the response
+flag's and the clock gate enables' old nets) and the spares' tie nets are
+routed in a session of their own on M2 to M4, with every other net held as
+special wiring, and spliced into the base. A net that gains pins keeps its
+wire; one that loses a pin is routed anew, because its old wire reaches
+that pin, so it loses whatever wire it had above M4. So the change adds
+shapes on V1 to V3 and M2 to M4 only. In the partition no net that loses a
+pin runs above M5, and sign-off's frozen check holds M6 and V5. At the top
+the clock gate enables ran up to M7, so M5 to M7 and V4 to V6 lose shapes
+and no layer is held; the ECO record gives the shape counts.
+
+The new paths start at registers of the ring node, cross at most eight
+gates and end at reset pins and D pins, with about 400 ps of the 1,176 ps
+period at the slow corner by the estimate above. request_seen and
+acknowledge are ungated registers of the core side, and the counters sit
+below the partition's root gate, whose clock arrives later, so hold on the
+new paths at the fast corner is judged by sign-off and by flat timing over
+both levels in all four placements, mirrored ones included. A reset pin
+gains one gate, which only adds delay. The clock gate's enable is the
+tightest new end, since the gate sees its clock earlier than the
+registers. In scan shift the clears reach only D pins, reset terms and the
+ICG's enable, which the scan muxes and the ICG's test input override, so
+shift is unchanged, and the scan shift check runs every chain of both ECO
+netlists. The spares add leakage only, since their inputs are tied, and
+sign-off power gives it.

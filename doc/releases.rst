@@ -557,12 +557,18 @@ Open points
   raise is unreachable too, and the crossing reset changes no port.
 - The crossing reset proof assumes that init_done falls by the second clk
   edge of a core reset and rises only well after it, as the RTL has it,
-  without a proof on the partition. Top survivor 95 rests on a case
-  analysis, and partition survivor 93 on a trace, outside the repository.
-- Partition survivor 93 would load the response register while the ring
-  side samples it. No check sees it, since RTL simulation cannot show the
-  hazard and the specification gives no rule on when a node samples a core
-  register.
+  without a proof on the partition. Top survivor 95 rests on a
+  differential simulation (make lp-survivor95-sim: 4,065,540 cycles over 20
+  seeds, 3,361,267 extra trigger reads, no output difference), not a
+  proof, of one partition.
+- Partition survivor 93 reloads the response register while acknowledge is
+  high, when the ring side may sample it (make lp-survivor93-trace: 123,974
+  such loads over 20 seeds). Its ring outputs equal the build's while the
+  core registers hold still, but with port traffic during reads 540 of
+  5,228 reads return a later value of the register, one that it held
+  inside the frame's service window. The verdict rests on the
+  specification giving no rule on when a node samples a core register, and
+  no check judges the reload's timing against the ring side's edge.
 - The gate checkers run in the build's own bench runs only, since the
   sign-off bench must not reach inside the design, and the capture run is
   judged by the bench's own checks alone.
@@ -577,3 +583,83 @@ Open points
   buffers.
 - The counter-loop stages, the intake register and the spine's port queues
   stay ungated; the trial gives the spine's queues 3.7 mW at a 6% load duty.
+
+Release 1.5, spare-cell base and metal-only ECO
+-----------------------------------------------
+
+The spare-cell base is the release 1.1 design, laid out anew at both levels
+in the released outlines, pin orders, partition places and feed points
+with spare cells for metal-only changes, and its configurations are
+tce_bank_spare and tce_top_spare. It uses release 1.1's own synthesis
+netlists and the same flow with a settings file for each level
+(``flow/*/settings_spare.tcl``), and keeps every limit of the 850 MHz
+grade, die areas included. The partition holds 23 clusters of 16 spares
+and a tie cell on an 18 um grid over its cell area, and the spine 13 along
+its column, out of the memory and partition halos, the pin bands and the
+middle channel. The base's top chains are balanced as the 1 GHz grade's,
+which closes the open point of the 850 MHz grade's long chain 8. The plan,
+section Spare cells and metal-only change, derives the mix, count and pitch,
+and the design review's rows R82 to R95 are its review.
+
+The metal-only ECO (tce_bank_metal_eco and tce_top_metal_eco) lets a ring
+write clear the bank's seven event counters and the spine's credit
+overflow flags (interface specification, section Clearing writes). It is
+an RTL patch on release 1.1 (eco/metal_eco/rtl.patch) with a bench patch of
+its own, proved equal by sign-off's equiv and rtl checks to the routed ECO
+netlists that the ECO stage (``flow/metal_eco``) makes on the routed base
+with spares and wires alone: no cell is placed, moved, resized or removed,
+and no layer above M4 gains a shape. The partition's frozen table holds M6
+and V5 besides the base layers, placement, pins, pin order, outline, ports
+and clock tree; the top's the same items without held layers, since the
+two fire-gate enables that lose a pin ran up to M7. The run records of the
+base and the ECO give every figure before and after.
+
+=====================================  ======================  ====================  ==============================  ==================================
+target                                 limit                   tce_bank_metal_eco    tce_top_metal_eco               source
+=====================================  ======================  ====================  ==============================  ==================================
+core clock                             1.176 ns (850 MHz)      met                   met                             sign-off slack
+setup slack, SS with 5% OCV and 35 ps  >= 0                    +90.1 ps              +59.3 ps                        sign-off slack
+hold slack, FF                         >= 0                    +17.8 ps              +18.9 ps                        sign-off slack
+flat timing                            >= 0                                          setup +57.4 ps, hold +18.1 ps   make metal-eco-flat-timing
+                                                                                     (FF)
+sign-off power at TT                                           31.20 mW              129.47 mW                       sign-off power
+idle standard-cell power               <= 15% of workload                            2.1% (0.83 of 38.98 mW)         make metal-eco-idle-power
+static IR drop                         1.0% / 2.0%             0.53%                 1.14%                           sign-off ir
+SLVT share                             <= 35%                                        3.1%                            make metal-eco-vt-share
+cells as placed                                                21,574 (368 spares)   19,455 (208 spares),            sign-off placement
+                                                                                     105,751 all levels
+spares used                                                    47 gates, 1 tie-high  18 gates, 1 tie-high            ECO stage report
+cells added, removed, resized, moved   0                       0, 0, 0, 0            0, 0, 0, 0                      sign-off frozen
+nets rerouted                                                  83                    43                              sign-off frozen
+layers with new shapes                                         M2 to M4, V1 to V3    M2 to M4, V1 to V3              ECO stage report
+scan chains                            longest <= 10% over                           2,290 (0 to 8), 519 (9),        make metal-eco-scan-shift
+                                       the mean                                      +8.4% over the mean
+coverage, lines and branches           >= 90%                  96.3%, 96.0%          97.0%, 96.8%                    sign-off coverage
+mutants, all and control               >= 85%, 70%             90.0%, 80%            93.3%, 85%                      sign-off mutants
+=====================================  ======================  ====================  ==============================  ==================================
+
+Open points
+~~~~~~~~~~~
+
+- At the top no layer above M4 is held: nets that lose a pin are routed
+  anew, and the clock gate enables had wire up to M7. Cutting such a net's
+  old wire back to its branch point would hold M5 to M7; the stage does not
+  do that.
+- The partition's mutant survivors are those of the released partition,
+  the walk parity counter's bit 15 (90) among them, whose killing run is in
+  the low-power build's bench only. The fire queue's term of the root gate's
+  activity (97) survives on an argument that no check makes.
+- Top survivor 96 (control) lies in the change: the frame address loads
+  on a second byte in any state, not only in RECEIVE. No legal input shows
+  it, since the ring carries one frame at a time, but that is an argument
+  that no check makes.
+- A ring reset inside the crossing is checked by the bench on bank 0's
+  fire_count only, not on node 0's flags, and a clear of a counter at its
+  saturated value is not run.
+- The spare flops have no planned use: a fix that takes one clocks it from
+  the nearest leaf buffer by metal and adds a register that no chain
+  reaches.
+- The change's gates were placed by the nearest free spare from their
+  neighbours' centre, up to 34 um away in the partition and 53 um at the
+  top; the timing of the new paths is sign-off's, with 75.6 ps left on the
+  tightest (the fire gate's enable) by the stage's own timing.

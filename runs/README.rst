@@ -65,6 +65,10 @@ LT4     top L     sign-off, OPEN           +56.7      0       +12.0    0        
 R7      all       make signoff, FAIL       +18.5      0       +8.2     0         0      78,879    n/a     lp_05_release_run.rst
 LT5     top L     sign-off part, n/a       +86.4      0       +8.2     0         0      78,879    20,748  lp_04_second_attempt.rst
 R8      all       make signoff, OPEN       +18.5      0       +8.2     0         0      78,879    n/a     lp_05_release_run.rst
+SB1     bank S    sign-off, PASS           +90.0      0       +17.8    0         0      16,226    21,574  spare_01_base.rst
+ST1     top S     sign-off, PASS           +59.2      0       +18.8    0         0      78,879    19,455  spare_01_base.rst
+MB1     bank M    sign-off, PASS           +90.1      0       +17.8    0         0      16,226    21,574  metal_eco_01.rst
+MT1     top M     sign-off, PASS           +59.3      0       +18.9    0         0      78,879    19,455  metal_eco_01.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -174,3 +178,7 @@ the placement, routing, parasitics, slack, power and IR drop checks with
 --record on the top rebuilt after the fix to the top's stage inputs, which
 equals R7's byte for byte. R8 is make signoff in a fresh clone of 2988ae5,
 the commit of release 1.4.
+
+SB1 and ST1 are the sign-off runs, with --record, of the spare-cell base
+(S) of release 1.5, and MB1 and MT1 those of the metal-only ECO (M) made on
+it; runs/signoff.csv holds their figures.

@@ -156,6 +156,46 @@ tce_bank_lp,setup_slack_ns,0.046612
 tce_bank_lp,synth_cells,18389
 tce_bank_lp,timed_endpoints,18554
 tce_bank_lp,wire_length_um,183177
+tce_bank_metal_eco,bench_allocation_wait_cycles,7
+tce_bank_metal_eco,bench_contention_fadd_latency_cycles,32
+tce_bank_metal_eco,bench_contention_latency_margin_cycles,30
+tce_bank_metal_eco,bench_fadd_latency_cycles,10
+tce_bank_metal_eco,bench_fadd_latency_port0_bank0,10
+tce_bank_metal_eco,bench_fadd_latency_port0_bank1,10
+tce_bank_metal_eco,bench_fadd_latency_port0_bank2,10
+tce_bank_metal_eco,bench_fadd_latency_port0_bank3,10
+tce_bank_metal_eco,bench_fadd_latency_port1_bank0,10
+tce_bank_metal_eco,bench_fadd_latency_port1_bank1,10
+tce_bank_metal_eco,bench_fadd_latency_port1_bank2,10
+tce_bank_metal_eco,bench_fadd_latency_port1_bank3,10
+tce_bank_metal_eco,bench_fadd_latency_port2_bank0,10
+tce_bank_metal_eco,bench_fadd_latency_port2_bank1,10
+tce_bank_metal_eco,bench_fadd_latency_port2_bank2,10
+tce_bank_metal_eco,bench_fadd_latency_port2_bank3,10
+tce_bank_metal_eco,bench_fadd_latency_port3_bank0,10
+tce_bank_metal_eco,bench_fadd_latency_port3_bank1,10
+tce_bank_metal_eco,bench_fadd_latency_port3_bank2,10
+tce_bank_metal_eco,bench_fadd_latency_port3_bank3,10
+tce_bank_metal_eco,bench_idle_end_ns,7486.42
+tce_bank_metal_eco,bench_idle_start_ns,430.71
+tce_bank_metal_eco,bench_increments_per_us,1700.68
+tce_bank_metal_eco,bench_random_mixed_per_cycle,0.455
+tce_bank_metal_eco,bench_random_updates_per_cycle,1.686
+tce_bank_metal_eco,bench_workload_end_ns,15083.4
+tce_bank_metal_eco,bench_workload_start_ns,12825.5
+tce_bank_metal_eco,cell_area_um2,3261.17
+tce_bank_metal_eco,core_area_um2,16226.1
+tce_bank_metal_eco,die_area_um2,16226.1
+tce_bank_metal_eco,excepted_endpoints,2002
+tce_bank_metal_eco,exceptions,9
+tce_bank_metal_eco,hold_slack_ns,0.017786
+tce_bank_metal_eco,max_delays_ns,19.176
+tce_bank_metal_eco,period_ns,1.176
+tce_bank_metal_eco,power_mw,31.2008
+tce_bank_metal_eco,setup_slack_ns,0.090109
+tce_bank_metal_eco,synth_cells,18381
+tce_bank_metal_eco,timed_endpoints,18437
+tce_bank_metal_eco,wire_length_um,176340
 tce_bank_spare,bench_fadd_latency_cycles,10
 tce_bank_spare,bench_fadd_latency_port0_bank0,10
 tce_bank_spare,bench_fadd_latency_port0_bank1,10
@@ -390,6 +430,46 @@ tce_top_lp,setup_slack_ns,0.086413
 tce_top_lp,synth_cells,15194
 tce_top_lp,timed_endpoints,17384
 tce_top_lp,wire_length_um,244606
+tce_top_metal_eco,bench_allocation_wait_cycles,7
+tce_top_metal_eco,bench_contention_fadd_latency_cycles,32
+tce_top_metal_eco,bench_contention_latency_margin_cycles,30
+tce_top_metal_eco,bench_fadd_latency_cycles,10
+tce_top_metal_eco,bench_fadd_latency_port0_bank0,10
+tce_top_metal_eco,bench_fadd_latency_port0_bank1,10
+tce_top_metal_eco,bench_fadd_latency_port0_bank2,10
+tce_top_metal_eco,bench_fadd_latency_port0_bank3,10
+tce_top_metal_eco,bench_fadd_latency_port1_bank0,10
+tce_top_metal_eco,bench_fadd_latency_port1_bank1,10
+tce_top_metal_eco,bench_fadd_latency_port1_bank2,10
+tce_top_metal_eco,bench_fadd_latency_port1_bank3,10
+tce_top_metal_eco,bench_fadd_latency_port2_bank0,10
+tce_top_metal_eco,bench_fadd_latency_port2_bank1,10
+tce_top_metal_eco,bench_fadd_latency_port2_bank2,10
+tce_top_metal_eco,bench_fadd_latency_port2_bank3,10
+tce_top_metal_eco,bench_fadd_latency_port3_bank0,10
+tce_top_metal_eco,bench_fadd_latency_port3_bank1,10
+tce_top_metal_eco,bench_fadd_latency_port3_bank2,10
+tce_top_metal_eco,bench_fadd_latency_port3_bank3,10
+tce_top_metal_eco,bench_idle_end_ns,7486.42
+tce_top_metal_eco,bench_idle_start_ns,430.71
+tce_top_metal_eco,bench_increments_per_us,1700.68
+tce_top_metal_eco,bench_random_mixed_per_cycle,0.455
+tce_top_metal_eco,bench_random_updates_per_cycle,1.686
+tce_top_metal_eco,bench_workload_end_ns,15083.4
+tce_top_metal_eco,bench_workload_start_ns,12825.5
+tce_top_metal_eco,cell_area_um2,2984.95
+tce_top_metal_eco,core_area_um2,78879
+tce_top_metal_eco,die_area_um2,78879
+tce_top_metal_eco,excepted_endpoints,2624
+tce_top_metal_eco,exceptions,11
+tce_top_metal_eco,hold_slack_ns,0.018917
+tce_top_metal_eco,max_delays_ns,19.176
+tce_top_metal_eco,period_ns,1.176
+tce_top_metal_eco,power_mw,129.471
+tce_top_metal_eco,setup_slack_ns,0.059262
+tce_top_metal_eco,synth_cells,15470
+tce_top_metal_eco,timed_endpoints,17384
+tce_top_metal_eco,wire_length_um,248410
 tce_top_spare,bench_allocation_wait_cycles,7
 tce_top_spare,bench_contention_fadd_latency_cycles,32
 tce_top_spare,bench_contention_latency_margin_cycles,30

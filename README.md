@@ -11,8 +11,10 @@ in R0 west of the spine and two mirrored east of it, with 24 SRAMs and
 102,856 placed cells in all, as a 1 GHz grade in the same outlines and
 pin orders, and as a compact derivative with a hazard window of 8 entries
 on narrower outlines. A low-power build with register clock gates below
-each partition's root gate, in the released outlines, is release 1.4,
-signed off apart from its mutant bars.
+each partition's root gate, in the released outlines, is release 1.4, and
+it is not signed off: both its levels miss the mutant bar over all
+modules. Release 1.5 lays out a spare-cell base of the 850 MHz design and
+makes the ring's clearing writes on it as a metal-only ECO.
 
 ![tce_top layout](doc/images/tce_top_small.png)
 
@@ -69,32 +71,39 @@ table and records are in runs/.
 | 1.2 | tce_bank_1ghz, tce_top_1ghz | v1.2, f46a3c9 | 1 GHz grade in the released outlines and pin orders | SIGNOFF PASS for all five configurations, every own check passed | R4 (GB2, GT2) | build/handoff/tce_bank_1ghz, build/handoff/tce_top_1ghz |
 | 1.3 | tce_bank_compact, tce_top_compact | v1.3, 8bc7f9b | compact derivative, hazard window of 8 entries on narrower outlines | SIGNOFF PASS for all seven configurations, every own check passed | R5 (CB2, CT2) | build/handoff/tce_bank_compact, build/handoff/tce_top_compact |
 | 1.4 | tce_bank_lp, tce_top_lp | v1.4, 2988ae5 | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: SIGNOFF OPEN at both levels on the mutant bars alone (24 of 30 over all modules against 26), every other check and every own check passed | R8 (LB3, LT5) | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make lp-views) |
+| 1.5 | tce_bank_spare, tce_top_spare, tce_bank_metal_eco, tce_top_metal_eco | v1.5, the release commit | spare-cell base of the 850 MHz design, and on it a metal-only ECO that lets the ring clear the event counters and the credit overflow flags | SIGNOFF PASS for the base and the metal ECO at both levels in SB1, ST1, MB1 and MT1, every own check passed; release run R9 repeats all thirteen configurations | R9 (SB1, ST1, MB1, MT1) | build/handoff/tce_bank_metal_eco, build/handoff/tce_top_metal_eco (make metal-eco-views) |
 
-The 850 MHz grade is handed off as the ECO database of release 1.1 with the
-partition of release 1.0, and the 1 GHz grade as in release 1.2. Release
-1.4 is not signed off, so the signed-off 850 MHz hand-off stays release
-1.1's.
+From release 1.5 the 850 MHz grade is handed off as the metal ECO's top
+with its partition and views (build/handoff/tce_top_metal_eco and
+build/handoff/tce_bank_metal_eco, `make metal-eco-views`), whose ring map
+adds the clearing writes (integration notes, section Ring map), and the
+1 GHz grade as in release 1.2. Release 1.4 is not signed off.
 
 ## Status
 
-Release 1.4, the low-power build, is the latest release and is not signed
-off. Run R8 of `make signoff` in a fresh clone of its commit 2988ae5 gave
-SIGNOFF PASS for the seven configurations of releases 1.0 to 1.3, repeated
-their layouts byte for byte and every recorded figure, and left tce_bank_lp
-and tce_top_lp at SIGNOFF OPEN on the mutant bar over all modules alone
-(24 of 30 at both levels against 26), with every other check and every own
-check passed, the power table included (runs/lp_05_release_run.rst). Each
-survivor left is proved unreachable by legal traffic or shown to change no
-port, and signoff/pending gives the figures and causes. The signed-off
-850 MHz hand-off stays release 1.1's. RTL freeze is declared
-at commit 9f96d24, and later changes to rtl/ need a reason from a report, a
-review finding or a failing test.
+Release 1.5 lays out a spare-cell base of the 850 MHz design (release
+1.1's netlists, with 368 spares in each partition and 208 in the spine,
+1.6% of all levels) and makes on it a metal-only ECO that lets the ring
+clear the bank's event counters and the spine's credit overflow flags.
+Runs SB1 and ST1 sign off the base and MB1 and MT1 the ECO at both levels
+with --record, all four SIGNOFF PASS, and every own check of both passed.
+The ECO adds, moves, resizes and removes no cell, adds shapes on M2 to M4
+and V1 to V3 alone, and sign-off's frozen check holds the partition's M6
+and V5 (runs/metal_eco_01.rst). Setup and hold before and after the ECO
+are +90.0 and +90.1 ps, +17.8 and +17.8 ps in the partition, and +59.2 and
++59.3 ps, +18.8 and +18.9 ps at the top. Release run R9 of `make signoff`
+in a fresh clone of the release commit signs off all thirteen
+configurations.
+
+RTL freeze is declared at commit 9f96d24, and later changes to rtl/ need a
+reason from a report, a review finding or a failing test; changes to the
+released design since are patches in eco/.
 
 Open points and weaknesses, each given in full under its release in
 Esashi-TCE releases:
 
 - The north and south bands run the full die width, and 5,175 um² of them (6.6% of the die) hold no cell in the frozen outline.
-- Scan chain 8 of the 850 MHz grade holds the spine's 3,842 flops (3,914 with the ECO) against 2,087, so a shift takes 1.84 times as long.
+- Scan chain 8 of releases 1.0 and 1.1 holds the spine's 3,842 flops (3,914 with the ECO) against 2,087, so a shift takes 1.84 times as long; the spare-cell base of release 1.5 balances its chains (longest 2,290, 8.4% over the mean).
 - No run holds more than 3 of the hazard window's 20 entries valid, so the other 17 (about 380 cells each) are never reached and their mutants survive.
 - Other mutants survive (the arbiter's per-port pointer, the core reset into a crossing's ring side, five in the control draws), each with its test and reason.
 - The spine grows by 25% in layout (14,341 cells after synthesis, 17,900 placed), mostly repeaters and hold buffers on port paths.
@@ -117,8 +126,11 @@ Esashi-TCE releases:
 - The compact derivative's leakage is 0.5% and its idle power 1.8% higher, and its larger spine and extra LVT and SLVT cells were not measured apart as causes.
 - The low-power build misses the mutant bar over all modules at both levels (24 of 30 against 26), on window entries 3 to 19 that no legal input reaches, the fourth list item's raise, which no port operation reaches, and a crossing reset that changes no port; release 1.4 is not signed off.
 - The low-power build's gate checks run in its own bench runs only, since the sign-off bench must not reach inside the design.
-- The crossing reset proof of the low-power build assumes init_done's behaviour from the RTL; its partition survivor 93 (a core register read repeated while acknowledge is high) and top survivor 95 rest on a trace and a case analysis made outside the repository.
+- The crossing reset proof of the low-power build assumes init_done's behaviour from the RTL. Its partition survivor 93 (a core register read repeated while acknowledge is high) changes a read value when traffic runs during the read, to one inside the service window that the specification leaves open (make lp-survivor93-trace), and top survivor 95 rests on a differential simulation, not a proof (make lp-survivor95-sim).
 - The low-power partition keeps +46.6 ps of setup against +59.8 and places 324 more cells than released, and the low-power top places 20,748 (107,000 all levels); the top keeps +8.2 ps of hold (flat +9.6 ps), its worst on a spine shift hop between two fire-port gates, since the top's chains are not grouped by gate.
+- The metal ECO holds M6 and V5 in the partition but no layer at the top, where the two fire-gate enables that lose a pin had wire up to M7 and are routed anew; nothing is added above M4 at either level.
+- The metal ECO partition's mutant survivors are the released partition's, the walk parity counter's bit 15 among them, whose killing run is only in the low-power bench; the fire queue's term of the root gate's activity survives on an argument alone.
+- The clearing writes' bench tries ring resets on bank 0's fire_count only, and does not clear a saturated counter.
 
 ## Use
 
@@ -128,8 +140,8 @@ The checks of every landing, as CI runs them:
 
 The full build of both levels of both grades, the compact derivative and
 the low-power build from RTL to GDS and the ECO, the sign-off command on
-all nine configurations in four lanes side by side (850 MHz and ECO, 1 GHz,
-compact, low-power), each lane's own checks after its sign-off (flat
+all thirteen configurations in six lanes side by side (850 MHz and ECO,
+1 GHz, compact, low-power, spare-cell base, metal ECO), each lane's own checks after its sign-off (flat
 timing, the four-state reset run, scan shift through every chain, SLVT
 share, idle power, the window peak, the floorplan rules and, for the
 derivative and the low-power build, the window proof and the gate checks,
@@ -138,20 +150,25 @@ and then the derivative's savings and the low-power build's power table:
 
     make signoff
 
-The hand-off views of both levels of both grades and of the compact
-derivative, in build/handoff (`make eco-views` writes the ECO's beside
-them):
+The hand-off views of both levels of both grades, of the compact
+derivative, the low-power build and the metal ECO, in build/handoff
+(`make eco-views` writes release 1.1's ECO top beside them):
 
     make views
 
-`make signoff-1ghz`, `make signoff-compact` and `make signoff-lp` sign off
-the 1 GHz grade, the compact derivative or the low-power build alone, with
+`make signoff-1ghz`, `make signoff-compact`, `make signoff-lp` and
+`make signoff-spare` sign off the 1 GHz grade, the compact derivative, the
+low-power build, or the spare-cell base with its metal-only ECO alone, with
 its own checks. The levels are built
 stage by stage by `make bank-place`, `make top-place` and the other stages
 of flow/bank.mk and flow/top.mk, and by `make tce_bank_1ghz-STAGE`,
 `make tce_top_1ghz-STAGE`, `make tce_bank_compact-STAGE` and
 `make tce_top_compact-STAGE`, `make tce_bank_lp-STAGE` and
-`make tce_top_lp-STAGE` for the grade and the builds. The ECO is
+`make tce_top_lp-STAGE`, `make tce_bank_spare-STAGE` and
+`make tce_top_spare-STAGE` for the grade and the builds. The metal-only
+ECO is built by `make metal-eco-sources`, `tce_bank_metal_eco-synth` (the
+patched design's reference synthesis), `tce_bank_metal_eco-layout` and the
+same for the top, and `metal-eco-views`. The ECO is
 built by `make eco-sources`, `eco-synth`, `eco-reference`, `eco-patch`,
 `eco-layout`, `eco-gds` and `eco-views`. The own checks of each release
 are listed under it in Esashi-TCE releases. Other targets are `make model` (the Murphi
@@ -179,9 +196,9 @@ rebuilt from committed files.
 | rtl/ | SystemVerilog of both levels, one module per file |
 | tb/ | testbench, SRAM models with fault injection, kit cell models for own runs |
 | model/ | Python reference model with its self-test, cycle model of slot allocation, Murphi models |
-| eco/ | ECO patches of the released RTL and bench (slot allocation, compact derivative), their design file and make rules |
+| eco/ | patches of the released RTL and bench (slot allocation, compact derivative, low-power build, metal ECO), their design file and make rules |
 | doc/ | plan, interface specification, design review, model checking, integration notes, releases (releases.rst: each release's figures, savings and open points), layout pictures |
-| flow/ | constraints by mode, the layout stages of both levels, settings of each grade and the derivative, own layout checks, frozen outlines |
+| flow/ | constraints by mode, the layout stages of both levels, settings of each grade and build, spare cells, the metal ECO stage, own layout checks, frozen outlines |
 | tools/ | tool make includes, synthesis script and equivalence job |
 | signoff/ | sign-off configurations, locked limits, pending items |
 | tests/ | own checks (four-state run, scan shift, window peak, gate checks, slot, window and raise proofs, the low-power survivors' proofs) and their bad cases |
