@@ -81,4 +81,4 @@ reason = "read data and status are held while the acknowledge is high, and the r
 start = "build/tce_bank_spare/finish/tce_bank.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M6", "V5"]
-reason = "a metal-only change: spare cells of the base take the new gates, and their wires and vias are the only shapes that change"
+reason = "a metal-only change: spare cells of the base take the new gates, and their wires and vias are the only shapes that change; the change routes on M2 to M4, and no net that it routes anew had wire above M5, so M6 and V5 keep every shape"

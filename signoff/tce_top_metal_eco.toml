@@ -82,4 +82,4 @@ min = 1.68
 [frozen]
 start = "build/tce_top_spare/finish/tce_top.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "a metal-only change: spare cells of the base take the new gates, and their wires and vias are the only shapes that change"
+reason = "a metal-only change: spare cells of the base take the new gates, and their wires and vias are the only shapes that change; the change routes on M2 to M4, but the two fire-gate enables whose ICG pins move to new gates had wire up to M7 and are routed anew, so no layer is held"
