@@ -902,11 +902,12 @@ notes.
        whose LVT branch moves against the RVT tree between corners. A
        cluster holds one BUFx4 to repair with.
      - high
-     - request_seen and acknowledge are ungated, as the reviewer took
+     - request_seen and acknowledge are ungated, as the failing case takes
        them. Hold on the new paths is judged at FF by sign-off and by flat
-       timing in all four placements; the ECO stage reports the worst hold
-       of the routed change. Hold buffers were not added to the mix: no new
-       path needs one (see the metal ECO record).
+       timing in all four placements. Hold buffers were not added to the
+       mix: sign-off hold at FF after the change is +17.8 ps in the
+       partition and +18.9 ps at the top, no worse than the base's, so no
+       new path needs one (runs MB1 and MT1).
      - sign-off hold slack of tce_bank_metal_eco and tce_top_metal_eco,
        make metal-eco-flat-timing
    * - R86

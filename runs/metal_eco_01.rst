@@ -141,6 +141,22 @@ to a counter's reset gate), and at the top 75.6 ps (request_seen to the
 enable of g_fire_gate[0]'s ICG, the end that the plan names as the
 tightest), by the stage's own timing on the extracted layout.
 
+Flat timing by placement
+------------------------
+
+Flat timing over both levels (make top-flat-timing-placements), in ps,
+base / ECO, mission mode: setup at SS of paths ending inside each
+partition copy and of those with its port paths, hold at FF the same.
+
+========================  =============  ================  ================  ====================
+placement                 setup inside   setup with ports  hold inside (FF)  hold with ports (FF)
+========================  =============  ================  ================  ====================
+u_bank0 (R0, north-west)  +78.8 / +78.8  +129.4 / +129.3   +18.1 / +18.1     +76.8 / +76.8
+u_bank1 (MY, north-east)  +78.8 / +78.8  +148.1 / +148.0   +18.1 / +18.1     +77.1 / +77.1
+u_bank2 (R0, south-west)  +78.8 / +78.8  +184.2 / +183.2   +18.1 / +18.1     +49.9 / +49.1
+u_bank3 (MY, south-east)  +78.8 / +78.8  +217.7 / +216.8   +18.1 / +18.1     +33.5 / +33.6
+========================  =============  ================  ================  ====================
+
 Mutants and bench
 -----------------
 
