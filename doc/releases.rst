@@ -614,6 +614,14 @@ and clock tree; the top's the same items without held layers, since the
 two fire-gate enables that lose a pin ran up to M7. The run records of the
 base and the ECO give every figure before and after.
 
+Release 1.5 is tagged v1.5 on commit 585b3c4. Runs SB1, ST1, MB1 and MT1
+(``--record`` in the main checkout) and release run R9 in a fresh clone of
+585b3c4 (153 minutes) give SIGNOFF PASS for all four configurations, R9
+with every recorded figure repeated, all thirteen finished layouts equal to
+the main checkout's byte for byte, and every own check of every lane
+passed. The 850 MHz grade is handed off from this release as the metal
+ECO's top with its partition and views (``make metal-eco-views``).
+
 =====================================  ======================  ====================  ==============================  ==================================
 target                                 limit                   tce_bank_metal_eco    tce_top_metal_eco               source
 =====================================  ======================  ====================  ==============================  ==================================

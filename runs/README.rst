@@ -69,6 +69,7 @@ SB1     bank S    sign-off, PASS           +90.0      0       +17.8    0        
 ST1     top S     sign-off, PASS           +59.2      0       +18.8    0         0      78,879    19,455  spare_01_base.rst
 MB1     bank M    sign-off, PASS           +90.1      0       +17.8    0         0      16,226    21,574  metal_eco_01.rst
 MT1     top M     sign-off, PASS           +59.3      0       +18.9    0         0      78,879    19,455  metal_eco_01.rst
+R9      all       make signoff, OPEN       +18.5      0       +8.2     0         0      78,879    n/a     release_1_5.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -181,4 +182,7 @@ the commit of release 1.4.
 
 SB1 and ST1 are the sign-off runs, with --record, of the spare-cell base
 (S) of release 1.5, and MB1 and MT1 those of the metal-only ECO (M) made on
-it; runs/signoff.csv holds their figures.
+it; runs/signoff.csv holds their figures. R9 is make signoff in a fresh
+clone of 585b3c4, the commit of release 1.5: the eleven configurations of
+releases 1.0 to 1.3 and 1.5 pass, and the low-power build's two stay open
+on their mutant bars.

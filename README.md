@@ -71,7 +71,7 @@ table and records are in runs/.
 | 1.2 | tce_bank_1ghz, tce_top_1ghz | v1.2, f46a3c9 | 1 GHz grade in the released outlines and pin orders | SIGNOFF PASS for all five configurations, every own check passed | R4 (GB2, GT2) | build/handoff/tce_bank_1ghz, build/handoff/tce_top_1ghz |
 | 1.3 | tce_bank_compact, tce_top_compact | v1.3, 8bc7f9b | compact derivative, hazard window of 8 entries on narrower outlines | SIGNOFF PASS for all seven configurations, every own check passed | R5 (CB2, CT2) | build/handoff/tce_bank_compact, build/handoff/tce_top_compact |
 | 1.4 | tce_bank_lp, tce_top_lp | v1.4, 2988ae5 | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: SIGNOFF OPEN at both levels on the mutant bars alone (24 of 30 over all modules against 26), every other check and every own check passed | R8 (LB3, LT5) | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make lp-views) |
-| 1.5 | tce_bank_spare, tce_top_spare, tce_bank_metal_eco, tce_top_metal_eco | v1.5, the release commit | spare-cell base of the 850 MHz design, and on it a metal-only ECO that lets the ring clear the event counters and the credit overflow flags | SIGNOFF PASS for the base and the metal ECO at both levels in SB1, ST1, MB1 and MT1, every own check passed; release run R9 repeats all thirteen configurations | R9 (SB1, ST1, MB1, MT1) | build/handoff/tce_bank_metal_eco, build/handoff/tce_top_metal_eco (make metal-eco-views) |
+| 1.5 | tce_bank_spare, tce_top_spare, tce_bank_metal_eco, tce_top_metal_eco | v1.5, 585b3c4 | spare-cell base of the 850 MHz design, and on it a metal-only ECO that lets the ring clear the event counters and the credit overflow flags | SIGNOFF PASS for all four and for the seven configurations of releases 1.0 to 1.3, every recorded figure repeated and every own check passed; 1.4's two stay open | R9 (SB1, ST1, MB1, MT1) | build/handoff/tce_bank_metal_eco, build/handoff/tce_top_metal_eco (make metal-eco-views) |
 
 From release 1.5 the 850 MHz grade is handed off as the metal ECO's top
 with its partition and views (build/handoff/tce_top_metal_eco and
@@ -91,9 +91,13 @@ The ECO adds, moves, resizes and removes no cell, adds shapes on M2 to M4
 and V1 to V3 alone, and sign-off's frozen check holds the partition's M6
 and V5 (runs/metal_eco_01.rst). Setup and hold before and after the ECO
 are +90.0 and +90.1 ps, +17.8 and +17.8 ps in the partition, and +59.2 and
-+59.3 ps, +18.8 and +18.9 ps at the top. Release run R9 of `make signoff`
-in a fresh clone of the release commit signs off all thirteen
-configurations.
++59.3 ps, +18.8 and +18.9 ps at the top. Release 1.5 is tagged v1.5 on
+commit 585b3c4. Its release run R9 of `make signoff` in a fresh clone (153
+minutes) gave SIGNOFF PASS for the four configurations of release 1.5 and
+the seven of releases 1.0 to 1.3, repeated every recorded figure and all
+thirteen layouts byte for byte, passed every own check, and left release
+1.4's two open on their mutant bars as before (runs/release_1_5.rst). The
+signed-off 850 MHz hand-off is now release 1.5's metal ECO.
 
 RTL freeze is declared at commit 9f96d24, and later changes to rtl/ need a
 reason from a report, a review finding or a failing test; changes to the
