@@ -21,7 +21,11 @@ report_worst_slack -min
 
 # repair on global routes
 global_route -start_incremental
+# Sign-off judges slew in shift mode too, where the SRAM enables that test_mode
+# gates switch, so the design rules are repaired with test_mode free.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -9,12 +9,12 @@ set reports $build/route
 file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 # detailed route
