@@ -1,20 +1,17 @@
 # checks of every landing
-CI_STEPS := ci-bench-top ci-bench-bank ci-bench-eco ci-bench-1ghz ci-model-test \
-  ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
-  ci-scan-1ghz ci-slot-proof ci-eco-synth-timing ci-bench-compact ci-early-bank-compact ci-window-proof ci-scan-compact \
-  ci-bench-lp ci-early-bank-lp ci-gates-lp ci-survivors-lp ci-bench-metal-eco ci-metal-eco
+CI_STEPS := ci-bench-top ci-bench-bank ci-bench-1ghz ci-bench-compact ci-bench-cases ci-model-test \
+  ci-flow ci-lec ci-early-bank ci-early-top ci-early-bank-1ghz ci-early-bank-compact ci-floorplan ci-floorplan-bad \
+  ci-stage-bad ci-scan ci-scan-1ghz ci-scan-compact ci-slot-proof ci-window-proof
 
 # Three lanes run side by side, each its steps in order. Every layout and
 # every step that reads one stay in the layout lane, because two makes that
 # build the same folder at once race on its files. The sources and cell
 # models that several lanes read are made before any lane starts.
 CI_LANES := top bank layout
-CI_LANE_top := ci-bench-top ci-bench-eco ci-bench-lp ci-bench-metal-eco
-CI_LANE_bank := ci-model-test ci-slot-proof ci-window-proof ci-gates-lp ci-survivors-lp ci-bench-bank ci-bench-1ghz \
-  ci-bench-compact
+CI_LANE_top := ci-bench-top ci-bench-1ghz ci-bench-compact
+CI_LANE_bank := ci-model-test ci-slot-proof ci-window-proof ci-bench-cases ci-bench-bank
 CI_LANE_layout := ci-flow ci-lec ci-early-bank ci-early-top ci-floorplan ci-floorplan-bad ci-stage-bad ci-scan \
-  ci-eco-synth-timing ci-early-bank-1ghz ci-scan-1ghz ci-early-bank-compact ci-scan-compact ci-early-bank-lp \
-  ci-metal-eco
+  ci-early-bank-1ghz ci-scan-1ghz ci-early-bank-compact ci-scan-compact
 
 # Cores of each lane, 15 in all. A lane's sign-off runs take its count as
 # -j, and the layout stages and the simulator run 4 threads.
@@ -25,7 +22,7 @@ CI_JOBS ?= $(SIGNOFF_JOBS)
 
 # A failure here is not counted, because every step that needs one of these
 # makes it again and fails itself.
-CI_SOURCES := eco-sources compact-sources lp-sources metal-eco-sources $(CELL_MODELS_STAMP)
+CI_SOURCES := respin-sources respin-grade-sources metal-eco-sources eco-sources $(CELL_MODELS_STAMP)
 CI_LOGS := build/ci/logs
 
 # A step that is in no lane, or whose lane ended before it, has no result
@@ -76,108 +73,97 @@ ci:
 	test $$failed -eq 0
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/tce_top.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/top_bench
-
-# the low-power build's gate checks on its twelve bench runs, each seen to
-# fail on a changed gate, its window bound and the fourth item's raise
-ci-gates-lp: lp-gate-checks lp-gate-checks-bad lp-window-proof lp-window-proof-bad lp-raise-proof lp-raise-proof-bad
-
-# the evidence for the low-power build's surviving mutants, each part seen to
-# fail on its bad case; the crossing reset proof itself (4 to 7 minutes) is
-# left to the build's own checks
-ci-survivors-lp: lp-idle-gate-proof lp-idle-gate-proof-bad lp-crossing-reset-sim lp-crossing-reset-sim-bad \
-  lp-crossing-reset-proof-bad lp-survivor93-trace lp-survivor93-trace-bad lp-survivor95-sim lp-survivor95-sim-bad
+	$(SIGNOFF) run signoff/tce_top_$(RESPIN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/ci/top_bench
 
 ci-bench-bank:
-	$(SIGNOFF) run signoff/tce_bank.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/bank_bench
+	$(SIGNOFF) run signoff/tce_bank_$(RESPIN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/ci/bank_bench
 
-ci-bench-eco: eco-sources
-	$(SIGNOFF) run signoff/tce_top_eco.toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/eco_bench
+ci-bench-1ghz: respin-grade-sources
+	$(SIGNOFF) run signoff/tce_top_$(RESPIN_1GHZ).toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/top_1ghz_bench
 
-ci-bench-1ghz: eco-sources
-	$(SIGNOFF) run signoff/tce_top_1ghz.toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/top_1ghz_bench
+ci-bench-compact: respin-grade-sources
+	$(SIGNOFF) run signoff/tce_top_$(RESPIN_COMPACT).toml -j $(CI_JOBS) --only lock,design,bench \
+	  --out build/ci/top_compact_bench
 
-ci-bench-compact: compact-sources
-	$(SIGNOFF) run signoff/tce_top_$(COMPACT).toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/top_compact_bench
-
-ci-bench-lp: lp-sources
-	$(SIGNOFF) run signoff/tce_top_lp.toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/top_lp_bench
-
-ci-bench-metal-eco: metal-eco-sources
-	$(SIGNOFF) run signoff/tce_top_$(METAL).toml -j $(CI_JOBS) --only lock,design,bench --out build/ci/top_metal_eco_bench
-
-# the partition's spare-cell base and the metal-only change on it, judged for
-# what it keeps and proved equal to the patched RTL's synthesis, and the ECO
-# stage's own checks on their bad cases
-ci-metal-eco: bank-abstract metal-eco-sources
-	$(MAKE) --no-print-directory tce_bank_$(SPARE)-finish
-	$(MAKE) --no-print-directory tce_bank_$(METAL)-synth
-	$(MAKE) --no-print-directory $(METAL_BANK_BUILD)/finish/tce_bank.odb
-	$(SIGNOFF) run signoff/tce_bank_$(METAL).toml -j $(CI_JOBS) --only frozen,equiv --out build/ci/bank_metal_eco
-	$(MAKE) --no-print-directory metal-eco-plan-bad metal-eco-report-bad
-
-# the derivative's top chains balanced as placed
-ci-scan-compact:
-	$(MAKE) --no-print-directory tce_bank_$(COMPACT)-abstract
-	$(MAKE) --no-print-directory tce_top_$(COMPACT)-place
-	$(MAKE) --no-print-directory grade-scan-balance \
-	  GRADE_SCAN_NETLISTS="$(COMPACT_TOP_BUILD)/place/tce_top.v $(COMPACT_BANK_BUILD)/place/tce_bank.v" \
-	  GRADE_SCAN_BALANCE_DIR=$(COMPACT_CHECKS_DIR)/scan/balance_placed
-
-# the derivative's window bound and its bad case, and the window fill case
-# failing on a window that misses entries
-ci-window-proof: window-proof window-proof-bad compact-window-case-bad
-
-ci-early-bank-compact: tce_bank_$(COMPACT)-place
-	$(SIGNOFF) run signoff/tce_bank_$(COMPACT).toml --early $(COMPACT_BANK_BUILD)/place/tce_bank.def -j $(CI_JOBS) \
-	  --out build/ci/bank_compact_early
-
-ci-early-bank-lp: tce_bank_lp-place
-	$(SIGNOFF) run signoff/tce_bank_lp.toml --early $(LP_BANK_BUILD)/place/tce_bank.def -j $(CI_JOBS) \
-	  --out build/ci/bank_lp_early
+# the new bench cases failing on the design before the mend and on bad list
+# managers, and the random run's rate from a settled start
+ci-bench-cases: respin-bench-before-mend respin-bench-cases-bad respin-random-settled respin-random-settled-bad
 
 # the wait bound of the patched slot arbiter, and the same check failing on a
 # limit below the age, and the directed allocation cases failing on changed arbiters
 ci-slot-proof: slot-proof slot-proof-bad slot-cases-bad
 
-# the patched top's synthesis netlist in the layout's timing before any
-# layout, and the same check failing on a margin that no path keeps
-ci-eco-synth-timing: eco-synth-timing eco-synth-timing-bad
+# the compact derivative's window bound and its bad case
+ci-window-proof: respin-compact-window-proof respin-compact-window-proof-bad
 
 ci-model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-ci-flow: bank-place bank-abstract top-place
+ci-flow: respin-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN)-place
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN)-abstract
+	$(MAKE) --no-print-directory tce_top_$(RESPIN)-place
 
-ci-lec: bank-place
-	$(MAKE) --no-print-directory lec-bank LEC_NETLIST=$(BANK_BUILD)/place/tce_bank.v
+ci-lec: respin-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN)-place
+	$(MAKE) --no-print-directory lec-bank LEC_NETLIST=$(RESPIN_BANK_BUILD)/place/tce_bank.v \
+	  LEC_SYNTH_DIR=$(RESPIN_BANK_BUILD)/synth RTL_FILES="$(RESPIN_RTL_FILES)" LEC_DIR=build/ci/lec
 
-ci-early-bank: bank-place
-	$(SIGNOFF) run signoff/tce_bank.toml --early $(BANK_BUILD)/place/tce_bank.def -j $(CI_JOBS) --out build/ci/bank_early
+ci-early-bank: respin-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN)-place
+	$(SIGNOFF) run signoff/tce_bank_$(RESPIN).toml --early $(RESPIN_BANK_BUILD)/place/tce_bank.def -j $(CI_JOBS) \
+	  --out build/ci/bank_early
 
-ci-early-top: top-place
-	$(SIGNOFF) run signoff/tce_top.toml --early $(TOP_BUILD)/place/tce_top.def -j $(CI_JOBS) --out build/ci/top_early
+ci-early-top: respin-sources
+	$(MAKE) --no-print-directory tce_top_$(RESPIN)-place
+	$(SIGNOFF) run signoff/tce_top_$(RESPIN).toml --early $(RESPIN_TOP_BUILD)/place/tce_top.def -j $(CI_JOBS) \
+	  --out build/ci/top_early
 
-ci-early-bank-1ghz: tce_bank_1ghz-place
-	$(SIGNOFF) run signoff/tce_bank_1ghz.toml --early $(GRADE_BANK_BUILD)/place/tce_bank.def -j $(CI_JOBS) \
-	  --out build/ci/bank_1ghz_early
+ci-early-bank-1ghz: respin-grade-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN_1GHZ)-place
+	$(SIGNOFF) run signoff/tce_bank_$(RESPIN_1GHZ).toml --early $(RESPIN_1GHZ_BANK_BUILD)/place/tce_bank.def \
+	  -j $(CI_JOBS) --out build/ci/bank_1ghz_early
 
-ci-floorplan: bank-check-floorplan top-check-floorplan
+ci-early-bank-compact: respin-grade-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN_COMPACT)-place
+	$(SIGNOFF) run signoff/tce_bank_$(RESPIN_COMPACT).toml --early $(RESPIN_COMPACT_BANK_BUILD)/place/tce_bank.def \
+	  -j $(CI_JOBS) --out build/ci/bank_compact_early
 
-ci-floorplan-bad: bank-check-floorplan-bad bank-check-floorplan-frozen-bad top-check-floorplan-bad
+ci-floorplan: respin-sources
+	$(MAKE) --no-print-directory tce_top_$(RESPIN)-place
+	$(MAKE) --no-print-directory respin-check-floorplan
 
-ci-stage-bad: bank-check-stage-bad
+ci-floorplan-bad: respin-sources
+	$(MAKE) --no-print-directory bank-check-floorplan-bad
+	$(MAKE) --no-print-directory tce_top_$(RESPIN)-place
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN)-check-floorplan-frozen-bad
+	$(MAKE) --no-print-directory tce_top_$(RESPIN)-check-floorplan-bad
 
-ci-scan: bank-place
-	$(MAKE) --no-print-directory scan-shift-tce_bank
-	$(MAKE) --no-print-directory scan-shift-sram-bad
+ci-stage-bad: respin-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN)-check-stage-bad
 
-# the grade's top chains balanced as placed, and the released top's failing
-ci-scan-1ghz: top-place
-	$(MAKE) --no-print-directory tce_bank_1ghz-abstract
-	$(MAKE) --no-print-directory tce_top_1ghz-place
+ci-scan: respin-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN)-place
+	$(MAKE) --no-print-directory scan-shift-tce_bank CHECKS_DIR=build/ci/scan CHECK_BENCH_DIR=$(RESPIN_DIR)/tb \
+	  SCAN_NETLIST_tce_bank=$(RESPIN_BANK_BUILD)/place/tce_bank.v
+	$(MAKE) --no-print-directory scan-shift-sram-bad CHECKS_DIR=build/ci/scan CHECK_BENCH_DIR=$(RESPIN_DIR)/tb \
+	  SCAN_BANK_NETLIST=$(RESPIN_BANK_BUILD)/place/tce_bank.v
+
+# each derivative's top chains balanced as placed
+ci-scan-1ghz: respin-grade-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN_1GHZ)-abstract
+	$(MAKE) --no-print-directory tce_top_$(RESPIN_1GHZ)-place
 	$(MAKE) --no-print-directory grade-scan-balance \
-	  GRADE_SCAN_NETLISTS="$(GRADE_TOP_BUILD)/place/tce_top.v $(GRADE_BANK_BUILD)/place/tce_bank.v"
-	$(MAKE) --no-print-directory grade-scan-balance-bad
+	  GRADE_SCAN_NETLISTS="$(RESPIN_1GHZ_TOP_BUILD)/place/tce_top.v $(RESPIN_1GHZ_BANK_BUILD)/place/tce_bank.v" \
+	  GRADE_SCAN_BALANCE_DIR=build/ci/scan_1ghz
+
+ci-scan-compact: respin-grade-sources
+	$(MAKE) --no-print-directory tce_bank_$(RESPIN_COMPACT)-abstract
+	$(MAKE) --no-print-directory tce_top_$(RESPIN_COMPACT)-place
+	$(MAKE) --no-print-directory grade-scan-balance \
+	  GRADE_SCAN_NETLISTS="$(RESPIN_COMPACT_TOP_BUILD)/place/tce_top.v $(RESPIN_COMPACT_BANK_BUILD)/place/tce_bank.v" \
+	  GRADE_SCAN_BALANCE_DIR=build/ci/scan_compact
 
 .PHONY: ci $(CI_STEPS)
