@@ -20,7 +20,10 @@ the review of the low-power build's plan section and the corrected section
 Clocking, worked from the requirements, the plan and the build's limits
 alone. R82 to R95 are the review of the spare-cell base and metal-only
 change's plan section, worked from the requirements, the plan and the
-interface specification alone. The
+interface specification alone. R96 to R104 are the review of the list
+manager that works beside the bank's operations and of the fire-port credit
+counted at the pins, worked from the plan, the interface specification and
+the model-checking notes, and checked against the RTL of that design. The
 third form has no registered hold, so the fixes of R31, R32, R34, R36, R37
 and R38 that name it are superseded by R39, R41 and R44. Bench runs are
 named by their +test argument.
@@ -157,12 +160,15 @@ notes.
        buffers, the clock tree and repair add 15 to 20% after synthesis, so a
        synthesized partition of 22,000 cells places near 25,000.
      - medium
-     - The plan states the steady rate and limits the measured window to
-       2,000 cycles. Sizes are counted as placed, with the hold buffers on
-       a separate line, and HAZARD_DEPTH is set to bring the placed count
-       nearest the plan.
-     - +test=workload, cell counts at synthesis and placement in the run
-       table
+     - The plan states the steady rate of each case (section Throughput:
+       0.25 when each replacing append goes behind an existing head, 1/6
+       when it makes a new head on another counter, at least 1/8 when it
+       makes one on the counter that fires) and limits the measured window
+       to 2,000 cycles. Sizes are counted as placed, with the hold buffers
+       on a separate line, and HAZARD_DEPTH is set to bring the placed
+       count nearest the plan.
+     - +test=workload, +test=lists +steady, cell counts at synthesis and
+       placement in the run table
    * - R13
      - Count 50 and an empty list. One port sends append A (threshold 100),
        append B (threshold 10) and set 0 to one counter in consecutive slots.
@@ -1083,3 +1089,166 @@ notes.
        access cycle is the cycle whose closing edge loads acknowledge, and
        the served term is built from the same three registers.
      - document, +test=ring +clears (first access after the sweep)
+   * - R96
+     - List manager: section Holder and hold says that its rules are
+       model-checked as the model-checking notes describe, but the notes still
+       model the earlier list manager. The pipeline model starts it only when
+       cycles 1 to 4 are empty, lets every operation skip its compare while any
+       item is queued (Decision 2), raises hold while any item is queued
+       (Decision 3) and has three queue places. The message model sends every
+       fire to the backlog while the backlog is not empty. Rules 2, 3 and 6 and
+       the paragraph after rule 7 are therefore checked by no model, and
+       neither is the margin of the fire queue, which the fires of the list
+       manager now enter beside the fires of other counters. With the command
+       engine stalled, directed runs fill all 16 places. The rules table still
+       asks the bench for at most three queued items where the design allows
+       six, and Decision 1 refuses a reached append that the interface
+       specification and the RTL fire.
+     - high
+     - Both models should take the rules as now written, with operations on
+       other counters comparing, the list manager working beside the pipeline,
+       hold at three items or for a slot, six queue places and the wait and
+       release of a new head. Decisions 1 to 3 and the rules table should
+       follow, and make model-planned should keep a counterexample for each
+       changed rule. Until then section Holder and hold should not call the
+       rules model-checked.
+     - make model, make model-planned
+   * - R97
+     - List manager: the interface specification says that no fire waits for a
+       later operation (section Ordering). The list manager's walk reads,
+       allocation reads and entry writes take a trigger macro only in a cycle
+       that the loop's head read and free-chain write leave free, and the bank
+       now goes on taking operations meanwhile. Counter X holds entry E at
+       threshold 100, and the free head and the heads of 100 other counters,
+       each with one entry at threshold 1, lie in trigger macro 0. Port 0 sends
+       append 200 and +150 to X and then +1 to each of the 100 counters, back
+       to back. Their head reads and chain writes take macro 0 in every cycle,
+       so the new entry is not written and X stays held. In simulation E fires
+       223 cycles after the +150, behind all 100 fires of the later increments.
+       Only the number of entries that such a stream can use, 256 in each
+       macro, bounds the wait.
+     - high
+     - The list manager raises hold after two cycles without its trigger
+       macro, so the operations in flight drain and it takes the macro. In the
+       same stream E now leaves with 6 later fires ahead of it, against all
+       100 before.
+     - +test=lists +stream (E ahead of half the later fires), make
+       respin-bench-cases-bad (fails without the wait)
+   * - R98
+     - List manager: rule 3 gives the highest count to the newest item of a
+       counter, but has the holder pop while "that highest count" reaches the
+       head threshold and then reset it. Count 0 with entry E at 10, then
+       append 20, append 5 (A), +30 and set 0 in consecutive slots. Read as
+       written, the holder, which is the insert of 20, pops E and 20 against
+       A's count of 30 before A fires, and the reset leaves A at 0, so A never
+       fires. The serial order fires A, E and 20, and so does the RTL, with the
+       count at 0. The text brings back the list manager order counterexample
+       of the model-checking notes.
+     - medium
+     - Rule 3 now says that only the newest item of a counter is raised, that
+       each item keeps the highest count from its own operation up to the next
+       item of its counter, and that each item fires and pops against its own
+       highest count. The reset is gone.
+     - +test=lists, with this sequence added (A, E and 20 in that order), model
+       check (pipeline, NEWEST_ITEM_ONLY false)
+   * - R99
+     - Fire credit: section Fire ports drops a credit taken in "while the count
+       is 8", also in a cycle in which fireN_valid is high, and has fireN_valid
+       high only while the count is above zero. fire0_credit[3:0] reads the
+       credits held after each send, which is at most 7 in a cycle with
+       fire0_valid high and 0 while the eighth word of a burst is at the pins.
+       The RTL drops a credit when the credits held and the word at the pins
+       make 8. With 8 credits held and the command engine keeping every word,
+       one fire is sent and one extra pulse comes in the cycle before
+       fire0_valid rises. It is taken in while fire0_valid is high and the
+       register shows 7, and fire0_credit then reads 0x17, where the text gives
+       0x08 with the flag clear. The same pulse one cycle later is counted, and
+       the register reads 0x08.
+     - high
+     - Section Fire ports defines the port's count as the credits held and, in
+       a cycle with fireN_valid high, that word's credit, and the register
+       tables give bits [3:0] as the credits held, which leave out a word at
+       the pins.
+     - +test=turns +credits (0x17 for a pulse one cycle before the word, 0x08
+       from the word's cycle on)
+   * - R100
+     - Throughput: the rate of 0.25 increments and 0.25 fires a cycle with each
+       replacing append behind an existing head holds when that head is on
+       another counter, not on the counter that fires. Port 0 sends +4 to X,
+       whose entries lie 4 apart, and then an append to X just behind its new
+       head, in turn. The insert holds X, so the next increment skips its
+       compare and its pop becomes an item that needs a slot of its own. Bank 0
+       then reaches 0.083 a cycle of each, against 0.25 with the appends behind
+       the head of another counter, both measured over 1,000 cycles.
+     - medium
+     - Section Throughput gives 0.25 for appends behind the head of a counter
+       that no update reaches while the insert runs, and 1/12 for appends
+       behind the head of the counter that fires.
+     - +test=lists +steady (0.250), document
+   * - R101
+     - Throughput: the rate of 1/6 a cycle for a new head on another counter
+       needs that counter to have no other operation in flight and the free
+       head to be known. With every new head on one other counter Z, sent in
+       turn with +4 to X, each head operation finds the next append to Z in
+       flight, so Z stays held five more cycles and that append queues behind
+       it. Bank 0 reaches 0.111 a cycle. With a new counter each time but no
+       entry freed since the last allocation, the allocation reads the free
+       chain while hold stays high, although rule 6 says that allocation takes
+       no slot, and the appends reach 0.143 a cycle. A new head on the counter
+       that fires reaches 0.135, within its bound of 1/8.
+     - medium
+     - Section Throughput states both conditions of 1/6 and gives 1/9 and 1/7
+       where they fail, and rule 6 says that a head insert asks for hold from
+       its compare until its head operation, through the wait for updates and
+       an allocation read.
+     - +test=lists +steady (0.167 and 0.135), document
+   * - R102
+     - Error outcomes: on a full bank the interface specification leaves free
+       whether an append gets an entry that an earlier fire returns, until that
+       fire is in the fire queue, but the bench's reference model applies
+       appends in accept order and expects the entry. Bank 0 holds 1,024
+       entries, counter X is at 736 with entries at 740 and 744, and port 0
+       sends +4, append 742, +4 and append 746 in consecutive slots. The append
+       of 742 takes the entry that the first +4 frees and makes a new head, so
+       the second +4 is held, and the list manager pops 742 and 744 after the
+       append of 746 has compared. The RTL answers that append with error, as
+       the text allows, and the bench reports the error response and a
+       free_count of 2 against the 1 that it expects.
+     - medium
+     - Open. The bench's reference model still applies appends in accept order
+       and expects the entry, and no run of the sign-off bench makes this
+       case.
+     - +test=allocation, with this case added
+   * - R103
+     - List manager: three timings of rule 6 and the paragraph after rule 7
+       differ from the RTL. Rule 6 has the list manager lower hold in the cycle
+       in which it sends its operation, a cycle in which hold must be high,
+       while the hold pin falls in the next cycle and stays high with three
+       items queued or 11 words in the fire queue. A new head that finds an
+       operation on its counter in flight releases the counter five cycles
+       after its head operation, not four. It waits for updates in cycles 1 to
+       5, not 0 to 5, so a queued new head that becomes oldest while an update
+       of its counter is at the bank's pins takes an entry and is popped, where
+       the text fires it without one. The ports see the same outcomes, but the
+       stated timing cannot be checked against the RTL.
+     - low
+     - Rule 6 now says that hold falls in the cycle after the operation unless
+       something else keeps it high, and the paragraph gives cycles 1 to 5
+       after op_valid and a release five cycles after the head operation.
+     - document, hold trace of bank 0 in +test=lists
+   * - R104
+     - List manager: the plan keeps two sentences of the earlier list manager.
+       Section Hazard window holds a counter in the window until "no pop or
+       insert holds it", where a later paragraph keeps pops and inserts in the
+       item queue. Section Compact derivative, which rule 6 cites for the bound
+       of three window entries, gives as one reason that the list manager holds
+       the ports while any item is queued, which it no longer does, and make
+       window-proof was run on the derivative's earlier RTL. The bound itself
+       still rests on port and internal operations reaching the intake at most
+       every other cycle.
+     - low
+     - Section Hazard window drops the pop and insert, section Compact
+       derivative rests the bound on the spacing of operations alone, and make
+       respin-compact-window-proof proves the bound on the mended RTL by
+       k-induction, with a counterexample at a limit of 2.
+     - make respin-compact-window-proof, make respin-compact-window-proof-bad

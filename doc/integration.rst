@@ -181,15 +181,17 @@ Both clocks must run whenever either reset is asserted. rst_n and ring_rst_n
 are active low and can be asserted and released without regard to either
 clock, because each level synchronizes their release itself.
 
-===========  =================  ===========================================
+===========  =================  ==================================================
 reset        minimum assertion  after release
-===========  =================  ===========================================
-rst_n        40 ns              initialization sweep of 260 cycles or less,
-                                after which reqN_ready rises, and
-                                fireN_link_up within four cycles
-ring_rst_n   40 ns              first ring frame from the eighth ring_clk
-                                cycle
-===========  =================  ===========================================
+===========  =================  ==================================================
+rst_n        40 ns              fireN_link_up high within four cycles, and the
+                                initialization sweep, after which reqN_ready is
+                                first sampled high at the 261st rising edge of
+                                clk (the 262nd at the latest, the 259th in test
+                                mode)
+ring_rst_n   40 ns              first byte of a ring frame sampled at the eighth
+                                rising edge of ring_clk or later
+===========  =================  ==================================================
 
 The minimum lengths are those of the interface specification, section Clocks
 and resets, and cover the synchronizers of both clocks, because each reset
@@ -208,7 +210,9 @@ In scan shift both clocks run at 10 ns with scan_en and test_mode high. In
 test_mode the clock gates are forced open and the reset synchronizers pass
 the pin resets, so both resets are controlled from their pins. The SRAMs
 ignore every access while scan_en and test_mode are high and have no
-built-in self-test. A core reset must follow test mode before mission mode.
+built-in self-test. Both resets must follow scan shift before mission mode,
+because the shift also loads the ring nodes' flops (chain 9), whose frame
+state and scratch registers only a ring reset clears.
 
 The 10 chains are made of SDFH flops (x1 to x4), whose only output inverts.
 The lengths below are those of the final netlists of commit 179c2df, with the
@@ -246,16 +250,20 @@ comes up after each core reset in this order:
 4. Each fire word takes one credit, and the command engine returns one credit
    for each word that it drains.
 
-A credit that arrives while the count is already 8 is dropped and sets the
-overflow flag of that port (spine register fire0_credit or fire1_credit,
-bit 4). The protocol has no reset from the command engine's side. A command
-engine that is reset alone must be reset together with the block's rst_n,
-because the credit count can otherwise not be brought back in step.
+The block takes each credit pulse in the cycle after it. A credit that is
+taken in while the count is already 8 is dropped and sets the overflow flag
+of that port (spine register fire0_credit or fire1_credit, bit 4), also in a
+cycle in which fireN_valid is high. The protocol has no reset from the
+command engine's side. A command engine that is reset alone must be reset
+together with the block's rst_n, because the credit count can otherwise not
+be brought back in step.
 
 At full rate a fire port carries one word a cycle, fed by two banks (u_bank0
-and u_bank2 on fire0, u_bank1 and u_bank3 on fire1). The 8 credits sustain
-that rate only if each credit returns within 8 cycles of the word that took
-it, counted at the block's pins.
+and u_bank2 on fire0, u_bank1 and u_bank3 on fire1). A word leaves 3 cycles
+after the credit pulse that allows it, so the 8 credits sustain that rate
+only if each credit pulse comes within 5 cycles of the word that took it,
+counted at the block's pins. A pulse that comes d cycles after its word, with
+d above 5, gives 8/(d + 3) of the rate.
 
 Register ring
 -------------
@@ -265,8 +273,8 @@ ring_in and receives them back on ring_out, one byte in each ring_clk cycle
 in which the valid signal is high. The frame format is given in the interface
 specification, section Register ring. The master must keep these rules:
 
-- Send the first frame no earlier than the eighth ring_clk cycle after
-  ring_rst_n rises.
+- Send the first frame so that its first byte is sampled no earlier than
+  the eighth rising edge of ring_clk after ring_rst_n rises.
 - Send a frame only after the previous one has come back on ring_out.
 - Read the result from byte 0 of the returned frame. Done low means that no
   node served the frame (hop above 4). Status 1 (core not ready) means that
@@ -301,16 +309,18 @@ rectilinear distance between them.
 
 .. include:: tables/ring_path.rst
 
-From release 1.5 the block is handed off as its metal ECO build
-(tce_top_metal_eco with tce_bank_metal_eco), whose ring map differs in the
-register kinds only: bank registers 0x11 to 0x17 are of kind wc, so a
+The tables above are those of the 850 MHz layout of release 1.6
+(tce_top_respin with tce_bank_respin), whose ring map differs from the
+register tables of the interface specification in the register kinds only,
+as in the metal ECO build of release 1.5: bank registers 0x11 to 0x17 are of
+kind wc, so a
 write of any data clears that event counter and answers status 0, and bit
 4 of node 0's fire0_credit (0x10) and fire1_credit (0x11) is of kind wc, so
 a write clears that port's overflow flag and leaves its credit count. The
 interface specification, section Clearing writes, gives what happens in the
 cycles around a clear. Every other register answers as in the tables
-above, and the ring order, places and path are those of the spare-cell
-base, which keeps the released pins and partition places.
+above. The 1 GHz grade and the compact derivative of release 1.6 have no
+clearing writes, and their ring order and path are the same.
 
 Power
 -----
@@ -422,8 +432,9 @@ Delivered views
 ---------------
 
 ``make views`` builds all views from a clean checkout of the repository and
-the installed tools, writes them to build/handoff with a SHA256SUMS file, and
-fails when one of them is missing or empty. The kit has one parasitic
+the installed tools, writes those of each configuration to a folder of
+build/handoff with a SHA256SUMS file, and fails when one of them is missing
+or empty. The kit has one parasitic
 extraction rule set, so one SPEF of each level serves SS, FF and TT, and the
 corners differ in their cell libraries only. The constraints switch by
 SIGNOFF_MODE and take their port budgets from the clock tree, so each mode's
@@ -462,12 +473,12 @@ tce_bank_func.sdc       tce_bank  func            constraints resolved on the fi
 tce_bank_shift.sdc      tce_bank  shift           the same
 ======================  ========  ==============  ================================================
 
-Release 1.5's views are written the same way by ``make metal-eco-views``
-into build/handoff/tce_bank_metal_eco and build/handoff/tce_top_metal_eco,
-each folder with a SHA256SUMS file. Their layouts are the spare-cell base's
-with the metal-only change, so each partition and the spine hold spare cells
-(named spare_*) whose inputs are tied low. A later metal fix can use the
-free ones.
+The folders are build/handoff/tce_bank_respin and tce_top_respin for the
+850 MHz design, and the same names ending in _1ghz and _compact for the
+grade and the derivative. The 850 MHz layouts hold spare cells (named
+spare_*) in each partition and the spine, whose inputs are tied low, so a
+later metal fix can use them. The views of releases 1.0 to 1.5 are built at
+tag v1.5.
 
 The check of the top's GDS finds one top cell, one instance for each DEF
 component, the four partition copies at the places and orientations of the

@@ -65,7 +65,7 @@ scan_out            out  10     south
 
 A request transfers in a cycle in which reqN_valid and reqN_ready are both
 high. reqN_data must be stable while reqN_valid is high and reqN_ready is
-low. reqN_ready may fall without a transfer.
+low. reqN_ready may fall without a transfer, and so may reqN_valid.
 
 Request word
 ~~~~~~~~~~~~
@@ -80,7 +80,9 @@ action    18:7     action handle of an appended trigger
 tag       6:0      returned in the response
 ========  =======  ===============================================
 
-The index of a counter inside its bank is counter[10:2].
+The index of a counter inside its bank is counter[10:2]. Fields that an
+operation does not use are ignored, and so is reqN_data while reqN_valid is
+low.
 
 Response word
 ~~~~~~~~~~~~~
@@ -196,6 +198,8 @@ The responses of one port come back in that port's request order, at most one
 a cycle. Fires of one counter with equal thresholds leave in append order, and
 the fires that one operation causes leave in threshold order. Any other order
 between fires is free, and so is the time from an operation to its fires.
+No fire waits for a later operation. While credits are returned, every fire
+that is owed leaves its fire port.
 
 Latency
 ~~~~~~~
@@ -208,17 +212,22 @@ every bank. It is never shorter, and it is the same for set and append.
 Fire ports
 ----------
 
-fireN_valid is high for one cycle for each fire word, and only while the
-port's credit count is above zero. Each fire port takes its two banks in turn
-while both have a word. Each fire word takes one credit. Each
-cycle with fireN_credit high returns one credit.
+fireN_valid is high for one cycle for each fire word. Each fire port takes
+its two banks in turn while both have a word. Each fire word takes one credit,
+and each cycle with fireN_credit high returns one credit. The port's credit
+count is the number of credits that it holds, and in a cycle in which
+fireN_valid is high it counts that word's credit as well, so fireN_valid is
+high only while the count is above zero. The block takes a credit pulse in
+the cycle after it, and a word that waits for that credit is at the pins two
+cycles later.
 
 The credit count is 0 after a core reset. fireN_link_up rises within four
 cycles after rst_n rises, and stays high until the next core reset. When it
 rises, the command engine returns one credit for each free place in its
 buffer (8 places), and then one credit for each word that it drains. Credit
-pulses while fireN_link_up is low are ignored. The count saturates at 8, and a
-credit that arrives at 8 sets the port's overflow flag.
+pulses while fireN_link_up is low are ignored. The count saturates at 8. A
+credit that is taken in while the count is 8 is dropped and sets the port's
+overflow flag, also in a cycle in which fireN_valid is high.
 
 Behaviour in reset
 ------------------
@@ -226,16 +235,21 @@ Behaviour in reset
 While rst_n is low, and during the initialization sweep that follows it,
 every reqN_ready, rspN_valid and fireN_valid is low. The reset pin gates them
 directly, so no transfer takes place in the cycle in which rst_n falls. The
-sweep takes 260 cycles or less after the core reset synchronizer releases. It
-zeroes every counter, empties every list and chains all 1,024 trigger entries
-of each bank into its free list.
+sweep zeroes every counter, empties every list and chains all 1,024 trigger
+entries of each bank into its free list. Counted in rising edges of clk after
+rst_n rises, reqN_ready is first sampled high at the 261st edge, or at the
+262nd when rst_n rises so close to an edge that the synchronizer takes one
+cycle more. In test mode it is the 259th.
 
-While ring_rst_n is low, ring_out_valid is low and ring input is ignored. A
-ring frame may be sent from the eighth ring_clk cycle after ring_rst_n rises.
+While ring_rst_n is low, ring_out_valid is low and ring input is ignored.
+Counted in rising edges of ring_clk after ring_rst_n rises, the first byte of
+a ring frame may be sampled at the eighth.
 
 While test_mode and scan_en are both high, the SRAMs ignore every access,
 so no counter word, list or free-list entry changes, whatever the logic in
-front of them does. Normal operation needs a core reset after test mode.
+front of them does. Both resets must follow scan shift before mission mode,
+because the shift also loads the ring nodes' flops, whose frame state and
+scratch registers only a ring reset clears.
 
 With test_mode high and scan_en low, the state of a scan capture cycle, the
 engine operates normally. Every clock gate is held open, so each register
@@ -279,15 +293,19 @@ append to a poisoned counter   answered with error, nothing fired
 =============================  ==============================================
 
 When error is set because of an uncorrectable counter word, the count field
-of the response carries no meaning. A parity error in an entry that is read
-ahead of a compare but not popped has no effect. An append whose threshold the
-count has already reached needs no entry, so it fires without error even
-while allocation is stopped.
+of the response carries no meaning. On a full bank, whether an append gets an
+entry that an earlier operation's fire returns to the free list, or is
+answered with error, is free until that fire has entered the bank's fire
+queue. A parity error in an entry that is read ahead of a compare but not
+popped has no effect. An append whose threshold the count has already reached
+needs no entry, so it fires without error even while allocation is stopped.
 
 Each event is counted in a bank register, once for every operation that finds
 it. An append that is answered without
 error owns a reserved entry. If a free-chain fault later strands it, its
-action is fired with error set.
+action is fired with error set. It is stranded the same way when it is
+answered while an earlier update of its counter still has entries to pop, and
+one of those pops finds the counter word uncorrectable.
 
 Register ring
 -------------
@@ -313,12 +331,14 @@ byte   bits         field
 Each node receives a whole frame before it forwards it. A frame with done
 low and hop zero is served by that node: it reads or writes the register,
 sets done and the status, and forwards the frame, with read data in bytes 2
-to 5. A frame with done low and hop above zero is forwarded with hop less
-one. A frame with done high is forwarded unchanged. A frame that returns with
-done low found no node. A node sends the first byte of a frame within 40
-ring_clk cycles of receiving its last byte, and sends the six bytes on
-consecutive cycles. A master that has no frame back after 512 ring_clk cycles
-can take the ring as broken.
+to 5. The data bytes of a read frame are ignored. Every other frame, a write
+or one answered with status 1 or 2, returns its data bytes as sent. A frame
+with done low and hop above zero is forwarded with hop less one. A frame with
+done high is forwarded unchanged. A frame that returns with done low found no
+node. A node sends the first byte of a frame within 40 ring_clk cycles of
+receiving its last byte, and sends the six bytes on consecutive cycles. A
+master that has no frame back after 512 ring_clk cycles can take the ring as
+broken.
 
 Spine registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,11 +347,15 @@ Spine registers (node 0)
 address  name            kind  contents
 =======  ==============  ====  ===========================================
 0x00     id              ro    0x54434531
-0x01     scratch         rw    32 bits, ring domain
-0x10     fire0_credit    ro    [3:0] credits, [4] overflow flag
-0x11     fire1_credit    ro    [3:0] credits, [4] overflow flag
+0x01     scratch         rw    32 bits, ring domain, 0 after ring reset
+0x10     fire0_credit    ro    [3:0] credits held, [4] overflow flag
+0x11     fire1_credit    ro    [3:0] credits held, [4] overflow flag
 0x12     core_status     ro    [3:0] init done of banks 0 to 3
 =======  ==============  ====  ===========================================
+
+The credits held leave out the credit of a word that is at the pins in the
+cycle of the read, which the port's credit count includes (section Fire
+ports).
 
 Bank registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -339,7 +363,7 @@ Bank registers (nodes 1 to 4)
 =======  ===============  ====  ==========================================
 address  name             kind  contents
 =======  ===============  ====  ==========================================
-0x01     scratch          rw    32 bits, ring domain
+0x01     scratch          rw    32 bits, ring domain, 0 after ring reset
 0x10     status           ro    [0] init done, [1] allocation stopped
 0x11     sec_count        ro    corrected counter errors, 16 bits
 0x12     ded_count        ro    uncorrectable counter errors, 16 bits
@@ -347,14 +371,17 @@ address  name             kind  contents
 0x14     walk_parity      ro    parity errors found by a walk, 16 bits
 0x15     free_parity      ro    free-chain parity errors, 16 bits
 0x16     append_errors    ro    appends answered with error, 16 bits
-0x17     fire_count       ro    fires sent, 32 bits
+0x17     fire_count       ro    words passed to the spine, 32 bits
 0x18     free_count       ro    entries in the free list, 11 bits
 =======  ===============  ====  ==========================================
 
-Event counters saturate. Registers at 0x10 and above are core state, on node
-0 as on the banks, and answer with status 1 during a core reset or sweep. A
-read of an address that is not listed, or a write to a read-only register,
-returns status 2.
+Event counters saturate. fire_count counts a word when the bank passes it to
+the spine, so up to 4 counted words of a bank can be short of the fire
+port's pins, and a fifth at the pins in that cycle. Registers at 0x10 and above are core state, on node 0 as on the
+banks. During a core reset or sweep every access to an address of 0x10 or
+above answers status 1, whatever its kind and whether or not it is listed.
+Otherwise a read of an address that is not listed, or a write to a read-only
+register, returns status 2.
 
 Clearing writes (metal ECO build)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,9 +416,10 @@ write acts at the end of its access cycle:
   an event in the next cycle is counted: after the write the counter holds
   the number of events found after its access cycle, saturating as before.
   A counter at its saturated value clears like any other.
-- A credit that arrives while the port's count is 8 sets the overflow flag
-  when it is taken in. One taken in the access cycle of a clear leaves the
-  flag clear; one in the next cycle sets it again. The credit count goes on
+- A credit that is taken in while the port's count is 8 sets the overflow
+  flag, also in a cycle in which fireN_valid is high (section Fire ports).
+  One taken in the access cycle of a clear leaves the flag clear, and one in
+  the next cycle sets it again. The credit count goes on
   counting returned credits and sent words in the access cycle as in any
   other, and is never changed by the write.
 - Seen at the ports, an event that the bank finds before the write
@@ -399,13 +427,9 @@ write acts at the end of its access cycle:
   frame's first byte returns on ring_out is counted. Events in between fall
   on either side of one access cycle, the same for every bit of the
   counter.
-- A credit pulse on fireN_credit is taken in one cycle after it. One that
-  finds the count at 8 is not counted and sets the flag, also in a cycle
-  that sends a word.
 - A read of the register in a later frame returns the value after the
-  clear and the events since; no frame sees a value that is partly
-  cleared. The write's own frame returns with status 0 and its data bytes
-  as sent.
+  clear and the events since, and no frame sees a value that is partly
+  cleared.
 - During a core reset or the initialization sweep that follows it, a
   clearing write is answered with status 1 and changes nothing, as any
   access to core state then is. The first access served after the sweep

@@ -146,7 +146,7 @@ Hazard window
 ~~~~~~~~~~~~~
 
 The hazard window holds a counter from its lookup until its write-back has
-landed and no pop or insert holds it. A lookup that hits the window takes the
+landed. A lookup that hits the window takes the
 newest corrected word from it instead of the SRAM data, so back-to-back
 operations on one counter two cycles apart each see the result of the one
 before. The window has HAZARD_DEPTH entries, planned at 16 and accepted from
@@ -180,14 +180,16 @@ notes describe.
 
 1. Operations on one counter take effect in grant order, and each reads the
    newest word.
-2. A counter has at most one holder, which is a second pop for one update or
-   an insert walk of the list manager.
+2. A counter is held while the list manager's item queue (six items) holds an
+   item of it. Its oldest item is its holder, which is a second pop for one
+   update, a queued append or an insert of the list manager.
 3. While a counter is held, operations on it update the count and skip the
-   compare. The holder's item in the list manager's queue (four items) keeps
-   the highest count reached since the holder started, and the window entry
-   keeps only the counter word while writes to it are pending. The holder
-   pops while that highest count reaches the head threshold, and then resets
-   it to the current count.
+   compare, and an update raises only the newest item of the counter to its
+   new count. Operations on other counters compare as usual. Each item keeps
+   the highest count reached from its own operation up to the next item of
+   its counter, and the window entry keeps only the counter word while writes
+   to it are pending. Each item fires and pops against its own highest count,
+   and the holder pops while that count reaches the head threshold.
 4. Appends to a held counter queue behind the holder in grant order. A queued
    append keeps the highest count reached since its grant, including the
    count at the grant. When its turn comes it fires if that count reaches its
@@ -200,12 +202,39 @@ notes describe.
 6. A second pop and a head insert take an empty slot. The bank asks for one by
    raising hold. If hold is high in cycle t, the spine grants the bank nothing
    from cycle t until hold falls, so op_valid is low from cycle t + 1 and only
-   the operations granted before then still arrive. Fire-queue places and
-   append-queue places are reserved for those. The window needs no
+   the operations granted before then still arrive. The list manager sends its
+   operation in a cycle in which hold is high and was high in the cycle
+   before, and in which no operation entered the bank in the cycle before.
+   It stops asking for hold in that cycle, so hold falls in the next unless
+   something else keeps it high. A head insert asks for hold from its compare
+   until its head operation, through the wait for updates and an allocation
+   read. Walks and entry writes take no slot. Hold is also high while three or
+   more items are queued, because up to three operations granted before hold
+   rises can each still add an item, and while the list manager has waited two
+   cycles for a trigger macro that the loop's head reads and chain writes
+   take, so that a stream of operations cannot keep an item from its entry.
+   Fire-queue places are reserved for those operations. The window needs no
    reservation, since at most three of its entries are ever valid (section
    Compact derivative).
 7. An entry returns to the free list only after its fire is in the fire
    queue.
+
+The list manager works on the oldest item while the bank goes on taking
+operations. Each item carries the head fields that its own operation left in
+the counter word, and a retiring item passes the head that it leaves to the
+later items of its counter. An append that makes a new head asks for its slot
+from its compare on when no item is queued. It waits while an update of its
+counter is in cycles 1 to 5 after its op_valid, and fires at once without an
+entry if those updates have reached its threshold. Otherwise it takes an
+entry, writes it and sends the head operation. It releases its counter in that
+cycle when no operation on the counter is in cycles 1 to 5, and five cycles
+later otherwise, after the operations ahead of the head operation have raised
+its highest count. An
+insert behind the head walks, writes the new entry and its predecessor, and
+releases its counter without waiting. An entry freed by a pop is taken next
+without a read, since the list manager keeps the free head that its chain
+write holds. The list manager's fires wait for a cycle in which the loop sends
+none.
 
 The wake input is high in each cycle that precedes one in which op_valid or
 fire_credit is high, and op_valid does not come in two consecutive cycles.
@@ -337,9 +366,20 @@ counter in each bank with one fire for each increment.
 
 Appends use the same slots as increments. In steady state with each fired
 entry replaced by a new append, each bank sustains 0.25 increments and 0.25
-fires a cycle. The full rate of both holds while preloaded entries last,
-which is 1,024 fires in 2,048 cycles for each bank, so the measured window is
-limited to 2,000 cycles.
+fires a cycle when each replacing append goes behind the head of a counter
+that no update reaches while the insert runs, since the increment and the
+append take one slot each. An append that makes a new head also takes an
+empty slot of its own (section Holder and hold, rule 6). That gives 1/6 a
+cycle when the new head is on another counter with no other operation in
+flight and the free head is the entry that the last pop freed, and at least
+1/8 when the new head is on the counter that fires, whose increment may then
+land while the insert holds it and pop in a slot of its own. Other mixes give
+less: an append behind the head of the counter that fires makes the next
+increment's pop an item (1/12 a cycle), and new heads in turn on one counter
+or allocations that read the free chain give 1/9 and 1/7 (design review, R100
+and R101). The full rate of both holds while preloaded entries last, which is
+1,024 fires in 2,048 cycles for each bank, so the measured window is limited
+to 2,000 cycles.
 
 At full rate each fire port carries one word a cycle from two banks. With a
 command engine that returns a credit one or two cycles after each word, the
@@ -469,17 +509,17 @@ spine. Trial layouts at the final window depth put the spine near 18,000 and
 the partition near 21,250, so the plan's per-level sizes are corrected as
 below, keeping the total of about 103,000.
 
-=========================================  =============  =============  =============
-item                                       requirements   corrected      measured
-=========================================  =============  =============  =============
-partition, synthesized                     not planned    about 18,100   18,110
-partition hold buffers                     about 2,800    about 1,200    1,210
-partition as placed                        about 22,000   about 21,200   21,239
-four partitions                            about 88,000   about 84,800   84,956
-spine, synthesized                         not planned    about 14,300   14,341
-spine as placed                            about 15,000   about 18,000   17,900
-all levels as placed                       about 103,000  about 103,000  102,856
-=========================================  =============  =============  =============
+=========================================  =============  =============  =============  ===========
+item                                       requirements   corrected      measured       release 1.6
+=========================================  =============  =============  =============  ===========
+partition, synthesized                     not planned    about 18,100   18,110         21,343
+partition hold buffers                     about 2,800    about 1,200    1,210          not counted
+partition as placed                        about 22,000   about 21,200   21,239         25,597
+four partitions                            about 88,000   about 84,800   84,956         102,388
+spine, synthesized                         not planned    about 14,300   14,341         15,456
+spine as placed                            about 15,000   about 18,000   17,900         19,924
+all levels as placed                       about 103,000  about 103,000  102,856        122,312
+=========================================  =============  =============  =============  ===========
 
 Measured counts are standard cells without fill, tap or decap cells, from
 the finished layouts of commit 179c2df built from an empty build folder
@@ -491,6 +531,12 @@ clocked close to their flops. The spine grows by 25% in layout, mostly from
 repeaters on the long wires of its 293 um column, port buffers and hold
 buffers on the zero-budget port paths; the spine growth record in runs/
 breaks this down.
+
+The 850 MHz design of release 1.6 (runs RB3 and RT4) holds 442 spare and
+tie cells in each partition and 221 in the spine, and its list manager keeps
+six items of 155 bits where the released one kept four of 103, about 900
+cells an item after synthesis. All levels then place 122,312 cells, 19% over
+the requirements' estimate.
 
 HAZARD_DEPTH is the design's one sizing parameter. One window entry holds
 104 registers (a pending-write count of 3 bits, the 9-bit index and the
@@ -998,15 +1044,18 @@ adds one to the entry that its lookup returns, and the write stage takes one
 away when the write lands, so an entry lives from the cycle after its lookup
 to the landing of the last write, five cycles or six when a read delays the
 write. A pop or insert keeps its counter in the list manager's item queue,
-not in the window, and holds the ports while any item is queued, so holders
-take no window entries of their own. Operations reach a bank at most every
+not in the window, so holders take no window entries of their own.
+Operations, the list manager's own included, reach a bank at most every
 other cycle, so the read, correct, update, result and write stages hold at
 most three operations, and at most three entries are valid. The twelve
 entries removed from each partition were never reached by traffic in the
 released design, and each took 104 registers and about 380 cells.
 
 The bound is proved on the derivative's RTL by k-induction
-(``make window-proof``): each pending count equals the number of operations
+(``make window-proof`` on release 1.3's, ``make respin-compact-window-proof``
+on release 1.6's, whose list manager sends its own operations only in a
+cycle with hold high in that cycle and the one before and nothing entering
+the intake in the one before): each pending count equals the number of operations
 in the five stages that carry its identifier, no more than three entries
 are valid, and every lookup finds its counter's entry or a free one, which
 is the intake's own assertion. The assumptions are the bank port rules of
