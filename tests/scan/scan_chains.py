@@ -362,7 +362,7 @@ class Chains:
                 upstream = (number, ("SI", None))
             elif cell.startswith(("BUF", "HB")) and pin_bit == ("Y", None):
                 upstream = (number, ("A", None))
-            elif cell.startswith("INV") and pin_bit == ("Y", None):
+            elif cell.startswith(("INV", "CKINV")) and pin_bit == ("Y", None):
                 inversions += 1
                 upstream = (number, ("A", None))
             else:
