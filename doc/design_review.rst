@@ -1105,13 +1105,10 @@ notes.
        six, and Decision 1 refuses a reached append that the interface
        specification and the RTL fire.
      - high
-     - Both models should take the rules as now written, with operations on
-       other counters comparing, the list manager working beside the pipeline,
-       hold at three items or for a slot, six queue places and the wait and
-       release of a new head. Decisions 1 to 3 and the rules table should
-       follow, and make model-planned should keep a counterexample for each
-       changed rule. Until then section Holder and hold should not call the
-       rules model-checked.
+     - Open. Both models still model the released list manager, so rules 2,
+       3 and 6 as now written and the paragraph after rule 7 are checked by
+       the bench runs, the window bound proof of the derivative and the
+       review's cases alone, and section Holder and hold says so.
      - make model, make model-planned
    * - R97
      - List manager: the interface specification says that no fire waits for a

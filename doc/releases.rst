@@ -671,3 +671,105 @@ Open points
   neighbours' centre, up to 34 um away in the partition and 53 um at the
   top; the timing of the new paths is sign-off's, with 75.6 ps left on the
   tightest (the fire gate's enable) by the stage's own timing.
+
+Release 1.6, the mended design laid out anew
+--------------------------------------------
+
+Release 1.6 mends three faults that releases 1.0 to 1.5 carry: a ninth
+credit taken in during a word's own pin cycle was counted and left the
+overflow flag clear, an append that needed an entry stopped its bank for 13
+to 16 cycles, and the top's route stage started its incremental route after
+the repair. The list manager now works on list items while the bank keeps
+taking operations (plan, section Holder and hold), the credit limit is
+judged on the count that the pins see (interface specification, section
+Fire ports), and the top starts its incremental route ahead of the repair.
+The 850 MHz design with the ring's clearing writes and the spare cells of
+release 1.5 (tce_bank_respin, tce_top_respin), its 1 GHz grade
+(tce_bank_respin_1ghz, tce_top_respin_1ghz) and its compact derivative
+(tce_bank_respin_compact, tce_top_respin_compact) are laid out anew with
+their own settings, outlines and constraints, from the released RTL with the
+slot-allocation patch and the mend (eco/respin/), and the 850 MHz design
+with the metal ECO's patch as well. The run record is runs/respin_01.rst,
+and the design review's rows R96 to R104 are the review of the change.
+
+The three partitions give SIGNOFF PASS (runs RB3, RGB1, RCB1). The three
+tops pass every check but the random run's goal of 1.68, which they miss
+with 1.665 on seed 1 and keep as a pending row, so they end SIGNOFF OPEN
+(runs RT4, RGT2, RCT2). The spine is that of releases 1.1 to 1.5, and from a
+settled start the metal ECO design gives the same 1.665 on this seed and
+equal figures on seeds 2 to 10 (make respin-random-settled): the 1.686 of
+those releases was measured while their list manager still held a bank
+when the measured phase began. The configurations of releases 1.0 to 1.5
+are built by make signoff at tag v1.5. Release 1.6 is not tagged, and its
+release run in a fresh clone has not been run.
+
+========================  =====  ========  ==========  ========  ========  ==========  ==============  ==============  ==============
+configuration             run    verdict   setup ps    hold ps   mW        cells       mutants         coverage        IR drop
+========================  =====  ========  ==========  ========  ========  ==========  ==============  ==============  ==============
+tce_bank_respin           RB3    PASS      +102.1      +16.0     29.49     25,597      90.0%, 75%      96.3%, 97.8%    0.24%, 0.42%
+tce_top_respin            RT4    OPEN      +6.7        +18.7     122.27    19,924      90.0%, 70%      96.9%, 98.1%    1.07%, 1.04%
+tce_bank_respin_1ghz      RGB1   PASS      +17.6       +18.2     33.57     25,934      90.0%, 75%      96.3%, 97.5%    0.27%, 0.41%
+tce_top_respin_1ghz       RGT2   OPEN      +15.9       +16.3     139.02    19,239      90.0%, 75%      96.8%, 97.8%    1.22%, 1.19%
+tce_bank_respin_compact   RCB1   PASS      +55.4       +16.3     28.28     19,861      96.7%, 75%      96.3%, 97.5%    0.24%, 0.43%
+tce_top_respin_compact    RCT2   OPEN      +55.6       +19.0     117.62    19,803      96.7%, 75%      96.8%, 97.8%    0.88%, 0.89%
+========================  =====  ========  ==========  ========  ========  ==========  ==============  ==============  ==============
+
+Setup is at SS with 5% OCV and 35 ps, hold at FF, power at TT, cells as
+placed without fill and taps, mutants over all modules and over the control
+draw, coverage of lines and branches, IR drop of VDD and VSS. Own checks of
+each lane passed on the same layouts: flat timing of the 850 MHz design +9.3
+ps setup and +17.2 ps hold, of the grade +22.1 and +9.8 ps, of the
+derivative +52.6 and +18.3 ps; idle power 2.2%, 2.1% and 2.2%; SLVT share
+6.7%, 8.6% and 1.7%; chains +9.9%, +9.9% and +9.5% over the mean (limit
+10%); equivalence of the finished 850 MHz partition; the four-state reset
+run; window peaks of 2 and 3; the derivative's window bound proved; the
+spare cells 1.6% of the partition and 1.0% of the spine. All levels of the
+850 MHz design place 122,312 cells. The surviving mutants of the 850 MHz
+partition are the ring reset into a crossing's core side (0), two window
+entries beyond the third (14, 23), and in the control draw the walk parity
+count's bit 15 (90), the loop's busy term (94), the fire queue's term of the
+root gate's activity (95), a capture condition of the pop result that the
+pop decision makes up for (103) and the fire flag of the result stage (105).
+
+Open points
+~~~~~~~~~~~
+
+- The three tops miss the random run's goal of 1.68 with 1.665 on seed 1 and
+  end SIGNOFF OPEN on it alone: the spine is unchanged, and from a settled
+  start the metal ECO design of release 1.5 gives the same 1.665 (make
+  respin-random-settled), so the 1.686 of releases 1.1 to 1.5 came with a
+  bank still held when the measured phase began. The goal stands, in the
+  compact derivative's and the grade's locked limits too, and a goal that
+  the spine meets from any start needs a decision.
+- All levels of the 850 MHz design place 122,312 cells against the
+  requirements' about 103,000: the list manager's six items of 155 bits take
+  about 900 cells each after synthesis, and the partition places 25,597
+  against the estimate of 22,000.
+- The 850 MHz top keeps +6.7 ps of setup at sign-off (release 1.5: +59.3),
+  the 1 GHz partition +17.6 ps and its top +15.9 ps, and flat timing of the
+  850 MHz design +9.3 ps on a port input.
+- The tops' chains come within 0.1% of the balance limit (+9.9% against
+  10%), since the partition chains hold 2,351 flops and the top's settings
+  balance them for 2,087.
+- The top's route stage now starts its incremental route ahead of the
+  repair, but the router rerouted no net in either order, because it keeps
+  the repair's wires up to date itself.
+- The bench's reference model applies appends in accept order and expects an
+  entry that an earlier fire on a full bank frees, which the specification
+  leaves free (design review, R102); no sign-off run makes the case.
+- Mutants that survive: in the partition the ring reset into a crossing's
+  core side, two hazard-window entries beyond the third, the walk parity
+  count's bit 15, the loop's busy term, the fire queue's term of the root
+  gate's activity and a capture condition of the list manager's pop result
+  that the pop decision makes up for (controls); each is named in
+  runs/respin_01.rst.
+- The SRAMs are fakeram views, so every figure through them, the drops and
+  the power are estimates, and no DRC or LVS sees inside the 24 macros.
+- The layout constraints leave scan_en free, so its paths are timed and
+  repaired at the core period (the 850 MHz top's route stage ends at -0.6 ps
+  on them).
+- The compact window bound rests on the bank port rules, which no proof of
+  the whole spine covers, and the list manager's own assertions are left out
+  of the proof.
+- Release 1.6 is not tagged, and its release run in a fresh clone has not
+  been run.

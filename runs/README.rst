@@ -70,6 +70,17 @@ ST1     top S     sign-off, PASS           +59.2      0       +18.8    0        
 MB1     bank M    sign-off, PASS           +90.1      0       +17.8    0         0      16,226    21,574  metal_eco_01.rst
 MT1     top M     sign-off, PASS           +59.3      0       +18.9    0         0      78,879    19,455  metal_eco_01.rst
 R9      all       make signoff, OPEN       +18.5      0       +8.2     0         0      78,879    n/a     release_1_5.rst
+RB1     bank N    sign-off, FAIL           +62.2      0       +18.0    25 edges  0      16,226    n/a     respin_01.rst
+RB2     bank N    sign-off, FAIL           +62.6      0       +16.9    25 edges  0      16,226    n/a     respin_01.rst
+RB3     bank N    sign-off, PASS           +102.1     0       +16.0    25 edges  0      16,226    25,597  respin_01.rst
+RT3     top N     sign-off, FAIL           +6.7       0       +18.7    0         0      78,879    19,924  respin_01.rst
+RT4     top N     sign-off, OPEN           +6.7       0       +18.7    0         0      78,879    19,924  respin_01.rst
+RGB1    bank NG   sign-off, PASS           +17.6      0       +18.3    26 edges  0      16,226    25,934  respin_01.rst
+RGT1    top NG    sign-off, FAIL           +15.9      0       +16.3    0         0      78,879    19,239  respin_01.rst
+RGT2    top NG    sign-off, OPEN           +15.9      0       +16.3    0         0      78,879    19,239  respin_01.rst
+RCB1    bank NC   sign-off, PASS           +55.4      0       +16.3    4 edges   0      14,734    19,861  respin_01.rst
+RCT1    top NC    sign-off, FAIL           +55.6      0       +19.0    0         0      72,328    19,803  respin_01.rst
+RCT2    top NC    sign-off, OPEN           +55.6      0       +19.0    0         0      72,328    19,803  respin_01.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -186,3 +197,14 @@ it; runs/signoff.csv holds their figures. R9 is make signoff in a fresh
 clone of 585b3c4, the commit of release 1.5: the eleven configurations of
 releases 1.0 to 1.3 and 1.5 pass, and the low-power build's two stay open
 on their mutant bars.
+
+RB1 to RB3 and RT3 and RT4 are the sign-off runs, with --record, of release
+1.6's 850 MHz design laid out anew with the mend (N), and RGB1 to RGT2 and
+RCB1 to RCT2 those of its 1 GHz grade (NG) and compact derivative (NC);
+runs/signoff.csv holds the figures of the last run of each level. RB1 missed
+the mutant bar over all modules (25 of 30), RB2 that bar and the slew limit
+on an SRAM enable that test_mode gates, and RB3 passes. RT3, RGT1 and RCT1
+failed the random run's goal alone, and RT4, RGT2 and RCT2, run on the same
+layouts with the goal's pending row, end SIGNOFF OPEN on it. The overflow is
+that of the partitions' first global route, on edges that all had free
+tracks; every top routed with none.

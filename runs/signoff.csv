@@ -196,6 +196,153 @@ tce_bank_metal_eco,setup_slack_ns,0.090109
 tce_bank_metal_eco,synth_cells,18381
 tce_bank_metal_eco,timed_endpoints,18437
 tce_bank_metal_eco,wire_length_um,176340
+tce_bank_respin,bench_allocation_wait_cycles,7
+tce_bank_respin,bench_contention_fadd_latency_cycles,32
+tce_bank_respin,bench_contention_latency_margin_cycles,30
+tce_bank_respin,bench_fadd_latency_cycles,10
+tce_bank_respin,bench_fadd_latency_port0_bank0,10
+tce_bank_respin,bench_fadd_latency_port0_bank1,10
+tce_bank_respin,bench_fadd_latency_port0_bank2,10
+tce_bank_respin,bench_fadd_latency_port0_bank3,10
+tce_bank_respin,bench_fadd_latency_port1_bank0,10
+tce_bank_respin,bench_fadd_latency_port1_bank1,10
+tce_bank_respin,bench_fadd_latency_port1_bank2,10
+tce_bank_respin,bench_fadd_latency_port1_bank3,10
+tce_bank_respin,bench_fadd_latency_port2_bank0,10
+tce_bank_respin,bench_fadd_latency_port2_bank1,10
+tce_bank_respin,bench_fadd_latency_port2_bank2,10
+tce_bank_respin,bench_fadd_latency_port2_bank3,10
+tce_bank_respin,bench_fadd_latency_port3_bank0,10
+tce_bank_respin,bench_fadd_latency_port3_bank1,10
+tce_bank_respin,bench_fadd_latency_port3_bank2,10
+tce_bank_respin,bench_fadd_latency_port3_bank3,10
+tce_bank_respin,bench_idle_end_ns,7486.42
+tce_bank_respin,bench_idle_start_ns,430.71
+tce_bank_respin,bench_increments_per_us,1700.68
+tce_bank_respin,bench_queued_poison_rounds,33
+tce_bank_respin,bench_random_mixed_per_cycle,1.15
+tce_bank_respin,bench_random_updates_per_cycle,1.665
+tce_bank_respin,bench_steady_alone_appends_per_cycle,0.25
+tce_bank_respin,bench_steady_behind_head_fires_per_cycle,0.25
+tce_bank_respin,bench_steady_behind_head_increments_per_cycle,0.25
+tce_bank_respin,bench_steady_refilled_fires_per_cycle,0.135
+tce_bank_respin,bench_steady_refilled_increments_per_cycle,0.135
+tce_bank_respin,bench_steady_replacing_fires_per_cycle,0.167
+tce_bank_respin,bench_steady_replacing_increments_per_cycle,0.167
+tce_bank_respin,bench_stream_fires_ahead,6
+tce_bank_respin,bench_workload_end_ns,8356.66
+tce_bank_respin,bench_workload_start_ns,6098.74
+tce_bank_respin,cell_area_um2,3792.91
+tce_bank_respin,core_area_um2,16226.1
+tce_bank_respin,die_area_um2,16226.1
+tce_bank_respin,excepted_endpoints,2010
+tce_bank_respin,exceptions,9
+tce_bank_respin,hold_slack_ns,0.016007
+tce_bank_respin,max_delays_ns,19.176
+tce_bank_respin,period_ns,1.176
+tce_bank_respin,power_mw,29.4912
+tce_bank_respin,setup_slack_ns,0.102054
+tce_bank_respin,synth_cells,21343
+tce_bank_respin,timed_endpoints,20546
+tce_bank_respin,wire_length_um,203207
+tce_bank_respin_1ghz,bench_allocation_wait_cycles,7
+tce_bank_respin_1ghz,bench_contention_fadd_latency_cycles,32
+tce_bank_respin_1ghz,bench_contention_latency_margin_cycles,30
+tce_bank_respin_1ghz,bench_fadd_latency_cycles,10
+tce_bank_respin_1ghz,bench_fadd_latency_port0_bank0,10
+tce_bank_respin_1ghz,bench_fadd_latency_port0_bank1,10
+tce_bank_respin_1ghz,bench_fadd_latency_port0_bank2,10
+tce_bank_respin_1ghz,bench_fadd_latency_port0_bank3,10
+tce_bank_respin_1ghz,bench_fadd_latency_port1_bank0,10
+tce_bank_respin_1ghz,bench_fadd_latency_port1_bank1,10
+tce_bank_respin_1ghz,bench_fadd_latency_port1_bank2,10
+tce_bank_respin_1ghz,bench_fadd_latency_port1_bank3,10
+tce_bank_respin_1ghz,bench_fadd_latency_port2_bank0,10
+tce_bank_respin_1ghz,bench_fadd_latency_port2_bank1,10
+tce_bank_respin_1ghz,bench_fadd_latency_port2_bank2,10
+tce_bank_respin_1ghz,bench_fadd_latency_port2_bank3,10
+tce_bank_respin_1ghz,bench_fadd_latency_port3_bank0,10
+tce_bank_respin_1ghz,bench_fadd_latency_port3_bank1,10
+tce_bank_respin_1ghz,bench_fadd_latency_port3_bank2,10
+tce_bank_respin_1ghz,bench_fadd_latency_port3_bank3,10
+tce_bank_respin_1ghz,bench_idle_end_ns,6382
+tce_bank_respin_1ghz,bench_idle_start_ns,382.71
+tce_bank_respin_1ghz,bench_increments_per_us,2000
+tce_bank_respin_1ghz,bench_queued_poison_rounds,33
+tce_bank_respin_1ghz,bench_random_mixed_per_cycle,1.15
+tce_bank_respin_1ghz,bench_random_updates_per_cycle,1.665
+tce_bank_respin_1ghz,bench_steady_alone_appends_per_cycle,0.25
+tce_bank_respin_1ghz,bench_steady_behind_head_fires_per_cycle,0.25
+tce_bank_respin_1ghz,bench_steady_behind_head_increments_per_cycle,0.25
+tce_bank_respin_1ghz,bench_steady_refilled_fires_per_cycle,0.135
+tce_bank_respin_1ghz,bench_steady_refilled_increments_per_cycle,0.135
+tce_bank_respin_1ghz,bench_steady_replacing_fires_per_cycle,0.167
+tce_bank_respin_1ghz,bench_steady_replacing_increments_per_cycle,0.167
+tce_bank_respin_1ghz,bench_stream_fires_ahead,6
+tce_bank_respin_1ghz,bench_workload_end_ns,7123
+tce_bank_respin_1ghz,bench_workload_start_ns,5203
+tce_bank_respin_1ghz,cell_area_um2,3830.03
+tce_bank_respin_1ghz,core_area_um2,16226.1
+tce_bank_respin_1ghz,die_area_um2,16226.1
+tce_bank_respin_1ghz,excepted_endpoints,1516
+tce_bank_respin_1ghz,exceptions,9
+tce_bank_respin_1ghz,hold_slack_ns,0.01825
+tce_bank_respin_1ghz,max_delays_ns,19
+tce_bank_respin_1ghz,period_ns,1
+tce_bank_respin_1ghz,power_mw,33.5733
+tce_bank_respin_1ghz,setup_slack_ns,0.017607
+tce_bank_respin_1ghz,synth_cells,21929
+tce_bank_respin_1ghz,timed_endpoints,20546
+tce_bank_respin_1ghz,wire_length_um,204747
+tce_bank_respin_compact,bench_allocation_wait_cycles,7
+tce_bank_respin_compact,bench_contention_fadd_latency_cycles,32
+tce_bank_respin_compact,bench_contention_latency_margin_cycles,30
+tce_bank_respin_compact,bench_fadd_latency_cycles,10
+tce_bank_respin_compact,bench_fadd_latency_port0_bank0,10
+tce_bank_respin_compact,bench_fadd_latency_port0_bank1,10
+tce_bank_respin_compact,bench_fadd_latency_port0_bank2,10
+tce_bank_respin_compact,bench_fadd_latency_port0_bank3,10
+tce_bank_respin_compact,bench_fadd_latency_port1_bank0,10
+tce_bank_respin_compact,bench_fadd_latency_port1_bank1,10
+tce_bank_respin_compact,bench_fadd_latency_port1_bank2,10
+tce_bank_respin_compact,bench_fadd_latency_port1_bank3,10
+tce_bank_respin_compact,bench_fadd_latency_port2_bank0,10
+tce_bank_respin_compact,bench_fadd_latency_port2_bank1,10
+tce_bank_respin_compact,bench_fadd_latency_port2_bank2,10
+tce_bank_respin_compact,bench_fadd_latency_port2_bank3,10
+tce_bank_respin_compact,bench_fadd_latency_port3_bank0,10
+tce_bank_respin_compact,bench_fadd_latency_port3_bank1,10
+tce_bank_respin_compact,bench_fadd_latency_port3_bank2,10
+tce_bank_respin_compact,bench_fadd_latency_port3_bank3,10
+tce_bank_respin_compact,bench_idle_end_ns,7486.42
+tce_bank_respin_compact,bench_idle_start_ns,430.71
+tce_bank_respin_compact,bench_increments_per_us,1700.68
+tce_bank_respin_compact,bench_queued_poison_rounds,33
+tce_bank_respin_compact,bench_random_mixed_per_cycle,1.15
+tce_bank_respin_compact,bench_random_updates_per_cycle,1.665
+tce_bank_respin_compact,bench_steady_alone_appends_per_cycle,0.25
+tce_bank_respin_compact,bench_steady_behind_head_fires_per_cycle,0.25
+tce_bank_respin_compact,bench_steady_behind_head_increments_per_cycle,0.25
+tce_bank_respin_compact,bench_steady_refilled_fires_per_cycle,0.135
+tce_bank_respin_compact,bench_steady_refilled_increments_per_cycle,0.135
+tce_bank_respin_compact,bench_steady_replacing_fires_per_cycle,0.167
+tce_bank_respin_compact,bench_steady_replacing_increments_per_cycle,0.167
+tce_bank_respin_compact,bench_stream_fires_ahead,6
+tce_bank_respin_compact,bench_workload_end_ns,8356.66
+tce_bank_respin_compact,bench_workload_start_ns,6098.74
+tce_bank_respin_compact,cell_area_um2,2921.67
+tce_bank_respin_compact,core_area_um2,14734.1
+tce_bank_respin_compact,die_area_um2,14734.1
+tce_bank_respin_compact,excepted_endpoints,1444
+tce_bank_respin_compact,exceptions,9
+tce_bank_respin_compact,hold_slack_ns,0.016344
+tce_bank_respin_compact,max_delays_ns,19.176
+tce_bank_respin_compact,period_ns,1.176
+tce_bank_respin_compact,power_mw,28.2768
+tce_bank_respin_compact,setup_slack_ns,0.055418
+tce_bank_respin_compact,synth_cells,16783
+tce_bank_respin_compact,timed_endpoints,15514
+tce_bank_respin_compact,wire_length_um,164199
 tce_bank_spare,bench_fadd_latency_cycles,10
 tce_bank_spare,bench_fadd_latency_port0_bank0,10
 tce_bank_spare,bench_fadd_latency_port0_bank1,10
@@ -470,6 +617,153 @@ tce_top_metal_eco,setup_slack_ns,0.059262
 tce_top_metal_eco,synth_cells,15470
 tce_top_metal_eco,timed_endpoints,17384
 tce_top_metal_eco,wire_length_um,248410
+tce_top_respin,bench_allocation_wait_cycles,7
+tce_top_respin,bench_contention_fadd_latency_cycles,32
+tce_top_respin,bench_contention_latency_margin_cycles,30
+tce_top_respin,bench_fadd_latency_cycles,10
+tce_top_respin,bench_fadd_latency_port0_bank0,10
+tce_top_respin,bench_fadd_latency_port0_bank1,10
+tce_top_respin,bench_fadd_latency_port0_bank2,10
+tce_top_respin,bench_fadd_latency_port0_bank3,10
+tce_top_respin,bench_fadd_latency_port1_bank0,10
+tce_top_respin,bench_fadd_latency_port1_bank1,10
+tce_top_respin,bench_fadd_latency_port1_bank2,10
+tce_top_respin,bench_fadd_latency_port1_bank3,10
+tce_top_respin,bench_fadd_latency_port2_bank0,10
+tce_top_respin,bench_fadd_latency_port2_bank1,10
+tce_top_respin,bench_fadd_latency_port2_bank2,10
+tce_top_respin,bench_fadd_latency_port2_bank3,10
+tce_top_respin,bench_fadd_latency_port3_bank0,10
+tce_top_respin,bench_fadd_latency_port3_bank1,10
+tce_top_respin,bench_fadd_latency_port3_bank2,10
+tce_top_respin,bench_fadd_latency_port3_bank3,10
+tce_top_respin,bench_idle_end_ns,7486.42
+tce_top_respin,bench_idle_start_ns,430.71
+tce_top_respin,bench_increments_per_us,1700.68
+tce_top_respin,bench_queued_poison_rounds,33
+tce_top_respin,bench_random_mixed_per_cycle,1.15
+tce_top_respin,bench_random_updates_per_cycle,1.665
+tce_top_respin,bench_steady_alone_appends_per_cycle,0.25
+tce_top_respin,bench_steady_behind_head_fires_per_cycle,0.25
+tce_top_respin,bench_steady_behind_head_increments_per_cycle,0.25
+tce_top_respin,bench_steady_refilled_fires_per_cycle,0.135
+tce_top_respin,bench_steady_refilled_increments_per_cycle,0.135
+tce_top_respin,bench_steady_replacing_fires_per_cycle,0.167
+tce_top_respin,bench_steady_replacing_increments_per_cycle,0.167
+tce_top_respin,bench_stream_fires_ahead,6
+tce_top_respin,bench_workload_end_ns,8356.66
+tce_top_respin,bench_workload_start_ns,6098.74
+tce_top_respin,cell_area_um2,3021.05
+tce_top_respin,core_area_um2,78879
+tce_top_respin,die_area_um2,78879
+tce_top_respin,excepted_endpoints,2624
+tce_top_respin,exceptions,11
+tce_top_respin,hold_slack_ns,0.018709
+tce_top_respin,max_delays_ns,19.176
+tce_top_respin,period_ns,1.176
+tce_top_respin,power_mw,122.269
+tce_top_respin,setup_slack_ns,0.006716
+tce_top_respin,synth_cells,15456
+tce_top_respin,timed_endpoints,17384
+tce_top_respin,wire_length_um,252138
+tce_top_respin_1ghz,bench_allocation_wait_cycles,7
+tce_top_respin_1ghz,bench_contention_fadd_latency_cycles,32
+tce_top_respin_1ghz,bench_contention_latency_margin_cycles,30
+tce_top_respin_1ghz,bench_fadd_latency_cycles,10
+tce_top_respin_1ghz,bench_fadd_latency_port0_bank0,10
+tce_top_respin_1ghz,bench_fadd_latency_port0_bank1,10
+tce_top_respin_1ghz,bench_fadd_latency_port0_bank2,10
+tce_top_respin_1ghz,bench_fadd_latency_port0_bank3,10
+tce_top_respin_1ghz,bench_fadd_latency_port1_bank0,10
+tce_top_respin_1ghz,bench_fadd_latency_port1_bank1,10
+tce_top_respin_1ghz,bench_fadd_latency_port1_bank2,10
+tce_top_respin_1ghz,bench_fadd_latency_port1_bank3,10
+tce_top_respin_1ghz,bench_fadd_latency_port2_bank0,10
+tce_top_respin_1ghz,bench_fadd_latency_port2_bank1,10
+tce_top_respin_1ghz,bench_fadd_latency_port2_bank2,10
+tce_top_respin_1ghz,bench_fadd_latency_port2_bank3,10
+tce_top_respin_1ghz,bench_fadd_latency_port3_bank0,10
+tce_top_respin_1ghz,bench_fadd_latency_port3_bank1,10
+tce_top_respin_1ghz,bench_fadd_latency_port3_bank2,10
+tce_top_respin_1ghz,bench_fadd_latency_port3_bank3,10
+tce_top_respin_1ghz,bench_idle_end_ns,6382
+tce_top_respin_1ghz,bench_idle_start_ns,382.71
+tce_top_respin_1ghz,bench_increments_per_us,2000
+tce_top_respin_1ghz,bench_queued_poison_rounds,33
+tce_top_respin_1ghz,bench_random_mixed_per_cycle,1.15
+tce_top_respin_1ghz,bench_random_updates_per_cycle,1.665
+tce_top_respin_1ghz,bench_steady_alone_appends_per_cycle,0.25
+tce_top_respin_1ghz,bench_steady_behind_head_fires_per_cycle,0.25
+tce_top_respin_1ghz,bench_steady_behind_head_increments_per_cycle,0.25
+tce_top_respin_1ghz,bench_steady_refilled_fires_per_cycle,0.135
+tce_top_respin_1ghz,bench_steady_refilled_increments_per_cycle,0.135
+tce_top_respin_1ghz,bench_steady_replacing_fires_per_cycle,0.167
+tce_top_respin_1ghz,bench_steady_replacing_increments_per_cycle,0.167
+tce_top_respin_1ghz,bench_stream_fires_ahead,6
+tce_top_respin_1ghz,bench_workload_end_ns,7123
+tce_top_respin_1ghz,bench_workload_start_ns,5203
+tce_top_respin_1ghz,cell_area_um2,3040.66
+tce_top_respin_1ghz,core_area_um2,78879
+tce_top_respin_1ghz,die_area_um2,78879
+tce_top_respin_1ghz,excepted_endpoints,2626
+tce_top_respin_1ghz,exceptions,11
+tce_top_respin_1ghz,hold_slack_ns,0.016349
+tce_top_respin_1ghz,max_delays_ns,19
+tce_top_respin_1ghz,period_ns,1
+tce_top_respin_1ghz,power_mw,139.016
+tce_top_respin_1ghz,setup_slack_ns,0.015935
+tce_top_respin_1ghz,synth_cells,15289
+tce_top_respin_1ghz,timed_endpoints,17384
+tce_top_respin_1ghz,wire_length_um,252055
+tce_top_respin_compact,bench_allocation_wait_cycles,7
+tce_top_respin_compact,bench_contention_fadd_latency_cycles,32
+tce_top_respin_compact,bench_contention_latency_margin_cycles,30
+tce_top_respin_compact,bench_fadd_latency_cycles,10
+tce_top_respin_compact,bench_fadd_latency_port0_bank0,10
+tce_top_respin_compact,bench_fadd_latency_port0_bank1,10
+tce_top_respin_compact,bench_fadd_latency_port0_bank2,10
+tce_top_respin_compact,bench_fadd_latency_port0_bank3,10
+tce_top_respin_compact,bench_fadd_latency_port1_bank0,10
+tce_top_respin_compact,bench_fadd_latency_port1_bank1,10
+tce_top_respin_compact,bench_fadd_latency_port1_bank2,10
+tce_top_respin_compact,bench_fadd_latency_port1_bank3,10
+tce_top_respin_compact,bench_fadd_latency_port2_bank0,10
+tce_top_respin_compact,bench_fadd_latency_port2_bank1,10
+tce_top_respin_compact,bench_fadd_latency_port2_bank2,10
+tce_top_respin_compact,bench_fadd_latency_port2_bank3,10
+tce_top_respin_compact,bench_fadd_latency_port3_bank0,10
+tce_top_respin_compact,bench_fadd_latency_port3_bank1,10
+tce_top_respin_compact,bench_fadd_latency_port3_bank2,10
+tce_top_respin_compact,bench_fadd_latency_port3_bank3,10
+tce_top_respin_compact,bench_idle_end_ns,7486.42
+tce_top_respin_compact,bench_idle_start_ns,430.71
+tce_top_respin_compact,bench_increments_per_us,1700.68
+tce_top_respin_compact,bench_queued_poison_rounds,33
+tce_top_respin_compact,bench_random_mixed_per_cycle,1.15
+tce_top_respin_compact,bench_random_updates_per_cycle,1.665
+tce_top_respin_compact,bench_steady_alone_appends_per_cycle,0.25
+tce_top_respin_compact,bench_steady_behind_head_fires_per_cycle,0.25
+tce_top_respin_compact,bench_steady_behind_head_increments_per_cycle,0.25
+tce_top_respin_compact,bench_steady_refilled_fires_per_cycle,0.135
+tce_top_respin_compact,bench_steady_refilled_increments_per_cycle,0.135
+tce_top_respin_compact,bench_steady_replacing_fires_per_cycle,0.167
+tce_top_respin_compact,bench_steady_replacing_increments_per_cycle,0.167
+tce_top_respin_compact,bench_stream_fires_ahead,6
+tce_top_respin_compact,bench_workload_end_ns,8356.66
+tce_top_respin_compact,bench_workload_start_ns,6098.74
+tce_top_respin_compact,cell_area_um2,3118.17
+tce_top_respin_compact,core_area_um2,72328.5
+tce_top_respin_compact,die_area_um2,72328.5
+tce_top_respin_compact,excepted_endpoints,2626
+tce_top_respin_compact,exceptions,11
+tce_top_respin_compact,hold_slack_ns,0.01898
+tce_top_respin_compact,max_delays_ns,19.176
+tce_top_respin_compact,period_ns,1.176
+tce_top_respin_compact,power_mw,117.621
+tce_top_respin_compact,setup_slack_ns,0.055642
+tce_top_respin_compact,synth_cells,15266
+tce_top_respin_compact,timed_endpoints,17384
+tce_top_respin_compact,wire_length_um,248518
 tce_top_spare,bench_allocation_wait_cycles,7
 tce_top_spare,bench_contention_fadd_latency_cycles,32
 tce_top_spare,bench_contention_latency_margin_cycles,30
