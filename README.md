@@ -21,8 +21,8 @@ the spare cells in the 850 MHz design. The configurations of releases 1.0 to
 ## Targets and results
 
 Figures are those of the 850 MHz design of release 1.6 (tce_bank_respin and
-tce_top_respin), from sign-off runs RB3 and RT3 with --record on commit
-e6ab55b and the own checks of its lane on the same layouts. RT3 is
+tce_top_respin), from sign-off runs RB3 and RT4 with --record on commit
+e6ab55b and the own checks of its lane on the same layouts. RT4 is
 SIGNOFF OPEN on the random run's goal alone, a pending row whose cause is
 given below.
 
