@@ -1105,11 +1105,12 @@ notes.
        six, and Decision 1 refuses a reached append that the interface
        specification and the RTL fire.
      - high
-     - Open. Both models still model the released list manager, so rules 2,
-       3 and 6 as now written and the paragraph after rule 7 are checked by
-       the bench runs, the window bound proof of the derivative and the
-       review's cases alone, and section Holder and hold says so.
-     - make model, make model-planned
+     - Two further models follow the mended list manager (model-checking
+       notes, section Respin list manager): 138,868,052 and 11,369,461
+       states with no error at the model's sizes, and 20 planted faults each
+       caught. Error paths are left out, and the item-queue and fire-queue
+       margins are not reached at these sizes.
+     - make model-respin, make model-respin-faults
    * - R97
      - List manager: the interface specification says that no fire waits for a
        later operation (section Ordering). The list manager's walk reads,

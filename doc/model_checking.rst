@@ -429,3 +429,304 @@ said otherwise. Each row names the bench test that should guard the rule.
 The message model found no fault in the spine rules as given (ready, the
 order queues, grant spacing and hold, the fire arbiter and both credit
 loops).
+
+Respin list manager
+-------------------
+
+The list manager of the respin layout works on its items while the bank keeps
+taking operations. Two further models follow it, and ``make model-respin``
+builds and runs both. The released models and ``make model`` stay as they
+are.
+
+==================================  ===========================================
+file                                contents
+==================================  ===========================================
+model/murphi/tce_pipeline_respin.m  bank pipeline with the result stage, the
+                                    item queue and the list manager sequencer
+model/murphi/tce_messages_respin.m  message model whose banks follow the
+                                    respin list manager
+model/murphi/model.mk               targets model-respin, model-respin-faults
+                                    and model-respin-relaxed
+==================================  ===========================================
+
+Respin pipeline model
+~~~~~~~~~~~~~~~~~~~~~
+
+The model keeps the word layouts, the free list, the window, the write-back
+queue and the serial reference of the bank pipeline model. The list manager
+never reads or writes a counter word itself. Its head and pop operations take
+an empty slot and pass the loop like any other operation.
+
+=====  ======================================================================
+cycle  action
+=====  ======================================================================
+0      op_valid, or an internal operation of the list manager
+1      window lookup and counter read
+2      counter SRAM data
+3      the word from the window or the SRAM data, and the speculative read of
+       the head entry
+4      add or set, compare and the response. A port operation skips its
+       compare while an item of its own counter is queued.
+5      result stage: window update, queued write-back, the fire of the
+       loop, the free-list push of a popped entry, and the item that the
+       operation creates or raises
+6 on   write-back in the first cycle without a counter read
+=====  ======================================================================
+
+A port operation creates at most one item, at its result stage.
+
+===========================  =================================================
+item                         created by
+===========================  =================================================
+insert                       an append that its count does not reach and that
+                             owns an entry
+queued reached append        an append that its count reaches while its
+                             counter has an item
+pop pass                     an add or set that pops and finds its successor
+                             reached too
+pop pass                     a skipped add or set that reaches the head while
+                             the only item of its counter retires in that
+                             cycle
+===========================  =================================================
+
+A skipped add or set raises the highest count of the newest item of its
+counter. Each item holds a copy of the head fields from the result of the
+operation that created it. When an item retires, every later item of its
+counter takes the head that it leaves.
+
+The sequencer works on item 0 and follows the states of the RTL. A pop pass
+sends pop operations while its highest count reaches the head. A queued
+reached append fires and then pops in the same way. An insert whose threshold
+is below the head of its own copy, or that finds no head, makes a new head. It
+waits while an add or set of its counter is in cycles 1 to 5, then fires at
+once without an entry if its highest count reaches its threshold. Otherwise it
+takes an entry, writes it and sends a head operation. It retires in that cycle
+when no port operation of its counter is in cycles 1 to 5, and otherwise keeps
+its counter until the head operation has passed its compare and then pops
+while its highest count reaches the head. An insert behind the head walks,
+takes an entry, writes it and its predecessor, and retires, after popping if
+its highest count reaches the head. It does not wait for operations in flight.
+
+Hold for cycle t+1 is high when the queue would hold three items or more after
+cycle t, while the sequencer waits to send a head or pop operation, while a
+new-head insert is in progress, when an append that will make a new head is in
+cycle 4 or 5 while the queue is empty, and when the fire queue holds 11 words
+or more. An internal operation is sent only in a cycle in which hold is high
+and was high in the cycle before, and in which no operation is in cycle 1. The
+fires of the sequencer wait for a cycle in which the loop sends none.
+
+The model places each trigger entry in a SRAM macro of its own. A choice in
+each cycle stands in for the entries of the design that share a macro, so the
+sequencer can find its macro taken by a head read or a free-list push, and the
+push can find its macro taken by a head read. The fire queue is modelled by
+its count. A start choice puts 0 or 10 earlier words in it, so a run either
+stays below the hold level or raises hold with its first fire.
+
+================================  ======================  ==========
+item                              model                   design
+================================  ======================  ==========
+counters                          2                       512
+trigger entries                   3                       1,024
+count range (saturating)          0 to 3                  40 bits
+thresholds                        1 to 3                  40 bits
+operations in a run               5                       unbounded
+item queue                        6                       6
+fire queue                        16, with 0 or 10 words  16
+                                  at the start
+write-back queue                  2
+================================  ======================  ==========
+
+The checks of the bank pipeline model apply, with two changes. The head
+check is made at the compare of a port operation that does not skip, against
+the serial list at that point. The ownership invariant also counts an entry
+popped at the result stage, a push on its way, an entry that the sequencer has
+taken and not yet linked, and the head that a head operation still in the loop
+will write. Two checks are new.
+
+==================================  ==========================================
+check                               how
+==================================  ==========================================
+loop slots                          an internal operation in a cycle with
+                                    op_valid, or any operation in the cycle
+                                    after another, is an error
+fire port                           a fire word from the loop and one from the
+                                    list manager in the same cycle are an
+                                    error
+==================================  ==========================================
+
+Respin message model
+~~~~~~~~~~~~~~~~~~~~
+
+The banks of the message model follow the same rules. The single counter of a
+bank is held while any item is queued. An operation creates at most one item:
+a pop pass for its fires after the first, or for all of them while the counter
+is held, a queued fire for an append that its count reaches while the counter
+is held, and an insert for an append that its count does not reach. The list
+manager works on item 0 in any cycle. A pop or head operation waits for a slot
+as in the pipeline model and passes cycles 1 to 4 of the bank, and a pop sends
+one fire at its compare. A queued fire waits for a cycle without a fire of the
+loop. An insert behind the head takes one cycle. A new-head insert sends its
+head operation and retires at once, or once the head operation has passed its
+compare when a port operation is in flight. Hold follows the rule of the
+pipeline model, with the item queue of six held from three items, and the fire
+queue margin of the message model. The sizes and checks are those of the
+message model, with the item queue of six in place of the backlog and the
+check that no internal operation enters in a cycle with op_valid.
+
+Respin results
+~~~~~~~~~~~~~~
+
+``make model-respin`` runs the two models one after the other, each on 4
+threads, writing to build/model/ as ``make model`` does. Figures are from
+runs on the 15-core build machine.
+
+==============================  ===========  ===========  ========  ==========
+run                             states       rules fired  verifier  state size
+==============================  ===========  ===========  ========  ==========
+tce_pipeline_respin             138,868,052  253,480,874  1,041 s   819 bits
+tce_messages_respin             11,369,461   22,382,827   66 s      573 bits
+==============================  ===========  ===========  ========  ==========
+
+Both report no error. The pipeline run used at most 17.3 GB, and ``make
+model-respin`` took 1,153 s of wall time with the C compilation. The respin
+models are not run at the deep sizes, since at five operations the respin
+pipeline model already explores ten times the states of the bank pipeline
+model.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make model-respin-faults`` builds the respin pipeline model once with each
+fault below, at four operations and on one thread so that the trace is a
+shortest one, and passes only when each reports its error. The constant FAULT
+selects the fault. The target also builds the respin message model with
+SLOT_ONE_CYCLE, which must report "internal operation beside a port
+operation". With ``-j4`` it took 379 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - fault
+     - change
+     - error
+   * - SKIP_NEVER
+     - A port operation compares while its counter has an item.
+     - stale head forwarded
+   * - SKIP_MISSES_FIRES
+     - A queued reached append does not hold its counter.
+     - equal thresholds fired out of append order
+   * - LEAVE_IN_FLIGHT
+     - A new-head insert retires with its head operation while a port
+       operation of its counter is in flight.
+     - stale head forwarded
+   * - NO_HEAD_HANDOVER
+     - The later items of a counter keep their own head copy when an item
+       retires.
+     - invariant "entry owners" failed
+   * - NO_RAISE_SHIFT
+     - The raise of a skipped update does not follow the queue when an item
+       retires.
+     - stale head forwarded
+   * - SHORT_HEAD_WAIT
+     - A new-head insert keeps its counter two cycles less after its head
+       operation.
+     - stale head forwarded
+   * - SLOT_ONE_CYCLE
+     - An internal operation is sent after one cycle of hold.
+     - internal operation beside a port operation
+   * - FIRE_BESIDE_LOOP
+     - The list manager fires in a cycle in which the loop fires.
+     - two fire words in one cycle
+   * - WINDOW_EARLY_CLOSE
+     - The window closes before the write-back lands.
+     - stale count forwarded
+   * - READ_BEFORE_RESULT
+     - Cycle 3 reads the window before the result stage has written it.
+     - window hit before its word is known
+   * - REFUSE_ON_EMPTY
+     - An append is refused only when no entry is free, whatever the
+       reservations.
+     - serial list overflow
+   * - WALK_PAST_EQUAL
+     - The walk stops ahead of the entries of equal threshold.
+     - lists or counts differ from the serial order
+   * - BEHIND_NO_POP
+     - An insert behind the head retires without popping.
+     - stale head forwarded
+   * - RAISE_EVERY_ITEM
+     - A skipped update raises every item of its counter.
+     - fires of one operation out of threshold order
+   * - HEAD_FROM_ITEM
+     - The entry of a new head is written without its successor.
+     - invariant "entry owners" failed
+   * - NO_HEAD_HOLD
+     - Hold rises neither for a head operation nor for a new-head insert.
+     - deadlock
+   * - NO_FIRE_MARGIN
+     - The fire queue raises hold only at 15 words.
+     - fire queue overflow
+   * - WRITE_BEHIND_READS
+     - The write-back also waits for the operations in cycles 2 and 3.
+     - write-back queue overflow
+   * - QUEUE_MARGIN_ONE
+     - An item queue of two places is held from the first item.
+     - list manager queue overflow
+
+Two rules can be relaxed without an error at five operations. ``make
+model-respin-relaxed`` runs them on 4 threads, one after the other, in 2,481 s
+of wall time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - fault
+     - change and reason
+     - run
+   * - SKIP_ANY_ITEM
+     - Every port operation skips its compare while any item is queued, as in
+       the released list manager. The operations of the other counter then
+       become items and pop later.
+     - 143,613,098 states, 1,034 s
+   * - NO_FLIGHT_WAIT
+     - A new-head insert decides without waiting for updates in flight. An
+       update that raises it later keeps its counter at the head operation,
+       and its pop then fires the new entry.
+     - 184,607,139 states, 1,408 s
+
+What the respin models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The respin pipeline model leaves out what the bank pipeline model leaves out,
+and the poisoned word, the walk and free-list parity errors, allocation stop
+and the strand state of the list manager.
+
+The overflow check of the item queue is seen to fail only at a queue of two
+places held from its first item, so these sizes do not show whether the design
+needs its margin of three places. A run makes at most five fires, which the
+margin of five places in the fire queue covers in any timing, and a fire queue
+that moves between the two start levels within a run is not explored. The fire
+queue overflow check is seen to fail only with the margin cut to one place. No
+planted fault stops first at a check of the reservations themselves.
+REFUSE_ON_EMPTY stops at the capacity of the serial list.
+
+The respin message model leaves out the wait of a new-head insert for updates
+in flight and the pops after a queued fire or an insert, since its bank
+applies the list at the compare. With a single counter in a bank, the fires of
+its list manager never meet a fire of the loop.
+
+Points taken from the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rules of the respin models are taken from the RTL as it stands.
+
+#. The flight match covers the port operations in cycles 1 to 5, and an
+   operation in cycle 0 is not seen. When a head operation is sent, cycle 0 is
+   empty because hold was high in the cycle before. When a new-head insert
+   decides, an update in cycle 0 raises the item later, and the item then pops
+   the new head.
+#. An append that its count reaches is never answered with error, also when
+   no entry is free. An append that its count does not reach is refused when
+   the free entries, with a popped entry still on its way, are no more than
+   the reservations. Decision 1 of the released models refuses in both cases.

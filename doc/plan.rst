@@ -177,9 +177,8 @@ Holder and hold
 The rules below decide the outcome where operations meet on one counter. They
 were model-checked for the released list manager before the counter loop was
 written, as the model-checking notes describe. The rules of release 1.6's
-list manager, which works beside the pipeline, are checked by the bench and
-the derivative's window bound proof, and no model covers them (design
-review, R96).
+list manager, which works beside the pipeline, are model-checked by the
+models of section Respin list manager of those notes, error paths aside.
 
 1. Operations on one counter take effect in grant order, and each reads the
    newest word.

@@ -136,7 +136,7 @@ Not run or unchecked
 
 - The release run of make signoff in a fresh clone was not run for this
   release; the figures are those of the runs above in the main checkout.
-- The model-checking notes' models are those of the released list manager;
-  the mended one is not model-checked (design review, R96).
+- The models of the mended list manager (make model-respin) leave out its
+  error paths and do not reach the queues' margins at their sizes.
 - The partition's chain length in the tops' settings is release 1.5's
   (2,087 flops against 2,351), which leaves the chains +9.9% over the mean.

@@ -109,6 +109,7 @@ given there too):
 - The top's route stage now starts its incremental route ahead of the repair, but the router rerouted no net in either order, because it keeps the repair's wires up to date itself.
 - The bench's reference model applies appends in accept order and expects an entry that an earlier fire on a full bank frees, which the specification leaves free (design review, R102); no sign-off run makes the case.
 - Mutants that survive: in the partition the ring reset into a crossing's core side, two hazard-window entries beyond the third, the walk parity count's bit 15, the loop's busy term, the fire queue's term of the root gate's activity and a capture condition of the list manager's pop result that the pop decision makes up for (controls); each is named in runs/respin_01.rst.
+- The models of the mended list manager leave out its error paths, and at their sizes they reach neither the item queue's nor the fire queue's margin.
 - The SRAMs are fakeram views, so every figure through them, the drops and the power are estimates, and no DRC or LVS sees inside the 24 macros.
 - The layout constraints leave scan_en free, so its paths are timed and repaired at the core period (the 850 MHz top's route stage ends at -0.6 ps on them).
 - The compact window bound rests on the bank port rules, which no proof of the whole spine covers, and the list manager's own assertions are left out of the proof.
