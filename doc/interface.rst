@@ -377,7 +377,10 @@ address  name             kind  contents
 
 Event counters saturate. fire_count counts a word when the bank passes it to
 the spine, so up to 4 counted words of a bank can be short of the fire
-port's pins, and a fifth at the pins in that cycle. Registers at 0x10 and above are core state, on node 0 as on the
+port's pins, and a fifth at the pins in that cycle. free_count counts an
+entry that an answered append has reserved until the bank takes it from the
+free list to link it into the counter's list, and how long that takes is
+free. Registers at 0x10 and above are core state, on node 0 as on the
 banks. During a core reset or sweep every access to an address of 0x10 or
 above answers status 1, whatever its kind and whether or not it is listed.
 Otherwise a read of an address that is not listed, or a write to a read-only
