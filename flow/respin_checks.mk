@@ -6,7 +6,7 @@ respin_patched_sources = CHECKS_DIR=$(RESPIN_CHECKS_DIR) RTL_FILES="$(RESPIN_RTL
 
 RESPIN_CHECKS := respin-lec respin-flat-timing respin-flat-timing-bad respin-scan-shift respin-vt-share \
   respin-idle-power respin-check-floorplan respin-check-power-sources respin-cell-count respin-cell-count-bad \
-  respin-xcheck respin-window-peak respin-random-settled respin-random-settled-bad respin-bench-before-mend respin-bench-cases-bad
+  respin-xcheck respin-window-peak respin-random-long respin-random-long-bad respin-bench-before-mend respin-bench-cases-bad
 .PHONY: $(RESPIN_CHECKS) respin-checks signoff-$(RESPIN)
 
 respin-checks: $(RESPIN_CHECKS)
@@ -92,39 +92,55 @@ respin-xcheck: respin-sources
 respin-window-peak: respin-sources
 	@$(MAKE) --no-print-directory window-peak $(respin_patched_sources)
 
-# The random run's rate from a settled start, on the respin and on the
-# metal ECO design that it replaces, both with the respin bench. The spine is
-# the same in both, so the figures must be equal. The bad case compares the
-# metal ECO's run without the settling cycles, whose list manager still holds
-# a bank when the measured phase starts.
+# The random run's rate over its window of 400,000 cycles (the bench's
+# random_rate_window), on the respin and on the metal ECO design that it
+# replaces, both with the respin bench: the spine and what holds it are the
+# same in both when only increments run, so the figures must be equal. The
+# bad case runs the same bench on the respin with release 1.0's one-round
+# slot allocation (the respin's patches without eco/slot_allocation/rtl.patch):
+# its rate must differ from the respin's and lie below the goal of 1.68.
 RANDOM_DIR = $(RESPIN_CHECKS_DIR)/random
+RANDOM_GOAL = 1.68
+RESPIN_ONE_ROUND_DIR = $(RESPIN_CHECKS_DIR)/one_round
+respin_one_round_files = $(patsubst rtl/%,$(RESPIN_ONE_ROUND_DIR)/rtl/%,$(RTL_FILES))
 respin_random_bench = $(addprefix $(RESPIN_DIR)/tb/,tce_sram_fault_pkg.sv fakeram_256x128.sv fakeram_256x64.sv) \
   $(sort $(wildcard $(RESPIN_DIR)/tb/cells/*.sv)) $(RESPIN_DIR)/tb/tce_tb_pkg.sv $(RESPIN_DIR)/tb/tce_tb.sv
 
-# $(1) name, $(2) RTL files, $(3) plusargs
+# $(1) name, $(2) RTL files
 define respin_random_run
-	@$(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(2) $(respin_random_bench) +test=random +seed=1 $(3) \
+	@$(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(2) $(respin_random_bench) +test=random +seed=1 \
 	  > $(RANDOM_DIR)/$(1).log 2>&1 && grep -qx "BENCH PASS" $(RANDOM_DIR)/$(1).log \
 	  || { tail -n 5 $(RANDOM_DIR)/$(1).log; echo "random rate: the $(1) run fails"; exit 1; }
 	@grep -m 1 "^FIGURE random_updates_per_cycle" $(RANDOM_DIR)/$(1).log | awk '{print $$3}' > $(RANDOM_DIR)/$(1).rate
+	@grep -qE '^[0-9]+\.[0-9]+$$' $(RANDOM_DIR)/$(1).rate \
+	  || { echo "random rate: the $(1) run prints no random_updates_per_cycle"; exit 1; }
 	@echo "random rate: $(1) $$(cat $(RANDOM_DIR)/$(1).rate)"
 endef
 
-respin-random-settled: respin-sources metal-eco-sources
+respin-random-long: respin-sources metal-eco-sources
 	@rm -rf $(RANDOM_DIR)
 	@mkdir -p $(RANDOM_DIR)
-	$(call respin_random_run,respin_settled,$(RESPIN_RTL_FILES),+settle)
-	$(call respin_random_run,metal_eco_settled,$(METAL_RTL_FILES),+settle)
-	@cmp -s $(RANDOM_DIR)/respin_settled.rate $(RANDOM_DIR)/metal_eco_settled.rate \
-	  || { echo "random rate: the respin and the metal ECO differ from a settled start"; exit 1; }
+	$(call respin_random_run,respin,$(RESPIN_RTL_FILES))
+	$(call respin_random_run,metal_eco,$(METAL_RTL_FILES))
+	@cmp -s $(RANDOM_DIR)/respin.rate $(RANDOM_DIR)/metal_eco.rate \
+	  || { echo "random rate: the respin and the metal ECO differ"; exit 1; }
+	@echo "random rate: the respin and the metal ECO are equal"
 
-respin-random-settled-bad: respin-sources metal-eco-sources
-	@mkdir -p $(RANDOM_DIR)
-	$(call respin_random_run,respin_settled,$(RESPIN_RTL_FILES),+settle)
-	$(call respin_random_run,metal_eco_held,$(METAL_RTL_FILES),)
-	@if cmp -s $(RANDOM_DIR)/respin_settled.rate $(RANDOM_DIR)/metal_eco_held.rate; then \
-	  echo "random rate: the comparison passed a run that starts with a bank held"; exit 1; fi
-	@echo "random rate: a start with a bank held differs, as it must"
+respin-random-long-bad: respin-sources
+	@rm -rf $(RESPIN_ONE_ROUND_DIR)
+	@mkdir -p $(RESPIN_ONE_ROUND_DIR) $(RANDOM_DIR)
+	@cp -r rtl $(RESPIN_ONE_ROUND_DIR)/
+	@for patch in eco/$(METAL)/rtl.patch eco/$(RESPIN)/rtl.patch; do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(RESPIN_ONE_ROUND_DIR) < $$patch || exit 1; \
+	done
+	@if find $(RESPIN_ONE_ROUND_DIR) -name '*.rej' | grep -q .; then echo "random rate: a patch left rejects"; exit 1; fi
+	$(call respin_random_run,respin,$(RESPIN_RTL_FILES))
+	$(call respin_random_run,one_round,$(respin_one_round_files))
+	@if cmp -s $(RANDOM_DIR)/respin.rate $(RANDOM_DIR)/one_round.rate; then \
+	  echo "random rate: the comparison passed the one-round slot allocation"; exit 1; fi
+	@awk -v rate=$$(cat $(RANDOM_DIR)/one_round.rate) -v goal=$(RANDOM_GOAL) 'BEGIN { exit !(rate < goal) }' \
+	  || { echo "random rate: the one-round slot allocation gives $$(cat $(RANDOM_DIR)/one_round.rate), not below $(RANDOM_GOAL)"; exit 1; }
+	@echo "random rate: the one-round slot allocation differs and lies below $(RANDOM_GOAL), as it must"
 
 # The new bench cases on the metal ECO design that the respin replaces: the
 # ninth credit one cycle before a word and the steady-state rates must fail

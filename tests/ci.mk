@@ -88,8 +88,8 @@ ci-bench-compact: respin-grade-sources
 	  --out build/ci/top_compact_bench
 
 # the new bench cases failing on the design before the mend and on bad list
-# managers, and the random run's rate from a settled start
-ci-bench-cases: respin-bench-before-mend respin-bench-cases-bad respin-random-settled respin-random-settled-bad
+# managers, and the random run's rate over its long window
+ci-bench-cases: respin-bench-before-mend respin-bench-cases-bad respin-random-long respin-random-long-bad
 
 # the wait bound of the patched slot arbiter, and the same check failing on a
 # limit below the age, and the directed allocation cases failing on changed arbiters

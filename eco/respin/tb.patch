@@ -40,18 +40,103 @@
      if (turn_logging[port]) begin
        turn_banks[port].push_back(bank);
      end
-@@ -1676,6 +1695,10 @@ module tce_tb;
-       end
+@@ -1655,6 +1674,54 @@ module tce_tb;
      end
-     wait_quiet();
-+    // a list manager that still holds a bank would shift its slots against the others
-+    if ($test$plusargs("settle")) begin
-+      cycles(300);
-+    end
+   endtask
  
-     // uniform increments, saturated ports
++  // The random run's rate: uniform increments of private counters on four
++  // saturated ports, counted over a window of RANDOM_WINDOW_CYCLES that opens
++  // RANDOM_WARMUP_CYCLES after the ports fill and closes with every port still
++  // holding requests. The shared counters' appends are linked in before the
++  // ports fill. Over 400,000 cycles the rate spreads by about 0.002 between
++  // seeds.
++  localparam int RANDOM_SETTLE_CYCLES = 300;
++  localparam int RANDOM_WARMUP_CYCLES = 2000;
++  localparam int RANDOM_WINDOW_CYCLES = 400_000;
++  localparam int RANDOM_QUEUE         = 4;
++
++  task automatic random_rate_window();
++    int     counter;
++    longint open_cycle;
++    longint close_cycle;
++    longint accepted_open;
++    bit     opened;
++    cycles(RANDOM_SETTLE_CYCLES);
++    open_cycle    = cycle + RANDOM_WARMUP_CYCLES;
++    close_cycle   = open_cycle + RANDOM_WINDOW_CYCLES;
++    accepted_open = 0;
++    opened        = 1'b0;
++    while (cycle < close_cycle) begin
++      for (int p = 0; p < PORTS; p++) begin
++        while (port_queue[p].size() < RANDOM_QUEUE) begin
++          do begin
++            counter = random_below(COUNTERS);
++          end while (shared_counter[counter]);
++          void'(issue(p, OP_INCREMENT, counter, 40'(random_range(1, 100))));
++        end
++      end
++      if (!opened && cycle >= open_cycle) begin
++        if (cycle != open_cycle) begin
++          fail($sformatf("random window opened at cycle %0d, not %0d", cycle, open_cycle));
++        end
++        accepted_open = accepted_total;
++        opened        = 1'b1;
++      end
++      @(negedge clk);
++    end
++    if (!opened || cycle != close_cycle) begin
++      fail($sformatf("random window closed at cycle %0d, not %0d", cycle, close_cycle));
++    end
++    $display("FIGURE random_updates_per_cycle %0.4f",
++             real'(accepted_total - accepted_open) / real'(RANDOM_WINDOW_CYCLES));
++    wait_ports();
++  endtask
++
+   task automatic test_random(input int gap_percent);
+     longint accepted_before;
+     longint first;
+@@ -1681,22 +1748,26 @@ module tce_tb;
      for (int p = 0; p < PORTS; p++) begin
-@@ -3838,6 +3861,454 @@ module tce_tb;
+       port_gap_percent[p] = gap_percent;
+     end
+-    accepted_before    = accepted_total;
+-    first_accept_cycle = -1;
+-    for (int n = 0; n < 1000; n++) begin
+-      for (int p = 0; p < PORTS; p++) begin
+-        do begin
+-          counter = random_below(COUNTERS);
+-        end while (shared_counter[counter]);
+-        void'(issue(p, OP_INCREMENT, counter, 40'(random_range(1, 100))));
++    if (gap_percent == 0) begin
++      random_rate_window();
++    end else begin
++      accepted_before    = accepted_total;
++      first_accept_cycle = -1;
++      for (int n = 0; n < 1000; n++) begin
++        for (int p = 0; p < PORTS; p++) begin
++          do begin
++            counter = random_below(COUNTERS);
++          end while (shared_counter[counter]);
++          void'(issue(p, OP_INCREMENT, counter, 40'(random_range(1, 100))));
++        end
+       end
++      while (first_accept_cycle < 0) begin
++        @(negedge clk);
++      end
++      first = first_accept_cycle;
++      wait_ports();
++      report_rate("random_updates_per_cycle", accepted_total - accepted_before, first, last_accept_cycle);
+     end
+-    while (first_accept_cycle < 0) begin
+-      @(negedge clk);
+-    end
+-    first = first_accept_cycle;
+-    wait_ports();
+-    report_rate("random_updates_per_cycle", accepted_total - accepted_before, first, last_accept_cycle);
+     wait_quiet();
+ 
+     // every opcode, shared counters too
+@@ -3838,6 +3909,454 @@ module tce_tb;
      finish_traffic();
    endtask
  
@@ -506,7 +591,7 @@
    // slot allocation run
  
    function automatic int planned(input int port, input logic [1:0] opcode, input int counter, input longint at,
-@@ -4244,6 +4715,7 @@ module tce_tb;
+@@ -4244,6 +4763,7 @@ module tce_tb;
      outputs_checked = 1'b0;
      exact_latency   = 1'b0;
      window_armed    = 1'b0;
@@ -514,7 +599,7 @@
      first_accept_cycle = -1;
      last_accept_cycle  = 0;
      accepted_total     = 0;
-@@ -4324,8 +4796,26 @@ module tce_tb;
+@@ -4324,8 +4844,26 @@ module tce_tb;
        "idle":     test_idle();
        "random":   test_random(0);
        "gaps":     test_random(30);
@@ -543,7 +628,7 @@
        "resets":   test_resets();
        "ring": begin
          test_ring();
-@@ -4337,12 +4827,24 @@ module tce_tb;
+@@ -4337,12 +4875,24 @@ module tce_tb;
            test_clears();
          end
        end
