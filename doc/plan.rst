@@ -400,20 +400,31 @@ run of release 1.0.
 figure                                 planned     release 1.0  release 1.1
 =====================================  ==========  ===========  ===========
 sustained workload, per microsecond    1,700.7     1,700.68     1,700.68
-random traffic, updates a cycle        1.686       1.570        1.686
+random traffic, updates a cycle        1.686       1.587        1.683
 fetch-and-add latency, cycles          10          10           10
 =====================================  ==========  ===========  ===========
 
 The measured columns come from the FIGURE lines of the workload, random and
-latency runs. The random run saturates all four ports with uniform
-increments. In release 1.0 a bank whose chosen port is taken by another bank
-in the same cycle loses its slot, which the allocation of release 1.1 mends.
+latency runs. The random run keeps all four ports full of uniform increments
+of private counters, once the shared counters' appends are linked in, and
+counts the accepts over a window of 400,000 cycles that opens 2,000 cycles
+after the ports fill and closes while every port still holds requests. Over
+seeds 1 to 10 its figure has a standard deviation of 0.0016 with the
+allocation of release 1.1 (mean 1.6840, lowest 1.6816) and 0.0015 with that
+of release 1.0 (mean 1.5884, highest 1.5913; make respin-random-seeds). The
+random row is that run with seed 1 on the release 1.6 design: 1.5871 with
+the one-round allocation of release 1.0 (make respin-random-long-bad) and
+1.6826 with the allocation of release 1.1, which the later releases keep
+(sign-off runs RT5, RGT3 and RCT3). In release 1.0 a bank whose chosen port
+is taken by another bank in the same cycle loses its slot, which the
+allocation of release 1.1 mends.
 
 Slot allocation
 ~~~~~~~~~~~~~~~
 
 Each of the rules below was run in the cycle model on the traffic of the
-random run (seed 1, taken from its trace with the banks' hold), on 20 other
+released bench's random run (seed 1, its 1,000 increments a port, taken from
+its trace with the banks' hold), on 20 other
 seeds of uniform traffic, and on 20 seeds of traffic in which three ports
 send nine requests in ten to bank 0. The wait is the largest number of
 cycles in which a queue head was eligible and not granted.
@@ -447,10 +458,12 @@ the bank and at its port. A booking rule, in which a bank
 that is taking an operation reserves a port left free for its next open cycle,
 was tried as the second candidate and gave no more than the second round.
 
-The rule of the last row gives 1.686 on the random run, and the patched RTL
+The rule of the last row gives 1.686 on that traffic, and the patched RTL
 gives the same figure with every accept cycle equal to the model's
 (``make model-slot``). The goal of release 1.1 is therefore at least 1.68
-updates a cycle on that run. Port order of fetch-and-adds, sets and appends
+updates a cycle, measured by the random run over its window of 400,000
+cycles (section Throughput), whose spread between seeds is well below the
+rule's distance from the goal. Port order of fetch-and-adds, sets and appends
 is kept because eligibility is decided before the rounds and each port takes
 at most one grant a cycle. The first round decides in the same cycle as
 release 1.0 (cycle 2 of the latency table), so the latency stays 10 cycles.

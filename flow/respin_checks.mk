@@ -106,9 +106,9 @@ respin_one_round_files = $(patsubst rtl/%,$(RESPIN_ONE_ROUND_DIR)/rtl/%,$(RTL_FI
 respin_random_bench = $(addprefix $(RESPIN_DIR)/tb/,tce_sram_fault_pkg.sv fakeram_256x128.sv fakeram_256x64.sv) \
   $(sort $(wildcard $(RESPIN_DIR)/tb/cells/*.sv)) $(RESPIN_DIR)/tb/tce_tb_pkg.sv $(RESPIN_DIR)/tb/tce_tb.sv
 
-# $(1) name, $(2) RTL files
+# $(1) name, $(2) RTL files, $(3) seed (1 if empty)
 define respin_random_run
-	@$(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(2) $(respin_random_bench) +test=random +seed=1 \
+	@$(SIM_FOUR_STATE) $(call sim_top,tce_tb) $(2) $(respin_random_bench) +test=random +seed=$(or $(3),1) \
 	  > $(RANDOM_DIR)/$(1).log 2>&1 && grep -qx "BENCH PASS" $(RANDOM_DIR)/$(1).log \
 	  || { tail -n 5 $(RANDOM_DIR)/$(1).log; echo "random rate: the $(1) run fails"; exit 1; }
 	@grep -m 1 "^FIGURE random_updates_per_cycle" $(RANDOM_DIR)/$(1).log | awk '{print $$3}' > $(RANDOM_DIR)/$(1).rate
@@ -116,6 +116,17 @@ define respin_random_run
 	  || { echo "random rate: the $(1) run prints no random_updates_per_cycle"; exit 1; }
 	@echo "random rate: $(1) $$(cat $(RANDOM_DIR)/$(1).rate)"
 endef
+
+# the respin's RTL with release 1.0's one-round slot allocation
+$(RESPIN_ONE_ROUND_DIR)/applied: $(RESPIN_DIR)/applied
+	@rm -rf $(RESPIN_ONE_ROUND_DIR)
+	@mkdir -p $(RESPIN_ONE_ROUND_DIR)
+	@cp -r rtl $(RESPIN_ONE_ROUND_DIR)/
+	@for patch in eco/$(METAL)/rtl.patch eco/$(RESPIN)/rtl.patch; do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(RESPIN_ONE_ROUND_DIR) < $$patch || exit 1; \
+	done
+	@if find $(RESPIN_ONE_ROUND_DIR) -name '*.rej' | grep -q .; then echo "random rate: a patch left rejects"; exit 1; fi
+	@touch $@
 
 respin-random-long: respin-sources metal-eco-sources
 	@rm -rf $(RANDOM_DIR)
@@ -126,14 +137,8 @@ respin-random-long: respin-sources metal-eco-sources
 	  || { echo "random rate: the respin and the metal ECO differ"; exit 1; }
 	@echo "random rate: the respin and the metal ECO are equal"
 
-respin-random-long-bad: respin-sources
-	@rm -rf $(RESPIN_ONE_ROUND_DIR)
-	@mkdir -p $(RESPIN_ONE_ROUND_DIR) $(RANDOM_DIR)
-	@cp -r rtl $(RESPIN_ONE_ROUND_DIR)/
-	@for patch in eco/$(METAL)/rtl.patch eco/$(RESPIN)/rtl.patch; do \
-	  patch -s -p1 --no-backup-if-mismatch -d $(RESPIN_ONE_ROUND_DIR) < $$patch || exit 1; \
-	done
-	@if find $(RESPIN_ONE_ROUND_DIR) -name '*.rej' | grep -q .; then echo "random rate: a patch left rejects"; exit 1; fi
+respin-random-long-bad: respin-sources $(RESPIN_ONE_ROUND_DIR)/applied
+	@mkdir -p $(RANDOM_DIR)
 	$(call respin_random_run,respin,$(RESPIN_RTL_FILES))
 	$(call respin_random_run,one_round,$(respin_one_round_files))
 	@if cmp -s $(RANDOM_DIR)/respin.rate $(RANDOM_DIR)/one_round.rate; then \
@@ -141,6 +146,34 @@ respin-random-long-bad: respin-sources
 	@awk -v rate=$$(cat $(RANDOM_DIR)/one_round.rate) -v goal=$(RANDOM_GOAL) 'BEGIN { exit !(rate < goal) }' \
 	  || { echo "random rate: the one-round slot allocation gives $$(cat $(RANDOM_DIR)/one_round.rate), not below $(RANDOM_GOAL)"; exit 1; }
 	@echo "random rate: the one-round slot allocation differs and lies below $(RANDOM_GOAL), as it must"
+
+# The random run on seeds 1 to 10, on the respin and with the one-round slot
+# allocation: each figure, and their mean, standard deviation (n - 1),
+# lowest and highest, in $(RANDOM_DIR)/seeds.txt. Outside CI.
+RANDOM_SEEDS = 1 2 3 4 5 6 7 8 9 10
+respin-random-seeds: respin-sources $(RESPIN_ONE_ROUND_DIR)/applied
+	@mkdir -p $(RANDOM_DIR)
+	@for seed in $(RANDOM_SEEDS); do \
+	  for kind in respin one_round; do \
+	    if [ $$kind = respin ]; then files="$(RESPIN_RTL_FILES)"; else files="$(respin_one_round_files)"; fi; \
+	    log=$(RANDOM_DIR)/$${kind}_seed$$seed; \
+	    $(SIM_FOUR_STATE) $(call sim_top,tce_tb) $$files $(respin_random_bench) +test=random +seed=$$seed \
+	      > $$log.log 2>&1 && grep -qx "BENCH PASS" $$log.log \
+	      || { tail -n 5 $$log.log; echo "random rate: the $$kind run of seed $$seed fails"; exit 1; }; \
+	    grep -m 1 "^FIGURE random_updates_per_cycle" $$log.log | awk '{print $$3}' > $$log.rate; \
+	    grep -qE '^[0-9]+\.[0-9]+$$' $$log.rate \
+	      || { echo "random rate: the $$kind run of seed $$seed prints no random_updates_per_cycle"; exit 1; }; \
+	    echo "random rate: $$kind seed $$seed $$(cat $$log.rate)"; \
+	  done; \
+	done
+	@for kind in respin one_round; do \
+	  cat $(foreach seed,$(RANDOM_SEEDS),$(RANDOM_DIR)/$${kind}_seed$(seed).rate) | awk -v kind=$$kind \
+	    '{ v[NR] = $$1; s += $$1; if (NR == 1 || $$1 < lo) lo = $$1; if (NR == 1 || $$1 > hi) hi = $$1 } \
+	     END { m = s / NR; for (i = 1; i <= NR; i++) q += (v[i] - m) ^ 2; \
+	           printf "%s: %d seeds, mean %.4f, standard deviation %.4f, lowest %.4f, highest %.4f\n", \
+	                  kind, NR, m, sqrt(q / (NR - 1)), lo, hi }'; \
+	done | tee $(RANDOM_DIR)/seeds.txt
+.PHONY: respin-random-seeds
 
 # The new bench cases on the metal ECO design that the respin replaces: the
 # ninth credit one cycle before a word and the steady-state rates must fail

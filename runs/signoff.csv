@@ -220,8 +220,8 @@ tce_bank_respin,bench_idle_end_ns,7486.42
 tce_bank_respin,bench_idle_start_ns,430.71
 tce_bank_respin,bench_increments_per_us,1700.68
 tce_bank_respin,bench_queued_poison_rounds,33
-tce_bank_respin,bench_random_mixed_per_cycle,1.15
-tce_bank_respin,bench_random_updates_per_cycle,1.665
+tce_bank_respin,bench_random_mixed_per_cycle,1.178
+tce_bank_respin,bench_random_updates_per_cycle,1.6826
 tce_bank_respin,bench_steady_alone_appends_per_cycle,0.25
 tce_bank_respin,bench_steady_behind_head_fires_per_cycle,0.25
 tce_bank_respin,bench_steady_behind_head_increments_per_cycle,0.25
@@ -269,8 +269,8 @@ tce_bank_respin_1ghz,bench_idle_end_ns,6382
 tce_bank_respin_1ghz,bench_idle_start_ns,382.71
 tce_bank_respin_1ghz,bench_increments_per_us,2000
 tce_bank_respin_1ghz,bench_queued_poison_rounds,33
-tce_bank_respin_1ghz,bench_random_mixed_per_cycle,1.15
-tce_bank_respin_1ghz,bench_random_updates_per_cycle,1.665
+tce_bank_respin_1ghz,bench_random_mixed_per_cycle,1.178
+tce_bank_respin_1ghz,bench_random_updates_per_cycle,1.6826
 tce_bank_respin_1ghz,bench_steady_alone_appends_per_cycle,0.25
 tce_bank_respin_1ghz,bench_steady_behind_head_fires_per_cycle,0.25
 tce_bank_respin_1ghz,bench_steady_behind_head_increments_per_cycle,0.25
@@ -318,8 +318,8 @@ tce_bank_respin_compact,bench_idle_end_ns,7486.42
 tce_bank_respin_compact,bench_idle_start_ns,430.71
 tce_bank_respin_compact,bench_increments_per_us,1700.68
 tce_bank_respin_compact,bench_queued_poison_rounds,33
-tce_bank_respin_compact,bench_random_mixed_per_cycle,1.15
-tce_bank_respin_compact,bench_random_updates_per_cycle,1.665
+tce_bank_respin_compact,bench_random_mixed_per_cycle,1.178
+tce_bank_respin_compact,bench_random_updates_per_cycle,1.6826
 tce_bank_respin_compact,bench_steady_alone_appends_per_cycle,0.25
 tce_bank_respin_compact,bench_steady_behind_head_fires_per_cycle,0.25
 tce_bank_respin_compact,bench_steady_behind_head_increments_per_cycle,0.25
@@ -641,8 +641,8 @@ tce_top_respin,bench_idle_end_ns,7486.42
 tce_top_respin,bench_idle_start_ns,430.71
 tce_top_respin,bench_increments_per_us,1700.68
 tce_top_respin,bench_queued_poison_rounds,33
-tce_top_respin,bench_random_mixed_per_cycle,1.15
-tce_top_respin,bench_random_updates_per_cycle,1.665
+tce_top_respin,bench_random_mixed_per_cycle,1.178
+tce_top_respin,bench_random_updates_per_cycle,1.6826
 tce_top_respin,bench_steady_alone_appends_per_cycle,0.25
 tce_top_respin,bench_steady_behind_head_fires_per_cycle,0.25
 tce_top_respin,bench_steady_behind_head_increments_per_cycle,0.25
@@ -690,8 +690,8 @@ tce_top_respin_1ghz,bench_idle_end_ns,6382
 tce_top_respin_1ghz,bench_idle_start_ns,382.71
 tce_top_respin_1ghz,bench_increments_per_us,2000
 tce_top_respin_1ghz,bench_queued_poison_rounds,33
-tce_top_respin_1ghz,bench_random_mixed_per_cycle,1.15
-tce_top_respin_1ghz,bench_random_updates_per_cycle,1.665
+tce_top_respin_1ghz,bench_random_mixed_per_cycle,1.178
+tce_top_respin_1ghz,bench_random_updates_per_cycle,1.6826
 tce_top_respin_1ghz,bench_steady_alone_appends_per_cycle,0.25
 tce_top_respin_1ghz,bench_steady_behind_head_fires_per_cycle,0.25
 tce_top_respin_1ghz,bench_steady_behind_head_increments_per_cycle,0.25
@@ -739,8 +739,8 @@ tce_top_respin_compact,bench_idle_end_ns,7486.42
 tce_top_respin_compact,bench_idle_start_ns,430.71
 tce_top_respin_compact,bench_increments_per_us,1700.68
 tce_top_respin_compact,bench_queued_poison_rounds,33
-tce_top_respin_compact,bench_random_mixed_per_cycle,1.15
-tce_top_respin_compact,bench_random_updates_per_cycle,1.665
+tce_top_respin_compact,bench_random_mixed_per_cycle,1.178
+tce_top_respin_compact,bench_random_updates_per_cycle,1.6826
 tce_top_respin_compact,bench_steady_alone_appends_per_cycle,0.25
 tce_top_respin_compact,bench_steady_behind_head_fires_per_cycle,0.25
 tce_top_respin_compact,bench_steady_behind_head_increments_per_cycle,0.25
