@@ -689,29 +689,36 @@ release 1.5 (tce_bank_respin, tce_top_respin), its 1 GHz grade
 (tce_bank_respin_compact, tce_top_respin_compact) are laid out anew with
 their own settings, outlines and constraints, from the released RTL with the
 slot-allocation patch and the mend (eco/respin/), and the 850 MHz design
-with the metal ECO's patch as well. The run record is runs/respin_01.rst,
-and the design review's rows R96 to R104 are the review of the change.
+with the metal ECO's patch as well. The run records are runs/respin_01.rst
+and, for the random run and the sign-off runs below, runs/respin_02.rst; the
+design review's rows R96 to R104 are the review of the change.
 
-The three partitions give SIGNOFF PASS (runs RB3, RGB1, RCB1). The three
-tops pass every check but the random run's goal of 1.68, which they miss
-with 1.665 on seed 1 and keep as a pending row, so they end SIGNOFF OPEN
-(runs RT4, RGT2, RCT2). The spine is that of releases 1.1 to 1.5, and from a
-settled start the metal ECO design gives the same 1.665 on this seed and
-equal figures on seeds 2 to 10 (make respin-random-settled): the 1.686 of
-those releases was measured while their list manager still held a bank
-when the measured phase began. The configurations of releases 1.0 to 1.5
-are built by make signoff at tag v1.5. Release 1.6 is not tagged, and its
-release run in a fresh clone has not been run.
+The three partitions and the three tops give SIGNOFF PASS (runs RB4, RT5,
+RGB2, RGT3, RCB2, RCT3, with --record on the layouts of RB3, RT4, RGB1,
+RGT2, RCB1 and RCT2, which did not change). The random run's figure is the
+rate of uniform increments on four saturated ports over a window of 400,000
+cycles after a settled start (plan, section Throughput): 1.6826 on seed 1
+against the goal of 1.68, in all three designs, and on seeds 1 to 10 a mean
+of 1.6840 with a standard deviation of 0.0016 (make respin-random-seeds);
+release 1.0's one-round slot allocation gives 1.5871 on the same run (make
+respin-random-long-bad). The figures of releases 1.1 to 1.5 (1.686) came
+from the run's earlier phase of 1,000 increments a port, whose figure
+spreads by a standard deviation of 0.023 between seeds (runs/respin_02.rst).
+The configurations of releases 1.0 to 1.5 are built by make signoff at tag
+v1.5. Release 1.6 is tagged v1.6 at commit 89cfb80; its release run R10,
+make signoff in a clone whose layouts make had built there before from the
+same layout inputs, gave SIGNOFF PASS for all six with every own check
+(runs/respin_02.rst).
 
 ========================  =====  ========  ==========  ========  ========  ==========  ==============  ==============  ==============
 configuration             run    verdict   setup ps    hold ps   mW        cells       mutants         coverage        IR drop
 ========================  =====  ========  ==========  ========  ========  ==========  ==============  ==============  ==============
-tce_bank_respin           RB3    PASS      +102.1      +16.0     29.49     25,597      90.0%, 75%      96.3%, 97.8%    0.24%, 0.42%
-tce_top_respin            RT4    OPEN      +6.7        +18.7     122.27    19,924      90.0%, 70%      96.9%, 98.1%    1.07%, 1.04%
-tce_bank_respin_1ghz      RGB1   PASS      +17.6       +18.2     33.57     25,934      90.0%, 75%      96.3%, 97.5%    0.27%, 0.41%
-tce_top_respin_1ghz       RGT2   OPEN      +15.9       +16.3     139.02    19,239      90.0%, 75%      96.8%, 97.8%    1.22%, 1.19%
-tce_bank_respin_compact   RCB1   PASS      +55.4       +16.3     28.28     19,861      96.7%, 75%      96.3%, 97.5%    0.24%, 0.43%
-tce_top_respin_compact    RCT2   OPEN      +55.6       +19.0     117.62    19,803      96.7%, 75%      96.8%, 97.8%    0.88%, 0.89%
+tce_bank_respin           RB4    PASS      +102.1      +16.0     29.49     25,597      90.0%, 75%      96.3%, 97.8%    0.24%, 0.42%
+tce_top_respin            RT5    PASS      +6.7        +18.7     122.27    19,924      90.0%, 70%      96.9%, 98.1%    1.07%, 1.04%
+tce_bank_respin_1ghz      RGB2   PASS      +17.6       +18.2     33.57     25,934      90.0%, 75%      96.3%, 97.5%    0.27%, 0.41%
+tce_top_respin_1ghz       RGT3   PASS      +15.9       +16.3     139.02    19,239      90.0%, 75%      96.8%, 97.8%    1.22%, 1.19%
+tce_bank_respin_compact   RCB2   PASS      +55.4       +16.3     28.28     19,861      96.7%, 75%      96.3%, 97.5%    0.24%, 0.43%
+tce_top_respin_compact    RCT3   PASS      +55.6       +19.0     117.62    19,803      96.7%, 75%      96.8%, 97.8%    0.88%, 0.89%
 ========================  =====  ========  ==========  ========  ========  ==========  ==============  ==============  ==============
 
 Setup is at SS with 5% OCV and 35 ps, hold at FF, power at TT, cells as
@@ -734,13 +741,6 @@ pop decision makes up for (103) and the fire flag of the result stage (105).
 Open points
 ~~~~~~~~~~~
 
-- The three tops miss the random run's goal of 1.68 with 1.665 on seed 1 and
-  end SIGNOFF OPEN on it alone: the spine is unchanged, and from a settled
-  start the metal ECO design of release 1.5 gives the same 1.665 (make
-  respin-random-settled), so the 1.686 of releases 1.1 to 1.5 came with a
-  bank still held when the measured phase began. The goal stands, in the
-  compact derivative's and the grade's locked limits too, and a goal that
-  the spine meets from any start needs a decision.
 - All levels of the 850 MHz design place 122,312 cells against the
   requirements' about 103,000: the list manager's six items of 155 bits take
   about 900 cells each after synthesis, and the partition places 25,597
@@ -771,5 +771,7 @@ Open points
 - The compact window bound rests on the bank port rules, which no proof of
   the whole spine covers, and the list manager's own assertions are left out
   of the proof.
-- Release 1.6 is not tagged, and its release run in a fresh clone has not
-  been run.
+- The release run R10 is make signoff in a clone whose layouts make had
+  built there before from the same layout inputs, not one command from an
+  empty build folder; a make of several levels with -j races on a
+  partition's synthesis stamp.

@@ -81,6 +81,13 @@ RGT2    top NG    sign-off, OPEN           +15.9      0       +16.3    0        
 RCB1    bank NC   sign-off, PASS           +55.4      0       +16.3    4 edges   0      14,734    19,861  respin_01.rst
 RCT1    top NC    sign-off, FAIL           +55.6      0       +19.0    0         0      72,328    19,803  respin_01.rst
 RCT2    top NC    sign-off, OPEN           +55.6      0       +19.0    0         0      72,328    19,803  respin_01.rst
+RT5     top N     sign-off, PASS           +6.7       0       +18.7    0         0      78,879    19,924  respin_02.rst
+RGT3    top NG    sign-off, PASS           +15.9      0       +16.3    0         0      78,879    19,239  respin_02.rst
+RCT3    top NC    sign-off, PASS           +55.6      0       +19.0    0         0      72,328    19,803  respin_02.rst
+RB4     bank N    sign-off, PASS           +102.1     0       +16.0    25 edges  0      16,226    25,597  respin_02.rst
+RGB2    bank NG   sign-off, PASS           +17.6      0       +18.3    26 edges  0      16,226    25,934  respin_02.rst
+RCB2    bank NC   sign-off, PASS           +55.4      0       +16.3    4 edges   0      14,734    19,861  respin_02.rst
+R10     all       make signoff, PASS       +6.7       0       +16.0    n/a       0      78,879    n/a     respin_02.rst
 ======  ========  =======================  =========  ======  =======  ========  =====  ========  ======  ============================
 
 Area is the die. B1 used HAZARD_DEPTH 16 on a 108.000 um outline, B2 onwards
@@ -208,3 +215,11 @@ failed the random run's goal alone, and RT4, RGT2 and RCT2, run on the same
 layouts with the goal's pending row, end SIGNOFF OPEN on it. The overflow is
 that of the partitions' first global route, on edges that all had free
 tracks; every top routed with none.
+
+RT5, RGT3, RCT3, RB4, RGB2 and RCB2 are the sign-off runs, with --record, of
+the same six layouts with the random run measured over a window of 400,000
+cycles; all six pass, and every figure but the random run's two equals that
+of RT4, RGT2, RCT2, RB3, RGB1 and RCB1. R10 is make signoff in a clone at
+commit 89cfb80, the commit of release 1.6, whose six layouts make had built
+in that clone from the same layout inputs: all six configurations pass and
+every own check passed.

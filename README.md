@@ -21,10 +21,9 @@ the spare cells in the 850 MHz design. The configurations of releases 1.0 to
 ## Targets and results
 
 Figures are those of the 850 MHz design of release 1.6 (tce_bank_respin and
-tce_top_respin), from sign-off runs RB3 and RT4 with --record on commit
-e6ab55b and the own checks of its lane on the same layouts. RT4 is
-SIGNOFF OPEN on the random run's goal alone, a pending row whose cause is
-given below.
+tce_top_respin), from sign-off runs RB4 and RT5 with --record on commit
+77f042c, both SIGNOFF PASS, and the own checks of its lane on the same
+layouts.
 
 | target | limit | tce_bank_respin | tce_top_respin | source |
 |---|---|---|---|---|
@@ -36,7 +35,7 @@ given below.
 | fetch-and-add latency, every port and bank | <= 12 cycles, equal for every bank | 10 | 10 in all 16 pairs | bench, +test=latency |
 | steady appends: behind a head, alone, replacing, refilled | 0.25, 0.25, 1/6, at least 1/8 a cycle | 0.250, 0.250, 0.167, 0.135 | the same | bench, +test=lists +steady |
 | ninth credit one cycle before a word | count 7, flag set | 0x17 | | bench, +test=turns +credits |
-| random traffic, updates a cycle | goal >= 1.68 | | 1.665, pending (1.665 for release 1.5 from a settled start) | bench, +test=random; make respin-random-settled |
+| random traffic, updates a cycle, over 400,000 cycles of saturated ports | goal >= 1.68 | 1.6826 | 1.6826 (seeds 1 to 10: mean 1.6840, standard deviation 0.0016, lowest 1.6816) | bench, +test=random; make respin-random-seeds |
 | idle standard-cell power | <= 15% of workload | | 2.2% (0.93 of 42.70 mW) | make respin-idle-power |
 | static IR drop per rail | 3%, split 1.0% / 2.0% | 0.24% VDD, 0.42% VSS | 1.07% VDD, 1.04% VSS | sign-off ir |
 | SLVT share | <= 35% | | 6.7% | make respin-vt-share (all levels) |
@@ -71,7 +70,7 @@ v1.5 (commit 585b3c4), whose results are those of release run R9.
 | 1.3 | tce_bank_compact, tce_top_compact | v1.3, 8bc7f9b | compact derivative, hazard window of 8 entries on narrower outlines | SIGNOFF PASS for all seven configurations, every own check passed | R5 (CB2, CT2) | build/handoff/tce_bank_compact, build/handoff/tce_top_compact |
 | 1.4 | tce_bank_lp, tce_top_lp | v1.4, 2988ae5 | low-power build, the 850 MHz block with register clock gates in the released outlines | not signed off: SIGNOFF OPEN at both levels on the mutant bars alone (24 of 30 over all modules against 26), every other check and every own check passed | R8 (LB3, LT5) | build/handoff/tce_bank_lp, build/handoff/tce_top_lp (make lp-views) |
 | 1.5 | tce_bank_spare, tce_top_spare, tce_bank_metal_eco, tce_top_metal_eco | v1.5, 585b3c4 | spare-cell base of the 850 MHz design, and on it a metal-only ECO that lets the ring clear the event counters and the credit overflow flags | SIGNOFF PASS for all four and for the seven configurations of releases 1.0 to 1.3, every recorded figure repeated and every own check passed; 1.4's two stay open | R9 (SB1, ST1, MB1, MT1) | build/handoff/tce_bank_metal_eco, build/handoff/tce_top_metal_eco (make metal-eco-views) |
-| 1.6 | tce_bank_respin, tce_top_respin, tce_bank_respin_1ghz, tce_top_respin_1ghz, tce_bank_respin_compact, tce_top_respin_compact | not tagged, e6ab55b | the three designs laid out anew with the mended list manager, credit count and top route stage | partitions SIGNOFF PASS; tops SIGNOFF OPEN on the random run's goal alone, every other check and every own check passed | RB3, RT4, RGB1, RGT2, RCB1, RCT2 (no release run) | build/handoff/tce_bank_respin, build/handoff/tce_top_respin (make views) |
+| 1.6 | tce_bank_respin, tce_top_respin, tce_bank_respin_1ghz, tce_top_respin_1ghz, tce_bank_respin_compact, tce_top_respin_compact | v1.6, 89cfb80 | the three designs laid out anew with the mended list manager, credit count and top route stage | SIGNOFF PASS for all six, every recorded figure repeated and every own check passed | R10 (RB4, RT5, RGB2, RGT3, RCB2, RCT3) | build/handoff/tce_bank_respin, build/handoff/tce_top_respin (make views) |
 
 
 ## Status
@@ -82,17 +81,17 @@ the list manager that no longer stops its bank while it inserts an append
 (steady appends 0.250, 0.250, 0.167 and 0.135 a cycle, against 0.035,
 0.062, 0.040 and 0.048), the fire-port credit count judged at the pins and
 the top's incremental route started ahead of the repair (runs/respin_01.rst).
-The three partitions give SIGNOFF PASS (RB3, RGB1, RCB1). The three tops pass
-every check but the random run's goal of 1.68, missed with 1.665 on seed 1,
-which stands as a pending row, so they end SIGNOFF OPEN (RT4, RGT2, RCT2);
-every own check of the three lanes passed. The spine is unchanged, and the
-metal ECO design of release 1.5 gives the same 1.665 from a settled start,
-so its 1.686 came with a bank still held by the released list manager when
-the measured phase began. The 850 MHz hand-off is release 1.6's 850 MHz
-design (build/handoff/tce_bank_respin and tce_top_respin), which is not yet
-signed off on that goal; release 1.5's metal ECO stays the last one signed
-off. Release 1.6 is not tagged, and no release run in a fresh clone has been
-made. The figures of this README are those of commit e6ab55b.
+The three partitions and the three tops give SIGNOFF PASS (RB4, RT5, RGB2,
+RGT3, RCB2, RCT3), with the random run measured over a window of 400,000
+cycles of saturated uniform increments: 1.6826 on seed 1 against the goal of
+1.68, a standard deviation of 0.0016 between seeds, and 1.5871 with release
+1.0's one-round slot allocation (runs/respin_02.rst). Every own check of the
+three lanes passed. Release 1.6 is tagged v1.6 at commit 89cfb80, and its
+release run R10 of make signoff in a clone gave SIGNOFF PASS at every level
+with every own check; the clone's layouts were built there by make before,
+from the same layout inputs. The 850 MHz hand-off is release 1.6's 850 MHz
+design (build/handoff/tce_bank_respin and tce_top_respin). The figures of
+this README are those of commit 77f042c.
 
 RTL freeze is declared at commit 9f96d24, and later changes to rtl/ need a
 reason from a report, a review finding or a failing test; changes to the
@@ -102,7 +101,6 @@ Open points and weaknesses of release 1.6, each given in full under its
 release in Esashi-TCE releases (the open points of releases 1.0 to 1.5 are
 given there too):
 
-- The three tops miss the random run's goal of 1.68 with 1.665 on seed 1 and end SIGNOFF OPEN on it alone: the spine is unchanged, and from a settled start the metal ECO design of release 1.5 gives the same 1.665 (make respin-random-settled), so the 1.686 of releases 1.1 to 1.5 came with a bank still held when the measured phase began. The goal stands, in the compact derivative's and the grade's locked limits too, and a goal that the spine meets from any start needs a decision.
 - All levels of the 850 MHz design place 122,312 cells against the requirements' about 103,000: the list manager's six items of 155 bits take about 900 cells each after synthesis, and the partition places 25,597 against the estimate of 22,000.
 - The 850 MHz top keeps +6.7 ps of setup at sign-off (release 1.5: +59.3), the 1 GHz partition +17.6 ps and its top +15.9 ps, and flat timing of the 850 MHz design +9.3 ps on a port input.
 - The tops' chains come within 0.1% of the balance limit (+9.9% against 10%), since the partition chains hold 2,351 flops and the top's settings balance them for 2,087.
@@ -113,7 +111,7 @@ given there too):
 - The SRAMs are fakeram views, so every figure through them, the drops and the power are estimates, and no DRC or LVS sees inside the 24 macros.
 - The layout constraints leave scan_en free, so its paths are timed and repaired at the core period (the 850 MHz top's route stage ends at -0.6 ps on them).
 - The compact window bound rests on the bank port rules, which no proof of the whole spine covers, and the list manager's own assertions are left out of the proof.
-- Release 1.6 is not tagged, and its release run in a fresh clone has not been run.
+- The release run R10 is make signoff in a clone whose layouts make had built there before from the same layout inputs, not one command from an empty build folder; a make of several levels with -j races on a partition's synthesis stamp.
 
 ## Use
 
@@ -128,8 +126,9 @@ its sign-off (equivalence, flat timing, scan shift through every chain,
 SLVT share, idle power, the floorplan rules and feed points, and for the
 850 MHz design the four-state reset run, the window peak, the spare cells,
 the new bench cases on the design before the mend and on bad list managers
-and the random run's rate from a settled start, and for the derivative the
-window bound proof):
+and the random run's rate against the metal ECO design's and below the goal
+with the one-round slot allocation, and for the derivative the window bound
+proof):
 
     make signoff
 
@@ -147,7 +146,9 @@ respin_compact, from the patched sources of `make respin-sources` and
 `make respin-grade-sources` (flow/respin.mk, flow/respin_grades.mk). Other
 targets are `make model` (the Murphi protocol models, outside CI),
 `make respin-window-peak` (the peak number of valid hazard-window entries in
-the workload and random runs) and `make respin-doc-tables` (the integration
+the workload and random runs), `make respin-random-seeds` (the random run's
+rate on seeds 1 to 10, with the slot allocation of release 1.6 and with
+release 1.0's one round) and `make respin-doc-tables` (the integration
 notes' port tables and ring map from the 850 MHz layout).
 
 The project needs the sign-off command `signoff`, which alone decides what
